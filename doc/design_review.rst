@@ -1,0 +1,139 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+Abancay-VAC Design Review
+=========================
+
+1. Findings
+===========
+
+The plan of the block was reviewed before design work by reviewers who had
+no part in it. They worked concrete cases through it and reported only faults
+that they could show. Findings R1 to R9 come from the first review and R10 to
+R13 from a second review of the changed plan. Every finding was confirmed and
+the plan was changed for it. Testbench runs
+are named by their plusarg (``+test=NAME``). The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two streams of repeated records give one-word exact tokens, one per
+       cycle. A partial beat was written only after a cycle without a token,
+       so the first token of a beat waited seven cycles and reached the
+       staging store 19 cycles after acceptance.
+     - High
+     - A beat register that holds tokens is written at the next edge.
+     - ``+test=exact_stream``, ``+test=mixed_sizes``
+   * - R2
+     - A configuration entry that raises the width from 4 to 16 starts at E2
+       of the record ahead and changed that record's width, which then gave
+       a 16-bit near token ahead of the configuration token. A flush
+       overlapped the same way.
+     - High
+     - Every entry takes its width and enables when it starts. A flush acts
+       after the insert of the record ahead.
+     - ``+test=config_order``
+   * - R3
+     - Stream 0 fills slot 0 of five beats in a row while ``in_ready`` stays
+       high. Lane 0 starts one every second cycle, so the fifth waits four
+       cycles and is written 16 cycles after acceptance.
+     - High
+     - ``in_ready`` closes while a lane that the next beat may need is still
+       busy (admission rule).
+     - ``+test=lane_burst``
+   * - R4
+     - The latency figure came from the workload run only, whose evenly
+       spread 3-word tokens avoid the cases of R1 and R3.
+     - Medium
+     - Every run with ``out_ready`` high prints its largest latency, and the
+       goal bounds the largest over all runs.
+     - Sign-off latency goal
+   * - R5
+     - Without BIST after power-up, a record whose bucket was never written
+       reads an unknown head entry. The unknown reaches the history address,
+       ``tok_words``, the staging write enable and ``out_valid``.
+     - Medium
+     - After reset every lane writes all head entries with zero, and
+       ``in_ready`` stays low until all lanes are done.
+     - ``+test=reset``, four-state simulation from reset
+   * - R6
+     - With ``out_ready`` low for one cycle during the peak workload, the
+       read of beat k-2 meets the write of beat k in one bank at every later
+       cycle.
+     - Medium
+     - The read wins and the packer holds its beat for one cycle, counted as
+       backpressure.
+     - ``+test=stalls`` (odd and even stall lengths)
+   * - R7
+     - The credit loops take four to five cycles, so one packer slot per lane
+       carries one token every four cycles and halves the rate. The input
+       queue loop is alike.
+     - Medium
+     - Four input-queue entries and four packer slots per lane.
+     - ``+test=credits``, ``+test=workload``
+   * - R8
+     - Sign-off allows 1.5 times the cell figure, so ceilings of 44,000 and
+       24,000 became 66,000 and 36,000.
+     - Medium
+     - The limits set the size ratio to 1.0.
+     - Sign-off size check
+   * - R9
+     - A lane sized at 54% from synthesized cells reaches 59 to 64% once scan
+       flip-flops, the clock tree and repair buffers are added.
+     - Medium
+     - Utilization is measured on the routed design, and the outline is
+       derived from the first full pass and fixed at RTL freeze.
+     - Utilization check of the flow, open: first full pass
+   * - R10
+     - ``in_ready`` must be a register, but the stream IDs that decide
+       whether a beat can be taken arrive late in the cycle.
+     - High
+     - The ``in_ready`` register is computed from the sids of the beat
+       accepted at the same edge and from the lane state, which bounds the
+       dispatch wait to 3 cycles.
+     - ``+test=lane_burst``
+   * - R11
+     - The SRAMs have only a typical timing view, and a 10% derate does not
+       cover their delay at SS, where the lane loop starts.
+     - High
+     - SRAM delays at SS are scaled by the SS/TT delay ratio of kit cells
+       (FF/TT for hold).
+     - The constraints
+   * - R12
+     - The top's IR analysis saw the lanes as blocks without load, so the
+       drop at the top missed the current drawn by four lanes.
+     - High
+     - The top grid is loaded with each lane's power from the lane's own
+       workload run, and the run fails if a lane draws zero.
+     - The flow, open: first full pass
+   * - R13
+     - A stream of 5-word literals on four lanes brings two tokens per cycle
+       that cannot share a beat, so tokens queue in the packer and latency
+       grows past 15 with ``out_ready`` high.
+     - Medium
+     - Output saturation counts as backpressure. The testbench excludes
+       output-limited records by the port-level rule and prints their count.
+     - ``+test=literals``
+
+2. Checked without finding
+==========================
+
+The reviews found no port conflict in the lane's SRAM schedule, and the
+insert of a record is visible to the next record of the lane two cycles
+later. The lane loop at SS keeps about 846 ps after the SRAM clock-to-output,
+the address setup and the uncertainty, a figure taken before the SS scaling
+of R11. The pin pitches on the lane's south
+edge and on the top's west and south edges are wide against the M4 and M5
+tracks. The IR split adds up to the limit, and the first estimate of power
+density is about 1.1 W/mm2. The alternating bump pattern makes the bumps of
+each rail sparse, so the top needs a dense M8 and M9 mesh.
