@@ -386,7 +386,7 @@ module vac_lane #(
     end
   end
 
-  vac_sram_256x128 u_window (
+  vac_sram_256x128 u_history (
     .clk        (clk),
     .ce         (window_ce),
     .we         (window_we),
