@@ -31,8 +31,8 @@ Level          Instances (estimate)    Macros
 Block          about 100,000           10
 =============  ======================  ==========================================
 
-The lane parameter ``TOKEN_FIFO_DEPTH`` (default 8, allowed 4 to 12) is the
-sizing parameter. After the first synthesis it is set to the value whose lane
+The lane parameter ``TOKEN_FIFO_DEPTH`` (allowed 4 to 12) is the sizing
+parameter. After the first synthesis it was set to 12, the value whose lane
 cell count is nearest 22,000. The top instantiates the lanes without a
 parameter override.
 
@@ -41,19 +41,19 @@ parameter override.
 
 The units of the top are listed in the following table.
 
-=====================  ================================  ==========================================
-Unit                   Instance                          Function
-=====================  ================================  ==========================================
-Reset register         ``u_reset``                       Registers ``rst_n`` for the top
-Ingress                                                  Input registers, holds the accepted beat
-Configuration decoder                                    Turns a configuration beat into entries
-Distributor                                              Dispatches entries, computes ``in_ready``
-Packer                                                   Packer slots, beat register
-Staging store          ``u_staging0``, ``u_staging1``    Two 64x256 banks behind wrappers
-Egress                                                   Two-beat output buffer
-Memory BIST            ``u_mbist``                       March C- on the staging banks
-Test access            ``u_test_access``                 Collects BIST done and fail flags
-=====================  ================================  ==========================================
+=====================  ==================================  ==========================================
+Unit                   Instance                            Function
+=====================  ==================================  ==========================================
+Reset register         ``u_reset``                         Registers ``rst_n`` for the top
+Ingress                ``u_ingress``                       Input registers, holds the accepted beat
+Configuration decoder  ``u_ingress``                       Turns a configuration beat into entries
+Distributor            ``u_ingress``                       Dispatches entries, computes ``in_ready``
+Packer                 ``u_packer``                        Packer slots, beat register
+Staging store          ``u_staging.u_bank0``, ``u_bank1``  Two 64x256 banks behind wrappers
+Egress                 ``u_egress``                        Two-beat output buffer
+Memory BIST            ``u_staging.u_mbist``               March C- on the staging banks
+Test access            ``u_test_access``                   Collects BIST done and fail flags
+=====================  ==================================  ==========================================
 
 The units of a lane are listed in the following table.
 
@@ -258,12 +258,12 @@ beat being offered. It is a register, and the value for edge ``k + 1`` is
 computed at edge ``k`` from the state after edge ``k``, which includes the
 beat accepted at ``k``. For each lane L let H be the number of entries
 waiting in the distributor for L after edge ``k``, G be 1 if an entry was
-dispatched to L at edge ``k``, and C be the credits that the distributor can
-spend for L at edge ``k + 1``. Then
+dispatched to L at edge ``k``, and C be the value of the credit counter of L
+after edge ``k`` (a credit captured at ``k`` is not yet counted). Then
 ``in_ready`` is high at edge ``k + 1`` exactly when every lane meets
 
 * ``H + G <= 1``, and
-* ``C >= H + 1``,
+* ``C >= 1``,
 
 and the top is out of reset, ``mbist_mode`` is low, and every lane has returned
 its initial credits.
@@ -320,10 +320,12 @@ packer's rate when one lane drains alone.
 The packer holds the tokens of each lane in its slots, in order. At each edge
 it places up to two tokens into the beat register, the first from word 0 and
 the second right behind it, and fills the other words with zero. A token is
-eligible from the edge after its capture. Tokens that were eligible at the
-previous edge and not placed go first, and the remaining choice is round
-robin over the lanes whose oldest slot holds a token. The second token is
-placed only if both fit in eight words. A token never straddles two beats.
+eligible from the edge after its capture. The first token is taken round
+robin over the lanes whose oldest slot holds a token, starting after the last
+lane taken at an earlier edge. The second token is the oldest of the next
+requesting lane in the same order, and it is placed only if both fit in eight
+words. Otherwise only the first is placed and no other lane is searched. A
+token never straddles two beats.
 
 A beat register that holds tokens is written to the staging store at the next
 edge. Beat k (counted from reset) goes to bank ``k mod 2`` at address
@@ -541,8 +543,8 @@ Bit         Memory
 ==========  ======================================
 2L          Lane L history window (``u_history``)
 2L + 1      Lane L head table (``u_head``)
-8           Staging bank 0 (``u_staging0``)
-9           Staging bank 1 (``u_staging1``)
+8           Staging bank 0 (``u_staging.u_bank0``)
+9           Staging bank 1 (``u_staging.u_bank1``)
 ==========  ======================================
 
 15. Scan and clock gating
