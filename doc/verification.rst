@@ -1,0 +1,245 @@
+.. ============================================================================
+.. verification.rst : testbench, runs and coverage of the checks
+.. ============================================================================
+
+=========================
+Abancay-VAC Verification
+=========================
+
+1. Testbench
+============
+
+The top-level testbench ``vac_tb`` (``tb/vac_tb.sv``) drives ``vac_top``,
+instance ``dut``, at its ports only. It was written from the Abancay-VAC
+Specification and the Port and Register Interface, without the RTL. It holds
+its own model of the four lanes, a scoreboard that splits the output beats by
+lane, a port monitor with the handshake, reset and packet properties
+(``tb/vac_port_monitor.sv``), and the measurements that sign-off reads.
+
+The bench changes every input on the falling edge of ``clk`` and reads the
+outputs there. The transfer at the next rising edge is then known in advance,
+so clock gates and buffered clocks inside the netlist cannot reorder the
+bench against the DUT. The stimulus comes from a private xorshift generator
+seeded by ``+seed``, so a run gives the same beats in every simulator and on
+every netlist. Idle payload and output stalls draw from a second generator,
+because their number of draws depends on the DUT's timing.
+
+1.1 Model and scoreboard
+------------------------
+
+The model follows the Specification, section 4 (Lane function): masking and
+hash, head table, window, previous record, fill check, the five compare rules,
+insert, configuration entries and flush. It produces each lane's token
+sequence when a beat is accepted, tagged with the acceptance edge. The
+scoreboard walks every output beat from word 0, takes the lane from each
+header and compares the token with the front of that lane's queue, word by
+word. A token that no lane expects, a token with different words and a token
+that never arrives are errors. A run ends with a drain: every lane queue must
+be empty and ``out_valid`` low for 32 edges.
+
+The model was compared with the reference model on the seven cases in
+``tests/cases``. The ``random`` run does this first (4,732 beats, 9,104
+tokens, no difference) and then replays the ``random`` case into the DUT.
+
+A reset during traffic empties the model and the scoreboard. A beat that
+leaves at the first edge with ``rst_n`` low is still checked, and a beat
+accepted at that edge is dropped, as the Specification, section 12.3 (Reset
+during traffic), states.
+
+1.2 Port monitor
+----------------
+
+The monitor is a separate module that the bench instantiates on the port
+nets. It follows the synthesizable monitor style of "Assertion-Based Design
+with Horus" (Oddos, Morin-Allory and Borrione, section II): every property
+has the clock, a qualifier derived from the reset, and its own small
+registers. The properties are given in the following table.
+
+========================  ===========================================================
+Property                  Rule
+========================  ===========================================================
+``input_held``            ``in_valid`` and its payload hold until ``in_ready``
+``output_held``           ``out_valid`` and ``out_data`` hold until ``out_ready``
+``no_transfer_in_reset``  ``in_ready`` and ``out_valid`` low at the edge after ``rst_n`` low
+``closed_during_init``    ``in_ready`` low for 256 edges after the release
+``closed_in_mbist``       ``in_ready`` and ``out_valid`` low while ``mbist_mode`` is set
+``known_controls``        ``in_ready``, ``out_valid``, ``mbist_done``, ``mbist_fail`` known
+``known_beat``            ``out_data`` known while ``out_valid``
+``beat_well_formed``      Every offered beat: one or two tokens from word 0, zero filler
+                          behind them, no token over word 7, header fields by kind,
+                          length by kind and width code, delta bits above ``4*w`` zero
+``done_sticky``           ``mbist_done`` does not fall without a reset
+``fail_sticky``           No ``mbist_fail`` bit falls without a reset
+========================  ===========================================================
+
+The unknown-value properties only act in a four-state simulator. Every
+property is checked from the first release of reset on, or from the first
+reset edge where the rule itself refers to reset, so a run from a random
+start state is not judged before the reset has acted.
+
+1.3 Other checks in the bench
+-----------------------------
+
+The bench also checks the following rules.
+
+* Admission. A schedule of the distributor with the lane rhythm and no
+  credit waits gives each lane's next free dispatch edge. ``in_ready`` must be
+  low at edge ``k + 1`` when a lane's next free edge after edge ``k`` is later
+  than ``k + 3``. Credit waits only make dispatch later, so this holds for any
+  credit state. It covers a beat with two records for one lane, which must
+  close ``in_ready`` for two cycles.
+* Latency. In runs with ``out_ready`` held high, the latency of a record is
+  its output transfer edge minus 3 minus its acceptance edge. A record is
+  output-limited when its latency exceeds 14 and an output transfer happened
+  at every edge from ``a + 12`` to its own edge minus 1 (staging writes from
+  ``a + 9`` on). Every other record must have a latency of 15 or less.
+* Runs whose tokens always pair up in a beat (``workload``,
+  ``mixed_sizes``) must have no output-limited record.
+* The ``credits`` run must see ``in_ready`` low for at least 200 edges of
+  each 500-edge stall, so the stall really exhausts the credits.
+* Memory BIST: ``mbist_done`` rises 2,560 to 2,600 edges after
+  ``mbist_start`` is sampled high, and ``mbist_fail`` equals the expected
+  flags.
+
+1.4 Stimulus
+------------
+
+Records are drawn per lane as a literal, a repeat of the lane's last record, a
+repeat from a pool of 16 recent records, a near-match of the last record or a
+near-match of a pool entry. A near-match moves every enabled attribute by a
+random delta that fits the current width, including the range ends. Evenly
+spread beats carry lanes 0 and 1, then lanes 2 and 3. Output stalls follow the
+random-interval scheme of "On-Line Test Vector Generation from Temporal
+Constraints Written in PSL" (Oddos, Morin-Allory and Borrione, section IV): a
+stall length is drawn, held, and followed by a drawn run of ready cycles.
+
+2. Runs
+=======
+
+A run is selected with ``+test=NAME``. The runs, their stimulus, their own
+checks beyond those of section 1 and the review findings that they cover are
+given in the following table.
+
+================  =================================================  ====================================  =======
+Run               Stimulus                                           Checks                                Finding
+================  =================================================  ====================================  =======
+``workload``      ``w = 16``, all enables, four lanes at full rate   ``records_per_cycle`` over 2,400      R7
+                  on near-matches, 2,600 evenly spread beats         edges from 100 edges after the
+                                                                     first record, no output-limited
+                                                                     record, latency
+``exact_stream``  256 literals per lane fill the windows (the last   Latency of the one-word phase         R1
+                  16 with distinct buckets), the pipeline empties,
+                  then 1,600 beats of one-word exact tokens
+``mixed_sizes``   One- to three-word tokens at full rate, width      No output-limited record, latency     R1
+                  and enables changed every 12 beats on average
+``lane_burst``    12 beats to one lane, beats with two records for   Admission, latency                    R3, R10
+                  one lane back to back, bursts mixed into spread
+                  traffic
+``config_order``  Width raised 4 to 16 and lowered behind records    Model order of every token, latency   R2
+                  that need 16 bits, enables changed behind a
+                  record, flush behind a repeat, flush with width,
+                  beats without records, random packets
+``stalls``        Near-match traffic under stalls of 1 to 12, 31,    Every beat once and in order          R6
+                  32, 63 and 64 edges, then random stalls
+``credits``       Three rounds of full-rate traffic with a 500-edge  ``in_ready`` closes, nothing lost      R7
+                  stall, literals in one round
+``reset``         Six resets of 4 cycles in mid-traffic, an offer    ``in_ready`` low in the first cycle,  R5
+                  in the first cycle after each, then four groups    recovery, latency
+                  of three back-to-back resets with offers between
+``mbist``         Reset into ``mbist_mode``, ``mbist_start`` for     No flag, done timing, traffic after   R5
+                  one cycle in the first cycle after the release,
+                  then a reset back to function and traffic
+``mbist_fault``   As ``mbist`` with ``+sram_fault=TEXT``,            Exactly the flags of the macros       
+                  ``mbist_start`` 16 cycles after the release        whose path contains the text
+                  and held for 3 cycles
+``literals``      Two unrelated records per beat at full rate        Latency of records not                R13
+                                                                     output-limited
+``random``        Reference cases compared with the bench model,     Model agreement, every token once     
+                  the ``random`` case under stalls, then mixed
+                  beats with gaps, stalls and bursts
+================  =================================================  ====================================  =======
+
+The flags of ``mbist_fault`` follow from the text: a flag is expected for every
+macro whose path fragment (``u_laneL.u_history``, ``u_laneL.u_head``,
+``u_staging.u_bank0``, ``u_staging.u_bank1``) contains the text or is contained in it.
+``+fail_flags=HEX`` gives the flags directly.
+
+3. Plusargs and figures
+=======================
+
+The plusargs are given in the following table.
+
+=====================  ============================================================
+Plusarg                Use
+=====================  ============================================================
+``+test=NAME``         Run of section 2, default ``workload``
+``+seed=N``            Stimulus seed, default 1
+``+period_ns=T``       Clock period, default 1.176
+``+sram_fault=TEXT``   Fault planted by the SRAM models, read by ``mbist_fault``
+``+fail_flags=HEX``    Expected ``mbist_fail`` of ``mbist_fault``
+=====================  ============================================================
+
+Every run prints ``FIGURE cycles``. Runs with ``out_ready`` held high print
+``FIGURE latency_max_cycles`` and ``FIGURE output_limited_records``. The
+``workload`` run also prints ``FIGURE records_per_cycle`` and the bounds of its
+measured window as ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``,
+which suit the power window. The last line is ``BENCH PASS`` or
+``BENCH FAIL``, and a watchdog ends a run after 40,000 edges.
+
+4. Running
+==========
+
+``scripts/run_bench.sh`` builds the bench once with Verilator
+(``--binary --timing``, four build jobs) and runs every plusargs entry of
+``design.json``, or the entries given on its command line. It prints one line
+per run with its time and figures, then ``N passed, N failed``, and exits
+non-zero on any failure. The four-state simulator named in ``tools/`` runs the
+same files (RTL with ``rtl/vac_pkg.sv`` first, ``sram/*.v``,
+``tb/models/ICGx1_ASAP7_75t_R.v``, ``tb/vac_port_monitor.sv``,
+``tb/vac_tb.sv``) with ``--top vac_tb``.
+
+5. Results
+==========
+
+The results on the RTL are given in the following table. Both simulators give
+the same cycle counts and figures. The twelve runs take about 1 s together
+in Verilator after a build of about 90 s.
+
+================  ======  ===========  ===============  ==============
+Run               Result  Latency max  Output-limited   Other
+================  ======  ===========  ===============  ==============
+``workload``      pass    12           0                2.00 records per cycle
+``exact_stream``  pass    14           1,015            Fill phase only
+``mixed_sizes``   pass    12           0
+``lane_burst``    pass    14           0
+``config_order``  pass    14           98
+``stalls``        pass
+``credits``       pass
+``reset``         pass    14           819
+``mbist``         pass                                  Every flag clear
+``mbist_fault``   pass                                  ``u_lane2.u_history``: bit 4 only
+``literals``      pass    14           2,991
+``random``        pass                                  Reference cases agree
+================  ======  ===========  ===============  ==============
+
+The ``mbist`` run failed on the first RTL, because an ``mbist_start`` pulse
+in the first cycle after the release did not start the engines. The test access
+now holds a captured start request, and the run passes. The results above are
+from the Verilator build of the commit that adds this document.
+
+6. Not covered
+==============
+
+The following is not checked by the bench.
+
+* That ``in_ready`` is high whenever the admission rule allows it. The credits
+  are not visible at the ports, so this is only seen through the workload's
+  throughput figure.
+* The lane ports (credits, ``tok_words``) and any internal state. The bench
+  sees the top ports only.
+* Scan shift and ``test_mode``, which are held at 0. The scan chains are
+  checked by their own simulation.
+* A full window wrap under flush, and a hash candidate with an equal tag but a
+  different record, are reached only by chance.
+* Unknown values, in Verilator, which has two states. The four-state
+  simulator covers them on the RTL, and sign-off covers them on netlists.
