@@ -28,11 +28,19 @@ module vac_test_access (
   always_ff @(posedge clk)
     mbist_mode <= mbist_mode_in;
 
+  // The start request is captured without reset and then held, because a
+  // pulse in the first cycle after reset arrives while the reset register
+  // still clears this block and every engine behind it.
+  logic start_capture;
+
+  always_ff @(posedge clk)
+    start_capture <= mbist_start_in;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       mbist_start <= 1'b0;
-    else
-      mbist_start <= mbist_start_in;
+    else if (start_capture)
+      mbist_start <= 1'b1;
   end
 
   // ===========================================================================

@@ -1,0 +1,99 @@
+{
+  "top": "vac_top",
+  "files": [
+    "rtl/vac_pkg.sv",
+    "rtl/vac_clock_gate.sv",
+    "rtl/vac_reset_reg.sv",
+    "rtl/vac_sram_256x128.sv",
+    "rtl/vac_sram_256x32.sv",
+    "rtl/vac_sram_64x256.sv",
+    "rtl/vac_mbist.sv",
+    "rtl/vac_lane_input_queue.sv",
+    "rtl/vac_lane_hash.sv",
+    "rtl/vac_lane_match.sv",
+    "rtl/vac_lane_token_build.sv",
+    "rtl/vac_lane_token_fifo.sv",
+    "rtl/vac_lane.sv",
+    "rtl/vac_test_access.sv",
+    "rtl/vac_top_ingress.sv",
+    "rtl/vac_top_token_slots.sv",
+    "rtl/vac_top_packer.sv",
+    "rtl/vac_top_staging.sv",
+    "rtl/vac_top_egress.sv",
+    "rtl/vac_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vac_tb",
+    "files": [
+      "tb/vac_port_monitor.sv",
+      "tb/vac_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=exact_stream",
+      "+test=mixed_sizes",
+      "+test=lane_burst",
+      "+test=config_order",
+      "+test=stalls",
+      "+test=credits",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_lane2.u_history",
+      "+test=literals",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vac_model.py",
+  "macros": [
+    {
+      "name": "vac_lane"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "sram/fakeram7_64x256.v"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "sram/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "sram/fakeram7_256x32.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/vac_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
