@@ -1,0 +1,72 @@
+{
+  "top": "vac_lane",
+  "files": [
+    "rtl/vac_pkg.sv",
+    "rtl/vac_reset_reg.sv",
+    "rtl/vac_clock_gate.sv",
+    "rtl/vac_sram_256x128.sv",
+    "rtl/vac_sram_256x32.sv",
+    "rtl/vac_mbist.sv",
+    "rtl/vac_lane_input_queue.sv",
+    "rtl/vac_lane_hash.sv",
+    "rtl/vac_lane_match.sv",
+    "rtl/vac_lane_token_build.sv",
+    "rtl/vac_lane_token_fifo.sv",
+    "rtl/vac_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vac_tb",
+    "files": [
+      "rtl/vac_sram_64x256.sv",
+      "rtl/vac_test_access.sv",
+      "rtl/vac_top_ingress.sv",
+      "rtl/vac_top_token_slots.sv",
+      "rtl/vac_top_packer.sv",
+      "rtl/vac_top_staging.sv",
+      "rtl/vac_top_egress.sv",
+      "rtl/vac_top.sv",
+      "tb/vac_port_monitor.sv",
+      "tb/vac_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lane.mk",
+    "sdc": [
+      "constraints/vac_lane.func.sdc",
+      "constraints/vac_lane.drivers.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,33 @@
+# =============================================================================
+# lane_grid.tcl : lane power grid, M1 rails, M5 and M6 straps
+# =============================================================================
+
+# M6 straps are the lane's supply pins, reached by the top's M7 straps. M5
+# straps run over the SRAMs and drop vias onto their M4 supply stripes.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+# Rails on every row boundary. A 5.4 um strap pitch keeps each M1 rail span
+# short enough for the lane's 0.5% share of the static drop.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# -----------------------------------------------------------------------------
+# SRAMs
+# -----------------------------------------------------------------------------
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
