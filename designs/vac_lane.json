@@ -44,8 +44,24 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=exact_stream",
+      "+test=mixed_sizes",
+      "+test=lane_burst",
+      "+test=config_order",
+      "+test=stalls",
+      "+test=credits",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_lane2.u_history",
+      "+test=literals",
+      "+test=random +seed=7"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": null,

@@ -64,7 +64,7 @@ load_ff   = 10
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
