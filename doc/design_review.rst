@@ -124,6 +124,17 @@ following table.
      - Output saturation counts as backpressure. The testbench excludes
        output-limited records by the port-level rule and prints their count.
      - ``+test=literals``
+   * - R14
+     - With a two-beat output buffer, full rate needed ``out_ready`` to decide
+       the staging read in the same cycle, so the input reached the staging
+       banks' address pins without a register, against the rule that every
+       top input is captured in a register. The placed top showed it as its
+       worst path.
+     - Medium
+     - The output buffer holds three beats and reserves room for each read
+       without counting on a transfer, so ``out_ready`` acts on the buffer
+       alone. D stays 3.
+     - ``+test=stalls``, ``+test=workload``, placed top timing
 
 2. Checked without finding
 ==========================

@@ -50,7 +50,7 @@ Configuration decoder  ``u_ingress``                       Turns a configuration
 Distributor            ``u_ingress``                       Dispatches entries, computes ``in_ready``
 Packer                 ``u_packer``                        Packer slots, beat register
 Staging store          ``u_staging.u_bank0``, ``u_bank1``  Two 64x256 banks behind wrappers
-Egress                 ``u_egress``                        Two-beat output buffer
+Egress                 ``u_egress``                        Three-beat output buffer
 Memory BIST            ``u_staging.u_mbist``               March C- on the staging banks
 Test access            ``u_test_access``                   Collects BIST done and fail flags
 =====================  ==================================  ==========================================
@@ -335,8 +335,10 @@ bank at one edge, the read wins and the packer holds its beat for one cycle.
 The packer takes no tokens at an edge where its beat register must hold (bank
 conflict or store full).
 
-The egress keeps a two-beat output buffer that drives ``out_valid`` and
-``out_data`` from registers. With ``out_ready`` high a beat written at edge
+The egress keeps a three-beat output buffer that drives ``out_valid`` and
+``out_data`` from registers. A staging read is issued only when the buffer
+has room for it even if no beat leaves before it lands, so ``out_ready``
+acts on the buffer alone and never on the staging banks. With ``out_ready`` high a beat written at edge
 ``w`` is read at ``w + 1``, is in the output register at ``w + 2`` and is
 transferred at ``w + 3``. The staging-to-output delay is D = 3.
 

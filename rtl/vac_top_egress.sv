@@ -1,5 +1,5 @@
 // =============================================================================
-// vac_top_egress.sv : two-beat output buffer
+// vac_top_egress.sv : three-beat output buffer
 // =============================================================================
 
 module vac_top_egress (
@@ -22,39 +22,53 @@ module vac_top_egress (
   // ===========================================================================
   // Buffer control
   // ===========================================================================
-  // out_data is the older entry and spare_data the younger. A read issued at
-  // this edge lands at the next one, and by then the buffer must have room
-  // for it whatever out_ready does, so the transfer at this edge is counted
-  // (out_ready goes straight into the read request).
-  logic                 spare_valid;
-  logic [BEAT_BITS-1:0] spare_data;
+  // out_data is the oldest entry, then second_data and third_data. A read
+  // issued at this edge lands at the next one, and room for it is reserved
+  // as if no beat left in between. The third entry covers that reserve at
+  // full rate, so out_ready reaches only the buffer and never the staging
+  // banks.
+  logic                 second_valid;
+  logic                 third_valid;
+  logic [BEAT_BITS-1:0] second_data;
+  logic [BEAT_BITS-1:0] third_data;
   logic                 transfer;
-  logic [1:0]           stored;
-  logic                 head_load;
-  logic                 spare_load;
+  logic [1:0]           held;
+  logic [1:0]           kept;
+  logic [2:0]           filled;
 
   assign transfer   = out_valid && out_ready;
-  assign stored     = 2'(out_valid) + 2'(spare_valid) + 2'(read_valid);
-  assign read_space = stored <= 2'd1 || (stored == 2'd2 && out_ready);
-
-  assign head_load  = (read_valid && (!out_valid || (transfer && !spare_valid))) || (transfer && spare_valid);
-  assign spare_load = read_valid && out_valid && (!transfer || spare_valid);
+  assign held       = 2'(out_valid) + 2'(second_valid) + 2'(third_valid);
+  assign kept       = held - 2'(transfer);
+  assign filled     = 3'(kept) + 3'(read_valid);
+  assign read_space = 3'(held) + 3'(read_valid) <= 3'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
+      out_valid    <= 1'b0;
+      second_valid <= 1'b0;
+      third_valid  <= 1'b0;
     end else begin
-      out_valid   <= (out_valid && !transfer) || spare_valid || read_valid;
-      spare_valid <= (spare_valid && !transfer) || spare_load;
+      out_valid    <= filled >= 3'd1;
+      second_valid <= filled >= 3'd2;
+      third_valid  <= filled >= 3'd3;
     end
   end
 
   // ===========================================================================
   // Buffer data
   // ===========================================================================
+  // An entry that is empty, or that moves up, loads. Loading an empty slot
+  // with stale read data is harmless, because its valid bit stays clear.
+  logic head_load;
+  logic second_load;
+  logic third_load;
   logic head_clk;
-  logic spare_clk;
+  logic second_clk;
+  logic third_clk;
+
+  assign head_load   = transfer || !out_valid;
+  assign second_load = transfer || !second_valid;
+  assign third_load  = transfer || !third_valid;
 
   vac_clock_gate u_head_gate (
     .clk         (clk),
@@ -63,17 +77,27 @@ module vac_top_egress (
     .gated_clk   (head_clk)
   );
 
-  vac_clock_gate u_spare_gate (
+  vac_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (second_load),
     .test_enable (test_mode),
-    .gated_clk   (spare_clk)
+    .gated_clk   (second_clk)
+  );
+
+  vac_clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      (third_load),
+    .test_enable (test_mode),
+    .gated_clk   (third_clk)
   );
 
   always_ff @(posedge head_clk)
-    out_data <= spare_valid ? spare_data : read_data;
+    out_data <= (transfer && second_valid) ? second_data : read_data;
 
-  always_ff @(posedge spare_clk)
-    spare_data <= read_data;
+  always_ff @(posedge second_clk)
+    second_data <= (transfer && third_valid) ? third_data : read_data;
+
+  always_ff @(posedge third_clk)
+    third_data <= read_data;
 
 endmodule
