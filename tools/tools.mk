@@ -36,6 +36,9 @@ TIMER         = $(STA) -no_init -exit
 # EQUIVALENCE takes TOP, RTL file list, netlist and a work folder.
 EQUIVALENCE   = THREADS=$(THREADS) tools/equiv.sh
 
+# STAGE_LOG_CHECK fails a stage log that shows an unmatched constraint name.
+STAGE_LOG_CHECK = tools/check_log.sh
+
 # SIMULATE compiles and runs a testbench: file list, top, seed.
 SIMULATE      = $(POPPY) sim
 
