@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/vac_top.sdc"
+      "constraints/vac_top.func.sdc"
     ]
   },
   "goal": {

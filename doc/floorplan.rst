@@ -1,0 +1,206 @@
+.. ============================================================================
+.. floorplan.rst : floorplan and power grid of vac_top
+.. ============================================================================
+
+=================
+vac_top Floorplan
+=================
+
+The top level ``vac_top`` is an L-shaped block. Its bounding box is divided
+into quarters, and the north-east quarter is a notch that holds the tiler's
+primitive-list block. The four lanes are hard macros of one abstract, two in
+the north-west quarter and two in the south-east quarter. The top's own logic
+and its two staging banks (``fakeram7_64x256``) fill the south-west quarter
+and the strips below the lanes. Records and test signals enter on the west
+edge, and token beats leave on the south edge.
+
+1. Outline
+==========
+
+Utilization follows the specification (Floorplan): standard-cell area with
+taps, without fill and decap, plus macro area, over the core area. At the top
+each lane counts as a macro and the core is the L. The target is 52% on the
+routed design, so the core is
+
+.. math::
+
+   A_{core} = \frac{4 A_{lane} + 2 A_{bank} + A_{cells}}{0.52}
+
+where :math:`A_{cells}` is the routed area of the top's own cells, scan
+flip-flops and taps. It is taken from the placed top, with an allowance of
+100 um2 for the clock tree (about 220 leaf buffers for 4,366 flip-flops) and
+hold repair, which placement does not yet hold. The inputs are given in the
+following table, with the run that each comes from.
+
+=================================  ================  ==================================
+Figure                             Value             Source
+=================================  ================  ==================================
+Lane outline                       70.848 x 110.16   lane views (``make lane-views``)
+Lane area                          7,805 um2         as above
+Staging bank                       1,556 um2         kit LEF, 33.25 x 46.8 um
+Top cells, synthesized             1,932 um2         ``make top-synth``, by LEF area
+Top cells, placed                  1,342 um2         ``make top-placed``, without flops
+Scan flip-flops, placed            1,592 um2         as above, 4,366 SDFH cells
+Taps and end caps                  230 um2           as above, 7,892 cells
+Clock tree and hold repair         100 um2           allowance
+Top cells, routed (estimate)       3,264 um2         sum of the four rows above
+Core of the L, required            72,297 um2        (4 x 7,805 + 2 x 1,556 + 3,264) / 0.52
+Core of the L, as built            72,474 um2        derived below
+Utilization, placed                51.7%             ``make top-check``
+Utilization, routed (estimate)     51.9%             required over built core
+=================================  ================  ==================================
+
+The core of an L with a bounding box of side :math:`S` and a core margin
+:math:`m` is :math:`(S/2 - 2m)(3S/2 - 2m)`. With :math:`m` = 1.08 um (four
+rows) the required core gives :math:`S` = 313.36 um. The side is rounded up
+to 313.74 um, a multiple of 0.54 um, so that both arms of the L hold a whole
+number of rows and sites. The die is the polygon (0, 0), (313.74, 0),
+(313.74, 156.87), (156.87, 156.87), (156.87, 313.74), (0, 313.74), and the
+core lies 1.08 um inside it on every edge, the notch edges included. The
+lane's outline is not yet frozen, and the top's side is derived again from
+this table when it is.
+
+2. Placement of lanes and units
+===============================
+
+Every macro is found by its master in the netlist and placed by
+``flow/top_macros.tcl``, so instance names from synthesis do not matter.
+Lanes are placed in R0, with their pin edge (south) toward a strip of the
+top. A lane's origin lies on a grid of 1.728 um by 8.64 um from the die
+origin, the common multiples of the site, row and M4 to M6 track pitches on
+which the lane's own outline is drawn, so that every copy sees the top's
+tracks where its abstract has them. The placement is given in the following
+table, in microns from the die origin.
+
+=====================  ==================  ======  =========================================
+Instance               Lower left          Orient  Rule
+=====================  ==================  ======  =========================================
+``u_lane0``            1.728, 198.72       R0      against the north and west core edges
+``u_lane1``            82.944, 198.72      R0      one channel east of ``u_lane0``
+``u_lane2``            158.976, 43.2       R0      one channel west of ``u_lane3``
+``u_lane3``            240.192, 43.2       R0      against the notch and the east core edge
+West staging bank      51.462, 11.88       MY      pins east, toward the packer
+East staging bank      117.126, 11.88      R0      pins west, toward the packer
+=====================  ==================  ======  =========================================
+
+The banks stand 10.8 um above the south core edge with 32.4 um between them.
+Their signal pins lie on the west edge of the master, so the west bank is
+mirrored and both pin edges face the gap, where the packer and the staging
+control are placed. The pair sits at the east end of the south-west quarter,
+toward the token buses of lanes 2 and 3. Every M4 track along a pin edge ends
+in a pin, so a soft placement blockage of 3.24 um beside each pin edge keeps
+logic away from it and leaves the router room to reach the pins.
+
+On the lane grid, each lane stands within one grid step (8.64 um up, 1.728
+um across) of the core edge that its rule names. The ingress, the
+configuration decoder and the distributor are placed by the placer near the
+west pins. The strip below lanes 0 and 1 (41.9 um high above the quarter
+line) carries the repeaters to their pins, and the strip below
+lanes 2 and 3 (42.1 um) carries the record and token buses between the
+south-west quarter and those lanes. The notch has a hard placement blockage
+and a routing obstruction on every layer, because placement, the grid and
+routing work on the bounding box.
+
+3. Channels
+===========
+
+Each pair of lanes is split by a plain channel of 10.368 um (six steps of
+the lane grid), below the 12 um limit of the specification. The channel holds
+rows and taps like the rest of the core, less a halo of 1.08 um along each
+lane.
+
+4. Pins
+=======
+
+The top's pins are given in the following table.
+
+======================================  ======  ===========================  =====
+Pins                                    Count   Edge                         Layer
+======================================  ======  ===========================  =====
+``in_*``, ``clk``, ``rst_n``            271     west, y from 0 to 156.87     M4
+``test_mode``, ``scan_*``, ``mbist_*``  35      west, y from 0 to 156.87     M4
+``out_*``                               258     south, x from 0 to 156.87    M5
+======================================  ======  ===========================  =====
+
+The pins are placed by the pin placer within these spans, at least four
+tracks (0.192 um) apart. The rest of the outline, and the notch edges above
+all, is closed to pins. The 306 west pins have 0.51 um each on average and
+the 258 south pins 0.61 um.
+
+5. Layers
+=========
+
+The top routes signals on M2 to M7 and its clock on M4 to M7. The lanes are
+obstructed up to M6, so over a lane the top routes only on M7. M8 and M9
+carry only power.
+
+6. Power grid and bumps
+=======================
+
+The top grid is given in the following table. Straps alternate VDD and VSS.
+
+=====  ==========  =========  =========  ============================================
+Layer  Direction   Width um   Pitch um   Extent
+=====  ==========  =========  =========  ============================================
+M1     horizontal  0.018      0.54       rails of every row
+M2     horizontal  0.018      0.54       on the M1 rails
+M5     vertical    0.12       5.4        top cells and staging banks
+M6     horizontal  0.288      5.4        top cells and staging banks
+M7     vertical    0.544      10.8       whole L, lanes included
+M8     horizontal  2.0        6.0        whole L
+M9     vertical    2.0        6.0        whole L
+=====  ==========  =========  =========  ============================================
+
+The M7 straps cross the lanes' M6 supply pins and are joined to them by a
+macro grid of M6 to M7 vias. The M5 straps cross the staging banks' M4
+supply pins. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9
+vias one of 0.114 um, to meet the via spacing rules of the kit.
+
+Bumps lie on a 50 um grid centred on the bounding box, alternating VDD and
+VSS like a checkerboard, with 16 um pads. The quarter lines fall midway
+between two rows and two columns of bumps, and the nine places over the
+notch are left out, which leaves 27 bumps (13 VDD, 14 VSS). Every bump enters
+at M9. ``scripts/bump_map.py`` reads the floorplan DEF and writes the bump
+map (``doc/bump_map.csv``) and the feed points of sign-off: on every M9 strap
+of the bump's own net under its pad, one at the pad's centre line and one
+6 um to either side.
+
+The static drop allowed at the top is 1.9% per rail at peak-workload power,
+the top's share of the specification's limit. M8 and M9 are at their widest
+(2.0 um) on a 6 um pitch, because the bumps of one rail stand 70.7 um apart
+on the diagonal and sign-off counts M9 at 0.4 ohm a square. The width was
+chosen from static drop estimates on the floorplan with these feed points,
+every lane drawing an assumed 20 mW, each bank 5 mW and the top's cells
+8 mW (98 mW in all at TT), on the lane's routed abstract. They are given in
+the following table. A placed
+lane with a uniform activity of 0.15 drew about 12 mW at TT before its clock
+tree, so 20 mW leaves a margin. The sign-off figure, with each lane at the
+power of its own workload run, replaces these estimates.
+
+=========================================  =========  =========
+M8 and M9 straps                           VDD drop   VSS drop
+=========================================  =========  =========
+1.6 um on an 8 um pitch                    1.74%      1.25%
+2.0 um on an 8 um pitch                    1.38%      1.03%
+2.0 um on a 6 um pitch (chosen)            1.00%      0.71%
+=========================================  =========  =========
+
+7. Placed results
+=================
+
+The top is placed by ``make top-placed`` against the routed lane's views and
+timed at SS in the func mode with ideal clocks and estimated wires. The
+figures are given in the following table. They rest on the lane's timing
+view and on the staging banks' typical-only view, so they are estimates, and
+the clock tree, routing and hold repair are not yet run.
+
+==============================  ================================
+Figure                          Value
+==============================  ================================
+Setup slack, worst              76.9 ps (out_ready to a bank address)
+Setup slack, total negative     0
+Hold slack, worst               22.9 ps
+Utilization                     51.7%
+Scan chains 8 and 9             2,183 and 2,183 flip-flops
+Cells, without taps             18,036
+==============================  ================================
