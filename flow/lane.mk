@@ -50,9 +50,10 @@ $(LANE)/floorplan.odb: $(LANE)/synth/synth.v $(LANE_SCRIPTS) $(LANE_CONSTRAINTS)
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-$(LANE)/global.odb: $(LANE)/floorplan.odb flow/place_global.tcl $(LANE_SCRIPTS)
+$(LANE)/global.odb: $(LANE)/floorplan.odb flow/place_global.tcl flow/check_stage.tcl $(LANE_SCRIPTS)
 	$(LANE_STAGE_ENV) IN_DB=$< OUT_DB=$@ PLACE_DENSITY=0.62 \
 	  $(LAYOUT) flow/place_global.tcl > $(LANE_LOGS)/global.log 2>&1
+	$(STAGE_LOG_CHECK) $(LANE_LOGS)/global.log || { rm -f $@; exit 1; }
 
 $(LANE)/global.def $(LANE)/global.v: $(LANE)/global.odb
 

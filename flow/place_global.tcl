@@ -14,9 +14,9 @@ global_placement \
   -density [stage_setting PLACE_DENSITY 0.62] \
   -pad_left 1 -pad_right 1
 
-# Endpoints without a constraint show here. The SI pins stay open until the
-# chains are stitched.
-check_setup -verbose
+# Stop on an unconstrained endpoint, a loose macro or an open supply pin
+source flow/check_stage.tcl
+check_stage
 
 save_stage
 write_def     [file rootname [stage_setting OUT_DB]].def
