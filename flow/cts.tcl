@@ -1,0 +1,209 @@
+# ==============================================================================
+# cts.tcl : lane clock tree, timing and hold repair
+# ==============================================================================
+
+source flow/load.tcl
+
+# ------------------------------------------------------------------------------
+# Design at the slow and fast corners
+# ------------------------------------------------------------------------------
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [kit_libs $corner] [macro_libs [stage_setting MACROS]]] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [stage_setting IN_DB]
+read_constraints
+
+# The SDC derates the SRAMs' typical view by the role of the corner, and one
+# session holds one role for all its corners. Setup is repaired under the slow
+# role and hold under the fast one, as sign-off times them.
+proc constrain_for {role} {
+  set ::env(SIGNOFF_ROLE) $role
+  foreach sdc [stage_setting SDC] {
+    read_sdc $sdc
+  }
+}
+
+# The platform prices clock wires at 51 ohm/um, and the trunks run on M5 at 19.
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal [stage_setting SIGNAL_LAYERS M2-M6] -clock [stage_setting CLOCK_LAYERS M4-M6]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would put both SRAMs on a macro tree of their own, clocked
+# well ahead of the registers, and every SRAM input would then need hold
+# buffers. Their clock pins leave the net here and join the register tree below.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} {
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree builder's own bounds on skew and slew, where it takes them, come from
+# the script that CTS_OPTIONS names.
+set tree_options {}
+if {[stage_setting CTS_OPTIONS] ne ""} {
+  source [stage_setting CTS_OPTIONS]
+}
+clock_tree_synthesis \
+  -root_buf                     [stage_setting CTS_ROOT_BUFFER] \
+  -buf_list                     [stage_setting CTS_BUFFERS] \
+  -sink_clustering_size         [stage_setting CTS_CLUSTER_SIZE] \
+  -sink_clustering_max_diameter [stage_setting CTS_CLUSTER_DIAMETER] \
+  {*}$tree_options
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+# Each SRAM gets a leaf buffer of its own, on the parent net of the leaf buffer
+# of the nearest register whose clock passes tree buffers alone. The SRAM is
+# then clocked at the depth of the registers around it, never behind a clock
+# gate, and adds no load to a leaf net. The buffer stands beside that leaf
+# buffer, because the short rows at the SRAM's pin edge are fed by the grid from
+# afar (a clock buffer there dropped 5.3 mV), and it is a strong one, because it
+# drives the SRAM's 25 fF clock pin over 15 to 25 um.
+proc ungated_leaf {net clock_net} {
+  while {$net ne $clock_net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [buffer_input_net $driver]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc buffer_input_net {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set clock_net [[$block findBTerm [stage_setting CLOCK_PORT clk]] getNet]
+set register_clock_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  if {[$iterm getNet] eq "NULL"} continue
+  set iterm
+}]
+
+foreach sram_pin $sram_clock_pins {
+  lassign [$sram_pin getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach register_pin $register_clock_pins {
+    lassign [$register_pin getAvgXY] found register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $best_distance && [ungated_leaf [$register_pin getNet] $clock_net]} {
+      set best $register_pin
+      set best_distance $distance
+    }
+  }
+
+  set leaf_buffer [net_driver [$best getNet]]
+  set name [string map {. _} [[$sram_pin getInst] getName]]_clock
+  set master [[ord::get_db] findMaster [stage_setting CTS_SRAM_BUFFER]]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [buffer_input_net $leaf_buffer]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $sram_pin connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock pin %s/%s behind %s, beside %s" \
+    [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] \
+    [$buffer getName] [$leaf_buffer getName]]
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------------------
+# Port delays count from the mean clock arrival at the registers, which the SDC
+# finds again once the tree is in.
+set ::clock_tree_built 1
+constrain_for slow
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin [stage_setting SETUP_MARGIN]
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# Hold is repaired at both corners at once, so the fast corner binds. The SRAM
+# inputs ask for about 50 ps of hold at every corner and take most of the cells.
+constrain_for fast
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+repair_timing -hold -hold_margin [stage_setting HOLD_MARGIN] \
+  -max_buffer_percent [stage_setting HOLD_BUFFER_PERCENT]
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -scenes FF -digits 1
+
+constrain_for slow
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -scenes SS -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage
+write_def [file rootname [stage_setting OUT_DB]].def

@@ -1,0 +1,126 @@
+# ==============================================================================
+# lane_back.mk : lane clock tree, routing, views and GDS
+# ==============================================================================
+
+ifndef SYNTHESIZE
+include tools/tools.mk
+endif
+
+LANE          ?= build/vac_lane
+LANE_REPORTS  ?= $(LANE)/reports
+LANE_LOGS     ?= $(LANE)/logs
+LANE_MACROS   ?= fakeram_256x128 fakeram7_256x32
+LANE_SDC      ?= constraints/vac_lane.flow.sdc constraints/vac_lane.drivers.sdc
+LANE_STAGE_ENV ?= DESIGN=vac_lane MACROS="$(LANE_MACROS)" SDC="$(LANE_SDC)" \
+                  REPORTS=$(LANE_REPORTS) SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
+PYTHON        ?= python3
+SIGNOFF       ?= signoff
+
+# The timing views are written from the functional mode, whose SDC has no
+# driving cell.
+LANE_VIEW_SDC  = constraints/vac_lane.func.sdc
+LANE_VIEWS     = $(LANE)/views
+LANE_FLAVOURS  = R L SL
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# LANE_CTS_OPTIONS names a script in tools/ that sets tree_options, the tree
+# builder's own bound on skew. Without it the tree is built unbounded.
+LANE_CTS_OPTIONS ?= $(wildcard tools/lane_cts.tcl)
+
+LANE_CTS_ENV = \
+  CLOCK_PORT=clk \
+  CTS_OPTIONS=$(LANE_CTS_OPTIONS) \
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_SRAM_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+  CTS_CLUSTER_SIZE=12 \
+  CTS_CLUSTER_DIAMETER=20
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The hold margin covers the 4 to 6 ps by which hold inside the lane reads worse
+# in flat timing of the top than in the lane alone, and little more, because
+# most scan shift paths sit just above it. At 15 ps they took 2,467 hold
+# buffers after the tree, at 8 ps 714.
+LANE_REPAIR_ENV = \
+  SETUP_MARGIN=10 \
+  HOLD_MARGIN=8 \
+  HOLD_BUFFER_PERCENT=30
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+LANE_ROUTE_ENV = \
+  ROUTE_ADJUSTMENT=0.25 \
+  DETAIL_ROUTE_ITERATIONS=64 \
+  FILL_CELLS="$(foreach flavour,$(LANE_FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))"
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The kit ships no GDS for either SRAM, so both stay empty black boxes.
+LANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,$(LANE_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LANE_GDS  = $(foreach flavour,$(LANE_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# ------------------------------------------------------------------------------
+# Rules
+# ------------------------------------------------------------------------------
+.PHONY: lane-cts lane-route lane-final lane-gds lane-views lane-image lane-signoff
+
+lane-cts:   $(LANE)/cts.odb
+lane-route: $(LANE)/routed.odb
+lane-final: $(LANE)/final.odb
+lane-gds:   $(LANE)/final.gds
+lane-views: $(LANE_VIEWS)/vac_lane.lef $(LANE_VIEWS)/vac_lane.gds \
+            $(foreach corner,SS TT FF,$(LANE_VIEWS)/vac_lane_$(corner).lib)
+lane-image: $(LANE)/final.png
+
+$(LANE)/cts.odb: $(LANE)/placed.odb flow/cts.tcl flow/lane_back.mk $(LANE_SDC)
+	@mkdir -p $(LANE_LOGS)
+	$(LANE_STAGE_ENV) $(LANE_CTS_ENV) $(LANE_REPAIR_ENV) IN_DB=$< OUT_DB=$@ \
+	  $(LAYOUT) flow/cts.tcl > $(LANE_LOGS)/cts.log 2>&1
+
+$(LANE)/routed.odb: $(LANE)/cts.odb flow/route.tcl
+	$(LANE_STAGE_ENV) $(LANE_REPAIR_ENV) $(LANE_ROUTE_ENV) IN_DB=$< OUT_DB=$@ \
+	  GLOBAL_ROUTE_DB=$(LANE)/global_route.odb GUIDE=$(LANE)/global_route.guide \
+	  $(LAYOUT) flow/route.tcl > $(LANE_LOGS)/route.log 2>&1
+
+$(LANE)/final.odb: $(LANE)/routed.odb flow/finish.tcl
+	$(LANE_STAGE_ENV) $(LANE_ROUTE_ENV) IN_DB=$< OUT_DB=$@ \
+	  $(LAYOUT) flow/finish.tcl > $(LANE_LOGS)/final.log 2>&1
+
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/final.odb
+
+$(LANE)/final.gds: $(LANE)/final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $< \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(LANE_GDS),--gds $(gds)) \
+	  --black-box 'fakeram*' --output $@ > $(LANE_LOGS)/gds.log 2>&1
+
+# Each corner's view is written in a session with that corner alone, and the
+# abstract with the slow one.
+$(LANE_VIEWS)/vac_lane_%.lib: $(LANE)/final.odb $(LANE_VIEW_SDC) flow/views.tcl
+	@mkdir -p $(LANE_VIEWS)
+	$(LANE_STAGE_ENV) SDC=$(LANE_VIEW_SDC) IN_DB=$< SPEF=$(LANE)/final.spef VIEWS=$(LANE_VIEWS) \
+	  VIEW_CORNER=$* WRITE_ABSTRACT=$(if $(filter SS,$*),1,0) \
+	  $(LAYOUT) flow/views.tcl > $(LANE_LOGS)/views_$*.log 2>&1
+
+$(LANE_VIEWS)/vac_lane.lef: $(LANE_VIEWS)/vac_lane_SS.lib
+
+$(LANE_VIEWS)/vac_lane.gds: $(LANE)/final.gds
+	@mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+$(LANE)/final.png: $(LANE)/final.def flow/save_image.tcl
+	DEF=$< IMAGE=$@ MACROS="$(LANE_MACROS)" $(PICTURE) flow/save_image.tcl > $(LANE_LOGS)/final_image.log 2>&1
+
+# The whole sign-off of the lane takes about 20 minutes and over 30 GB, so it
+# runs alone.
+lane-signoff: $(LANE)/final.def $(LANE)/final.gds
+	$(SIGNOFF) run -j $(THREADS) signoff/vac_lane.toml --out build/signoff/vac_lane
