@@ -213,6 +213,7 @@ module vac_top (
   vac_top_packer u_packer (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .port_rst_n   (rst_n),
     .test_mode    (test_mode),
     .tok_valid    (tok_valid),
     .tok_data     (tok_data),

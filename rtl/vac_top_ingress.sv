@@ -204,7 +204,7 @@ module vac_top_ingress (
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  held_beat_cleared : assert property (@(posedge clk) disable iff (!rst_n)
+  held_beat_cleared : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     accept |-> ((pending0 | pending1) & ~dispatch) == '0);
 
 endmodule

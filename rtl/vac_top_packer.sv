@@ -5,6 +5,7 @@
 module vac_top_packer (
   input  logic                                                 clk,
   input  logic                                                 rst_n,
+  input  logic                                                 port_rst_n,
   input  logic                                                 test_mode,
 
   input  logic [vac_pkg::LANES-1:0]                            tok_valid,
@@ -39,6 +40,7 @@ module vac_top_packer (
     ) u_slots (
       .clk        (clk),
       .rst_n      (rst_n),
+      .port_rst_n (port_rst_n),
       .test_mode  (test_mode),
       .tok_valid  (tok_valid[lane]),
       .tok_data   (tok_data[lane]),

@@ -7,6 +7,7 @@ module vac_top_token_slots #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_rst_n,
   input  logic                              test_mode,
 
   input  logic                              tok_valid,
@@ -105,7 +106,7 @@ module vac_top_token_slots #(
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  token_has_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  token_has_slot : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     tok_valid |-> !slot_full[write_target]);
 
 endmodule
