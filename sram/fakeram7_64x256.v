@@ -28,8 +28,9 @@ module fakeram7_64x256 (
   // Fault planting
   // ---------------------------------------------------------------------------
   // +sram_fault=TEXT holds bit 0 of word 5 at 1 in every instance whose path
-  // contains TEXT. Separators are compared loosely ('/' as '.', escapes and
-  // blanks dropped), so the same TEXT hits RTL and flattened netlist paths.
+  // holds the pieces of TEXT in order. Separators are compared loosely ('/' as
+  // '.', escapes and blanks dropped), so the same TEXT hits RTL and flattened
+  // netlist paths.
   localparam FAULT_WORD = 5;
 
   reg [8*256-1:0] fault_text;
@@ -43,6 +44,10 @@ module fakeram7_64x256 (
   integer         offset;
   integer         index;
   reg             matched;
+  reg             found;
+  integer         position;
+  integer         piece_start;
+  integer         piece_end;
   reg             fault;
 
   initial begin
@@ -72,13 +77,29 @@ module fakeram7_64x256 (
         end
       end
 
-      for (start = 0; start + text_length <= path_length; start = start + 1) begin
-        matched = (text_length > 0);
-        for (offset = 0; offset < text_length; offset = offset + 1)
-          if (path_chars[start + offset] != text_chars[offset])
-            matched = 1'b0;
-        if (matched)
-          fault = 1'b1;
+      // Each dot-separated piece of TEXT must appear in the path, in order,
+      // because a flattened netlist can add levels and prefixes to names.
+      fault       = (text_length > 0);
+      position    = 0;
+      piece_start = 0;
+      while (fault && piece_start < text_length) begin
+        piece_end = piece_start;
+        while (piece_end < text_length && text_chars[piece_end] != ".")
+          piece_end = piece_end + 1;
+        found = 1'b0;
+        for (start = position; !found && start + piece_end - piece_start <= path_length; start = start + 1) begin
+          matched = 1'b1;
+          for (offset = 0; offset < piece_end - piece_start; offset = offset + 1)
+            if (path_chars[start + offset] != text_chars[piece_start + offset])
+              matched = 1'b0;
+          if (matched) begin
+            found    = 1'b1;
+            position = start + piece_end - piece_start;
+          end
+        end
+        if (!found)
+          fault = 1'b0;
+        piece_start = piece_end + 1;
       end
 
       if (fault)
