@@ -629,7 +629,9 @@ module vac_tb;
 
     if (mbist_start && mbist_start_edge < 0)
       mbist_start_edge = next_edge;
-    if (mbist_done === 1'b1 && mbist_done_edge < 0)
+    // From a random start the flag can be high before the reset acts, so the
+    // edge is taken only once a start has been given.
+    if (mbist_done === 1'b1 && mbist_done_edge < 0 && mbist_start_edge >= 0)
       mbist_done_edge = next_edge;
 
     // A beat that leaves at the first edge of a reset stands, and everything
