@@ -20,7 +20,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M5}
+# One column of cuts under each M5 strap: the outer cuts of a wider array
+# stood 27 nm from routed V1 vias and from V1 inside scan flops, against the
+# deck's 30 nm (V1.S.3), which the router does not know.
+add_pdn_connect -grid core -layers {M1 M5} -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}
 
 # -----------------------------------------------------------------------------
