@@ -1,0 +1,32 @@
+.. ============================================================================
+.. index.rst : table of the implementation runs
+.. ============================================================================
+
+====================
+Implementation Runs
+====================
+
+Each run that decided something has a record beside this table. Slack is in
+picoseconds, setup at SS and hold at FF (at SS where the clocks are still
+ideal), and a dash marks a figure that the stage does not have. The sign-off
+figures of the last passing run of each level stand in ``signoff.csv``,
+which the sign-off command writes.
+
+=====  ========  ===================  =======  =====  ======  =========  =====  ====================
+Run    Level     Stage reached        WNS      TNS    Hold    Overflow   DRC    Area
+=====  ========  ===================  =======  =====  ======  =========  =====  ====================
+01     both      synthesis            met      0      -       -          -      lane 3,405 um2
+02     lane      detailed placement   +126.6   0      +45.0   -          -      core 7,418 um2
+03a    top       detailed placement   +76.9    0      +22.9   -          -      L core 72,474 um2
+03b    top       detailed placement   +94.1    0      +23.0   -          -      L core 72,474 um2
+04a    lane      sign-off, FAIL       +189.5   0      +7.0    0          33     die 7,805 um2
+04b    lane      sign-off, PASS       +190.3   0      +7.1    0          0      die 7,805 um2
+=====  ========  ===================  =======  =====  ======  =========  =====  ====================
+
+The records are:
+
+* ``01_trial_synthesis.rst``: cell counts and the token FIFO depth
+* ``02_lane_placed.rst``: lane floorplan and placed timing
+* ``03_top_out_ready.rst``: the out_ready path and the three-beat buffer
+* ``04_lane_signoff.rst``: the lane's first sign-off, its three failures and
+  the passing run
