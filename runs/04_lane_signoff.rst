@@ -10,22 +10,29 @@ The lane was routed on M2 to M6 with no router violation, and its whole
 sign-off ran in every mode at SS, TT and FF. The first run failed three
 checks, which are given in the following table with their causes and fixes.
 
-===========  ===============================================  =============================================
-Check        Report                                           Cause and fix
-===========  ===============================================  =============================================
-drc          33 markers of V1.S.3                             The grid's arrays of three V1 cuts under each
-                                                              M5 strap stood 27 nm from routed vias and from
-                                                              vias inside scan flops, against 30 nm. The
-                                                              grid now uses one column of cuts.
-gatesim      ``token_has_slot`` failed from all ones;         The top's assertions read the registered reset,
-             ``mbist_fault`` reported no failure               which is high at the first edge of an all-ones
-                                                              start; they now wait for the port reset. The
-                                                              flattened netlist prefixes instance names, so
-                                                              the fault plusarg now matches path pieces in
-                                                              order. The bench took ``mbist_done`` from
-                                                              before the reset; it now waits for a start.
-record       no row in ``runs/signoff.csv``                   The run after the fixes was recorded.
-===========  ===============================================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Check
+     - Report
+     - Cause and fix
+   * - drc
+     - 33 markers of V1.S.3
+     - The grid's arrays of three V1 cuts under each M5 strap stood 27 nm from
+       routed vias and from vias inside scan flops, against 30 nm. The grid
+       now uses one column of cuts.
+   * - gatesim
+     - ``token_has_slot`` failed from all ones, and ``mbist_fault`` reported
+       no failure
+     - The top's assertions read the registered reset, which is high at the
+       first edge of an all-ones start, and now also wait for the port reset.
+       The flattened netlist prefixes instance names, so the fault plusarg now
+       matches path pieces in order. The bench took ``mbist_done`` from before
+       the reset, and now waits for a start.
+   * - record
+     - No row in ``runs/signoff.csv``
+     - The run after the fixes was recorded.
 
 After the fixes the whole run gave SIGNOFF PASS. Its main figures are given in
 the following table.
