@@ -1,0 +1,79 @@
+# =============================================================================
+# Makefile : Abancay-VAC build, checks and sign-off
+# =============================================================================
+
+include tools/tools.mk
+include flow/lane.mk
+include flow/lane_back.mk
+include flow/top.mk
+
+SIGNOFF   ?= signoff
+PYTHON    ?= python3
+CHECKS    := build/checks
+CELL_LEFS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: all test ci model-test unit bench bench-signoff lane-ci lane-check top-ci \
+        signoff handoff clean
+
+all: handoff
+
+# -----------------------------------------------------------------------------
+# Functional checks
+# -----------------------------------------------------------------------------
+model-test:
+	$(PYTHON) tests/test_model.py
+
+unit:
+	scripts/run_unit.sh
+
+bench:
+	scripts/run_bench.sh
+
+# The lane is tested where it stands, by the top's bench
+bench-signoff:
+	$(SIGNOFF) run signoff/vac_lane.toml --only lock,design,bench,mutants --out $(CHECKS)/lane_bench
+	$(SIGNOFF) run signoff/vac_top.toml --only lock,design,bench,mutants --out $(CHECKS)/top_bench
+
+# -----------------------------------------------------------------------------
+# Placement checks
+# -----------------------------------------------------------------------------
+# The lane goes through placement, its last netlist is proved equal to the
+# RTL, and the early sign-off judges its constraints and taps.
+lane-check: $(LANE)/placed.def
+	$(PYTHON) scripts/check_floorplan.py lane $< --settings flow/lane.mk \
+	  $(foreach lef,$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef,--lef $(lef))
+
+lane-ci: lane-placed lane-check lane-equiv
+	$(SIGNOFF) run signoff/vac_lane.toml --early $(LANE)/placed.def --out $(CHECKS)/lane_early
+
+# The top is placed against an abstract of the placed lane, which needs no
+# routed lane, so paths into the lanes go untimed here.
+top-ci:
+	$(MAKE) LANE_VIEWS=$(TOP)/lane_placed top-placed top-check top-early
+
+ci: model-test unit bench bench-signoff lane-ci top-ci
+
+test: ci
+
+# -----------------------------------------------------------------------------
+# Sign-off and hand-off
+# -----------------------------------------------------------------------------
+signoff: lane-signoff
+
+handoff: lane-views
+
+clean:
+	rm -rf build/vac_lane build/vac_top build/bench build/unit build/checks
+
+# -----------------------------------------------------------------------------
+# README picture
+# -----------------------------------------------------------------------------
+README_DEF ?= $(TOP)/placed.def
+
+doc/images/vac_top.png: $(README_DEF) flow/top_image.tcl
+	@mkdir -p doc/images
+	TOP_CELL_LEFS="$(CELL_LEFS)" \
+	TOP_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(abspath $(LANE_LEF))" \
+	TOP_IMAGE_DEF=$(abspath $<) TOP_IMAGE_PNG=$(abspath $@) TOP_IMAGE_RESOLUTION=0.5 \
+	  $(PICTURE) flow/top_image.tcl > $(TOP_LOGS)/readme_image.log 2>&1

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_unit.sh : unit benches of the BIST engine and the clock gate
+# =============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/unit
+mkdir -p "$build"
+
+# bench, top, parameter setting
+units=(
+  "tests/unit/vac_mbist_tb.sv vac_mbist_tb -GSTAGING=0"
+  "tests/unit/vac_mbist_tb.sv vac_mbist_tb -GSTAGING=1"
+  "tests/unit/vac_clock_gate_tb.sv vac_clock_gate_tb"
+)
+sources=(rtl/vac_pkg.sv rtl/vac_clock_gate.sv rtl/vac_reset_reg.sv rtl/vac_mbist.sv
+         rtl/vac_sram_256x128.sv rtl/vac_sram_256x32.sv rtl/vac_sram_64x256.sv
+         sram/*.v tb/models/ICGx1_ASAP7_75t_R.v)
+
+passed=0
+failed=0
+for unit in "${units[@]}"; do
+  read -r bench top setting <<< "$unit"
+  name="${top}${setting:+_${setting#-G}}"
+  log="$build/$name.log"
+  if verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+       --top-module "$top" $setting --Mdir "$build/$name" -o sim "${sources[@]}" "$bench" \
+       > "$log" 2>&1 &&
+     timeout 60 "$build/$name/sim" >> "$log" 2>&1 &&
+     grep -q "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (see $log)"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
