@@ -49,7 +49,8 @@ lane-ci: lane-placed lane-check lane-equiv
 
 # The top is placed against an abstract of the placed lane, which needs no
 # routed lane, so paths into the lanes go untimed here.
-top-ci:
+top-ci: lane-placed
+	$(MAKE) $(foreach corner,SS TT FF,$(TOP)/lane_placed/vac_lane_$(corner).lib) $(TOP)/lane_placed/vac_lane.lef
 	$(MAKE) LANE_VIEWS=$(TOP)/lane_placed top-placed top-check top-early
 
 ci: model-test unit bench bench-signoff lane-ci top-ci

@@ -19,7 +19,7 @@ SIGNOFF       ?= signoff
 # The timing views are written from the functional mode, whose SDC has no
 # driving cell.
 LANE_VIEW_SDC  = constraints/vac_lane.func.sdc
-LANE_VIEWS     = $(LANE)/views
+LANE_VIEW_DIR  = $(LANE)/views
 LANE_FLAVOURS  = R L SL
 
 # ------------------------------------------------------------------------------
@@ -76,8 +76,8 @@ lane-cts:   $(LANE)/cts.odb
 lane-route: $(LANE)/routed.odb
 lane-final: $(LANE)/final.odb
 lane-gds:   $(LANE)/final.gds
-lane-views: $(LANE_VIEWS)/vac_lane.lef $(LANE_VIEWS)/vac_lane.gds \
-            $(foreach corner,SS TT FF,$(LANE_VIEWS)/vac_lane_$(corner).lib)
+lane-views: $(LANE_VIEW_DIR)/vac_lane.lef $(LANE_VIEW_DIR)/vac_lane.gds \
+            $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/vac_lane_$(corner).lib)
 lane-image: $(LANE)/final.png
 
 $(LANE)/cts.odb: $(LANE)/placed.odb flow/cts.tcl flow/lane_back.mk $(LANE_SDC)
@@ -105,16 +105,16 @@ $(LANE)/final.gds: $(LANE)/final.def scripts/merge_gds.py
 
 # Each corner's view is written in a session with that corner alone, and the
 # abstract with the slow one.
-$(LANE_VIEWS)/vac_lane_%.lib: $(LANE)/final.odb $(LANE_VIEW_SDC) flow/views.tcl
-	@mkdir -p $(LANE_VIEWS)
-	$(LANE_STAGE_ENV) SDC=$(LANE_VIEW_SDC) IN_DB=$< SPEF=$(LANE)/final.spef VIEWS=$(LANE_VIEWS) \
+$(LANE_VIEW_DIR)/vac_lane_%.lib: $(LANE)/final.odb $(LANE_VIEW_SDC) flow/views.tcl
+	@mkdir -p $(LANE_VIEW_DIR)
+	$(LANE_STAGE_ENV) SDC=$(LANE_VIEW_SDC) IN_DB=$< SPEF=$(LANE)/final.spef VIEWS=$(LANE_VIEW_DIR) \
 	  VIEW_CORNER=$* WRITE_ABSTRACT=$(if $(filter SS,$*),1,0) \
 	  $(LAYOUT) flow/views.tcl > $(LANE_LOGS)/views_$*.log 2>&1
 
-$(LANE_VIEWS)/vac_lane.lef: $(LANE_VIEWS)/vac_lane_SS.lib
+$(LANE_VIEW_DIR)/vac_lane.lef: $(LANE_VIEW_DIR)/vac_lane_SS.lib
 
-$(LANE_VIEWS)/vac_lane.gds: $(LANE)/final.gds
-	@mkdir -p $(LANE_VIEWS)
+$(LANE_VIEW_DIR)/vac_lane.gds: $(LANE)/final.gds
+	@mkdir -p $(LANE_VIEW_DIR)
 	cp $< $@
 
 $(LANE)/final.png: $(LANE)/final.def flow/save_image.tcl

@@ -66,6 +66,14 @@ $(TOP)/synth/synth.v: $(TOP_RTL) $(TOP_CONSTRAINTS) tools/synth.tcl flow/kit.tcl
 	  SYNTH_BLACKBOX=vac_lane SYNTH_BLOCK_LIBS=$(LANE_SLOW_LIB) \
 	  SYNTH_OUT=$(TOP)/synth $(SYNTHESIZE) > $(TOP)/synth/synth.log 2>&1
 
+# Timing views of the placed lane, with estimated wires and an ideal clock,
+# for the early sign-off of a top placed before the lane is routed
+$(TOP)/lane_placed/vac_lane_%.lib: build/vac_lane/placed.odb flow/views.tcl constraints/vac_lane.func.sdc
+	@mkdir -p $(TOP)/lane_placed $(TOP_LOGS)
+	DESIGN=vac_lane MACROS="fakeram_256x128 fakeram7_256x32" SDC=constraints/vac_lane.func.sdc \
+	  IN_DB=$< SPEF= VIEWS=$(TOP)/lane_placed VIEW_CORNER=$* WRITE_ABSTRACT=0 \
+	  $(LAYOUT) flow/views.tcl > $(TOP_LOGS)/lane_placed_views_$*.log 2>&1
+
 $(TOP)/lane_placed/vac_lane.lef: build/vac_lane/placed.odb flow/top_lane_abstract.tcl $(TOP_SCRIPTS)
 	@mkdir -p $(TOP_LOGS)
 	MACROS="fakeram_256x128 fakeram7_256x32" IN_DB=$< OUT_LEF=$@ \

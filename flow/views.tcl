@@ -26,7 +26,13 @@ set ::clock_tree_built 1
 foreach sdc [stage_setting SDC] {
   read_sdc $sdc
 }
-read_spef [stage_setting SPEF]
+# A placed lane has no parasitics yet: its wires are estimated from placement.
+if {[stage_setting SPEF] ne ""} {
+  read_spef [stage_setting SPEF]
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
