@@ -243,3 +243,33 @@ The following is not checked by the bench.
   different record, are reached only by chance.
 * Unknown values, in Verilator, which has two states. The four-state
   simulator covers them on the RTL, and sign-off covers them on netlists.
+
+7. Mutants
+==========
+
+The sign-off command draws its mutants from the RTL and runs every bench run
+on each. Both levels meet both bars with the twelve runs (the lane's run with
+the fixes of run 04 in the runs table: 25 of 30 caught before a clock gate's
+test pin was held, and the bars met after). The survivors of that run are
+listed in the following table with the reason that no port-level test
+reaches them.
+
+================================  ==================================================
+Survivor                          Reason
+================================  ==================================================
+A hash input bit inverted         The change is an XOR with a constant on the hash
+                                  value, a bijection applied to every record alike,
+                                  so buckets and collisions stay the same.
+Head table clocked on the         The SRAM's inputs come from rising-edge registers
+falling edge                      and do not change between the edges, so only
+                                  timing shows it, which zero-delay simulation lacks.
+One input of the BIST error       The planted fault sets one bit in one word, so a
+fold stuck at 0 (two mutants)     fold input of another bit is never the only one
+                                  that fires.
+An SRAM enable stuck at 1         The SRAM reads while idle, which changes power and
+(two mutants)                     nothing at the ports.
+================================  ==================================================
+
+A better test for the fold survivors needs a fault on every bit position in
+turn, which the twelve runs leave no room for. They stay listed as a weakness
+of the BIST tests.
