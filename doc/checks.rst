@@ -1,0 +1,245 @@
+.. ============================================================================
+.. checks.rst : the project's own checks beside sign-off
+.. ============================================================================
+
+==========================
+Abancay-VAC Own Checks
+==========================
+
+Abancay-VAC is signed off level by level: the lane partition ``vac_lane``
+once, and the L-shaped top ``vac_top`` with the lane placed four times as
+``u_lane0`` to ``u_lane3``. The sign-off command judges each level alone. The
+checks described here cover what it leaves out: the scan chains, unknown
+control outputs after reset, the routed targets of the floorplan and Vt mix,
+the clock tree, the static drop of both levels together at 1.25 times peak
+power, and timing of the top with the lanes' own netlists and parasitics
+under it.
+
+Each check is a make target of ``flow/checks.mk``, and ``make own-checks``
+runs all of them and names the ones that failed. Every check prints a table,
+a ``FAIL`` line for each miss and a last line with its verdict, and keeps that
+output in ``build/checks/NAME.txt``. A check that cannot read an input, finds
+a section it cannot parse, or whose tool stops without its results, fails.
+
+1. Targets
+==========
+
+The checks and their limits are given in the following table.
+
+=======================  ============================  ====================================================
+Target                   Script                        Limit
+=======================  ============================  ====================================================
+``check-scan-lane``      ``scripts/check_scan.py``     Every chain returns the pattern after exactly its
+                                                       flop count, with the polarity of its inversions
+``check-scan-top``       ``scripts/check_scan.py``     As above, for chains 0 to 9 through the lanes
+``check-known-rtl``      ``scripts/check_known.py``    No control output unknown after reset
+``check-known-netlist``  ``scripts/check_known.py``    As above, on the routed netlists
+``check-targets``        ``scripts/check_targets.py``  Utilization, channels, SLVT share, skew, insertion
+``check-ir``             ``scripts/check_ir.py``       3% of the supply at 1.25 times peak, levels added
+``check-flat``           ``scripts/check_flat.py``     Setup and hold WNS of at least 0 in every mode at
+                                                       SS and FF
+=======================  ============================  ====================================================
+
+2. Scan Shift
+=============
+
+Every flip-flop is an SDFH cell, whose only output is QN, so each flop
+inverts the chain. The lane has chains 0 and 1, and the top chains 8 and 9 of
+its own, while chains 2L and 2L+1 at the top pass through lane L. The check
+traces each chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``
+through SI and QN, buffers and inverters, and across the lane instances by
+the chain traced inside the lane. The flop count must equal the stitching
+report (``reports/scan_chains.txt`` of each level), and the count of flops
+and inverters gives the polarity that the simulation must show.
+
+The testbench ``tb/vac_scan_tb.sv`` then holds ``test_mode`` and ``scan_en``
+at 1 and shifts independent random bits into every chain for the longest
+chain plus 512 cycles, from a random start state. It looks for the one delay
+and polarity at which the last 256 bits out match the bits in. The run uses
+Verilator on the routed lane netlist and on the top's routed netlist (its
+placed netlist until that exists), with the lane's netlist under each lane
+instance. The cell models are made from the kit's typical Liberty files with
+Yosys (``read_liberty``), and fill, tap and decap cells are removed from a
+copy of each netlist. The clock gate has no function in Liberty, so the
+project's own model (``tb/models/ICGx1_ASAP7_75t_R.v``) is added. In shift,
+``test_mode`` holds every clock gate open.
+
+3. Four-State Reset
+===================
+
+The testbench ``tb/vac_known_tb.sv`` runs in the four-state simulator, where
+every register starts unknown. Reset is held for 4 cycles, the minimum of the
+specification, with all inputs known. From the rising edge of ``rst_n`` the
+following outputs are read at every falling edge of ``clk`` and must be 0 or
+1.
+
+======================  =============================================
+Level                   Outputs
+======================  =============================================
+``vac_top`` ports       ``in_ready``, ``out_valid``, ``mbist_done``,
+                        ``mbist_fail``
+Each lane's ports       ``rec_credit``, ``tok_valid``, ``tok_words``
+======================  =============================================
+
+The run covers 400 idle cycles (head initialisation and the initial credits),
+two configuration packets and 300 beats of two records each, a drain of 200
+cycles, and a second reset with ``mbist_mode`` at 1 followed by a BIST run of
+2,700 cycles. It runs on the RTL and on the routed netlists of both levels,
+with the same cell models as the scan check. The simulator is called through
+``FOUR_STATE`` (``tools/simulate.sh``).
+
+4. Routed Targets
+=================
+
+Utilization is taken as in the floorplan check, whose readers and definition
+``check_targets.py`` imports: standard-cell area with taps, without fill and
+decap, plus macro area, over the core. At the top each lane counts as a macro
+and the core is the L. The outlines are sized for the target on the routed
+design, so a level passes from two points below its target up to the target.
+The other limits are given in the following table.
+
+=====================  ==========  ===============================================
+Figure                 Limit       Source
+=====================  ==========  ===============================================
+Utilization, lane      52 to 54%   routed DEF
+Utilization, top       50 to 52%   routed DEF
+Lane channel           12 um       routed DEF of the top, both pairs of lanes
+SLVT share             28%         routed DEFs, per level and for the whole block
+                                   (four lanes and the top), fill, decap and taps
+                                   left out
+Clock skew             58.8 ps     ``clock_skew_ns`` of each level's sign-off run
+Insertion delay        400 ps      ``clock_latency_ns`` of each sign-off run
+=====================  ==========  ===============================================
+
+The specification sets no limit on skew or insertion delay, so these two are
+the project's own. Every register of a level is held within 5% of the period
+of the others, the share that sign-off allows port registers around the mean
+arrival, so that budgets counted from the mean hold at every register.
+Insertion is held to a third of the period, where the 5% early and late
+derates on unshared clock paths cost about 40 ps, near the setup
+uncertainty. Note that the top's figures count only its own registers. A
+sign-off figure is used only when the run's ``report.json`` records the
+current DEF of that level by its checksum. No SDC in ``constraints/`` sets a
+slew limit on clock paths, so clock-pin slew is not judged here.
+
+5. Static Drop at 1.25 Times Peak
+=================================
+
+The sign-off's ir check solves each level at the power of the peak workload
+and writes the voltage of every instance terminal (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` under each level's sign-off run). The check reads these
+results and does not solve again. Because the static drop is linear in the
+load current, every point is scaled by 1.25. A lane's drop adds to the top's
+drop at that lane's supply pins, so at each lane instance the check adds the
+lane's worst drop to the top's worst drop among that instance's terminals.
+The top's own worst point stands alone. The top's result holds one terminal
+for each lane instance, where sign-off draws that lane's power.
+
+The limit is 3% of the supply that the sign-off solved at, which the check
+takes from the figures ``ir_drop_mv`` and ``ir_drop_pct`` of the report. The
+sign-off solves at the typical corner, 0.70 V, so the limit is 21.0 mV (at
+0.63 V it would be 18.9 mV). Both results must be of the current DEFs, by
+checksum, and the worst point of each voltage file must equal the report's
+``ir_drop_mv``.
+
+The map for hand-off is written to ``build/checks/ir``: ``ir_map.csv`` with
+every point of the top and of each lane placed in the top (drop in mV at 1.25
+times peak), and ``ir_map_VDD.png`` and ``ir_map_VSS.png``, drawn with
+KLayout in ten bands from 0 to the limit and a colour for points over it.
+
+6. Flat Timing
+==============
+
+The top's routed netlist is linked hierarchically with the lane's routed
+netlist under each lane instance, the top's SPEF is read, and the lane's SPEF
+is read once for each instance with ``read_spef -path``. The session reads
+``vac_top.MODE.sdc`` for each of ``func``, ``scan_shift`` and ``mbist``, at
+SS and at FF, one session for each mode and corner, through ``LAYOUT``. The
+top's constraints derate only the staging banks, so the session gives the
+lanes' SRAMs the derates of the lane's constraints. Every driven net with a
+load must carry parasitics. Drivers with no load (unused carry outputs of
+adders) are counted apart and not judged. A missing top SPEF lets the run go
+on with the top's nets unannotated, and the check fails.
+
+Note that the port budgets in the top's constraints count from the mean clock
+arrival at the registers, which in a flat session includes the lanes'
+registers.
+
+7. Results
+==========
+
+The results on the routed lane (``build/vac_lane``, signed off in run 04)
+and the first routed top (``build/vac_top`` with its sign-off run under
+``build/signoff/vac_top``) are given in the following table.
+
+=======================  =======  ==============================================================
+Check                    Result   Figures
+=======================  =======  ==============================================================
+``check-scan-lane``      PASS     chains 0 and 1: 1,939 and 1,940 flops, shifted after exactly
+                                  that many cycles, chain 0 inverted and chain 1 true
+``check-scan-top``       PASS     chains 0 to 7 as the lane's, 8 and 9: 2,311 and 2,312 flops
+``check-known-rtl``      PASS     3,646 edges, no unknown output
+``check-known-netlist``  PASS     3,646 edges on the routed netlists, no unknown output
+``check-targets``        FAIL     top utilization 52.62% over 52%; lane 53.61%; channels
+                                  10.368 um; SLVT 0.61% (lane), 2.76% (top), 1.38% (block);
+                                  skew 13.5 ps (lane), 56.4 ps (top); insertion 182.6 ps
+                                  (lane), 361.9 ps (top)
+``check-ir``             PASS     worst 11.57 mV at 1.25 times peak at ``u_lane1`` (VDD: 2.418
+                                  mV in the lane, 6.834 mV at its terminal in the top), against
+                                  21.0 mV
+``check-flat``           FAIL     setup func SS -171.9 ps (TNS -11,087.6 ps), mbist SS -171.4
+                                  ps; hold at least +7.4 ps (FF); scan_shift met
+=======================  =======  ==============================================================
+
+The top's utilization counts 230 um2 of taps, as the definition asks. Without
+them it would read 52.3%.
+
+The flat setup miss is a path from the top's ``mbist_mode`` register
+(``u_test_access``) through 16 buffers and an inverter across the top to
+``u_lane3``, and through the lane's SRAM wrappers to the address and
+write-data pins of both SRAMs of lane 3 (192 endpoints, a few in lanes 0 and
+2). The lane's input budget for ``mbist_mode`` is 420 ps, and the signal
+reaches the pin of lane 3 about 800 ps after the clock at its register.
+Neither level alone sees this path.
+
+8. Failures Seen
+================
+
+Each check was run once on a bad input, made under ``build/checks/bad``, and
+failed as given in the following table.
+
+=======================  ===============================================  ==================================================
+Check                    Bad input                                        Output
+=======================  ===============================================  ==================================================
+``check-scan-lane``      Lane netlist with the ``scan_en`` input buffer   ``FAIL chain 0: no pattern arrives at scan_out[0]``
+                         fed from ``mbist_mode``                          and the same for chain 1
+``check-scan-lane``      A netlist path that does not exist               ``ERROR cannot read ...: No such file or directory``
+``check-known-rtl``      ``vac_lane.sv`` without the reset of             ``UNKNOWN u_lane0.rec_credit = x in idle after
+                         ``credit_backlog``                               reset, edge 4 after reset`` for all four lanes,
+                                                                          then ``KNOWN FAIL in_ready stays 0 for 1000
+                                                                          cycles in traffic``
+``check-targets``        The routed top as built                          ``FAIL utilization of the top: 52.62% against 50
+                                                                          to 52%``
+``check-targets``        A sign-off report of an older lane DEF           ``FAIL clock skew of the lane: ... was run on an
+                                                                          older build/vac_lane/final.def``
+``check-targets``        No top layout and no sign-off runs               ``FAIL utilization of the top: cannot read
+                                                                          build/vac_top/final.def``, and a line for each
+                                                                          figure that needs them
+``check-ir``             A made-up top result with 14.6 mV at the pins    ``FAIL VDD at u_lane3: 21.272 mV at 1.25 times
+                         of ``u_lane3``, 14.6 mV worst on its own         peak, over 21.00 mV``, while the top alone reads
+                                                                          18.25 mV
+``check-ir``             No top sign-off run                              ``ERROR no sign-off IR result for the top: ...
+                                                                          report.json is missing or unreadable``
+``check-flat``           The routed design as built                       ``FAIL setup func SS: WNS -171.9 ps``
+``check-flat``           No top SPEF                                      ``FAIL ... is missing: the top's nets are timed
+                                                                          without parasitics``, although every slack met
+=======================  ===============================================  ==================================================
+
+9. Not Checked
+==============
+
+Clock-pin slew is not measured, since no constraint limits it. The four-state
+run checks only the listed control outputs, and data outputs may stay unknown
+where the data was never written. The scan check shifts only: capture is not
+simulated. The flat timing reads the flow's SPEF of each level, not the
+sign-off's own extraction.
