@@ -204,3 +204,69 @@ Utilization                     51.7%
 Scan chains 8 and 9             2,183 and 2,183 flip-flops
 Cells, without taps             18,036
 ==============================  ================================
+
+8. Clock tree
+=============
+
+The clock enters at the west edge and reaches about 4,400 top flip-flops,
+the two staging banks and the clock pins of the four lanes. The lanes stay
+sinks of the tree. The lane's timing views give the delay from its clock pin
+to its registers as the clock tree path of ``clk`` (about 180 ps at SS and
+100 ps at FF), and the tree builder balances each lane by that delay, so a
+lane's pin is clocked earlier than the top's registers and its registers see
+the clock together with theirs. The staging banks are taken off the clock
+net before the tree is built. Each bank then gets a leaf buffer of its own
+beside the leaf buffer of the nearest register, so that it is clocked at the
+depth of the registers around it and not on a macro tree ahead of them.
+
+The arrivals after the tree, on estimated wires in the func mode, are given
+in the following table (``build/vac_top/reports/clock.txt``). A lane's
+registers are reached at the pin arrival plus the insertion delay of its
+view.
+
+=================================  ==============  ==============
+Arrival                            SS              FF
+=================================  ==============  ==============
+Top registers, mean                381 ps          229 ps
+Lane clock pins                    187 to 218 ps   122 to 143 ps
+Lane insertion delay, from views   151 to 228 ps   87 to 148 ps
+=================================  ==============  ==============
+
+The port budgets are read again from the mean arrival once the tree is in.
+Setup is then repaired at SS and hold at SS and FF together, under the
+derates of the fast corner, with a hold margin of 10 ps.
+
+9. Routing and results
+======================
+
+Signals are routed on M2 to M7 and the clock on M4 to M7. The lanes'
+abstracts close M1 to M6 over each lane, so the distributor and the token
+buses cross a lane on M7 alone. Global routing holds back 25% of every layer.
+It ends with 68 tracks over that reduced capacity on 66 gcell edges, all of
+which have free tracks, the tightest at the south-west corner of ``u_lane2``.
+The staging banks must stand on a multiple of 0.048 um in y, the M4 track
+pitch, because their pins are M4 rectangles on that pitch and the router
+finds no access to them off it.
+
+The figures of each stage are given in the following table. The stages time
+the flow mode on estimated or global-route wires, and the sign-off times
+each mode on extracted wires, the lanes by their views and the staging banks
+by their typical view under derates, so the slacks are estimates.
+
+===========================  ==================  ==================  ==============
+Stage                        Setup, SS           Hold, FF            Other
+===========================  ==================  ==================  ==============
+Clock tree                   74.7 ps             10.0 ps             1,550 hold buffers
+Global route, repaired       75.2 ps             11.2 ps             1,350 hold buffers
+Final, extracted             80.4 ps             10.4 ps             0 router violations
+Sign-off, func               96.1 ps             9.7 ps              TNS 0
+===========================  ==================  ==================  ==============
+
+Sign-off reads a clock latency of 362 ps, a skew of 56 ps, 31 ps between
+port registers and the mean arrival, and a largest clock-pin slew of 27 ps.
+The static drop is 0.98% at 85.1 mW, against the top's share of 1.9%.
+The top holds 26,225 placed cells, of which about 4,200 are buffers that
+repair adds on global routes to nets into or over the lanes. Sign-off counts
+utilization over the rectangular core of 97,082 um2, which takes in the
+notch, and reads 39.3%. Over the L's own core of 72,474 um2 the same cells
+and macros give 52.3%.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts.tcl : lane clock tree, timing and hold repair
+# cts.tcl : clock tree, timing and hold repair
 # ==============================================================================
 
 source flow/load.tcl
@@ -9,7 +9,7 @@ source flow/load.tcl
 # ------------------------------------------------------------------------------
 define_corners SS FF
 foreach corner {SS FF} {
-  foreach lib [concat [kit_libs $corner] [macro_libs [stage_setting MACROS]]] {
+  foreach lib [concat [kit_libs $corner] [macro_libs [stage_setting MACROS]] [stage_setting BLOCK_LIBS_$corner]] {
     read_liberty -corner $corner $lib
   }
 }
@@ -37,10 +37,21 @@ set_routing_layers -signal [stage_setting SIGNAL_LAYERS M2-M6] -clock [stage_set
 # The tree builder would put both SRAMs on a macro tree of their own, clocked
 # well ahead of the registers, and every SRAM input would then need hold
 # buffers. Their clock pins leave the net here and join the register tree below.
+# CTS_REGISTER_TREE_MACROS narrows this to some masters (every macro by
+# default). A hardened block left out stays a sink of the tree, which balances
+# it by the clock insertion delay of its timing view.
 set block [ord::get_db_block]
+set register_tree_macros [stage_setting CTS_REGISTER_TREE_MACROS *]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set on_register_tree 0
+  foreach pattern $register_tree_macros {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set on_register_tree 1
+    }
+  }
+  if {!$on_register_tree} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# finish.tcl : lane fill, final database, netlist and parasitics
+# finish.tcl : fill, final database, netlist and parasitics
 # ==============================================================================
 
 source flow/load.tcl
@@ -9,7 +9,7 @@ source flow/load.tcl
 # ------------------------------------------------------------------------------
 define_corners SS TT FF
 foreach corner {SS TT FF} {
-  foreach lib [concat [kit_libs $corner] [macro_libs [stage_setting MACROS]]] {
+  foreach lib [concat [kit_libs $corner] [macro_libs [stage_setting MACROS]] [stage_setting BLOCK_LIBS_$corner]] {
     read_liberty -corner $corner $lib
   }
 }

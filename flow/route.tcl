@@ -1,5 +1,5 @@
 # ==============================================================================
-# route.tcl : lane global and detailed routing
+# route.tcl : global and detailed routing
 # ==============================================================================
 
 source flow/load.tcl
@@ -9,7 +9,7 @@ source flow/load.tcl
 # ------------------------------------------------------------------------------
 define_corners SS FF
 foreach corner {SS FF} {
-  foreach lib [concat [kit_libs $corner] [macro_libs [stage_setting MACROS]]] {
+  foreach lib [concat [kit_libs $corner] [macro_libs [stage_setting MACROS]] [stage_setting BLOCK_LIBS_$corner]] {
     read_liberty -corner $corner $lib
   }
 }

@@ -34,27 +34,83 @@ def read_libraries(gds_paths):
     return libraries
 
 
-def merge(layout, top, libraries, black_boxes):
-    children = set(top.called_cells())
-    drawn, empty, missing = 0, [], []
-    for index in sorted(children):
-        cell = layout.cell(index)
-        if not cell.is_ghost_cell():
-            continue
-        source = None
-        for path, library in libraries:
-            if library.has_cell(cell.name):
-                source = library.cell(cell.name)
-                break
-        if source is not None:
-            cell.copy_tree(source)
-            drawn += 1
-        elif any(fnmatch.fnmatch(cell.name, pattern) for pattern in black_boxes):
-            empty.append(cell.name)
+def find_source(libraries, name):
+    for path, library in libraries:
+        if library.has_cell(name):
+            return library.cell(name)
+    return None
+
+
+def flat_shapes(cell):
+    layout = cell.layout()
+    shapes = {}
+    for index in layout.layer_indexes():
+        region = db.Region(cell.begin_shapes_rec(index))
+        if not region.is_empty():
+            info = layout.get_info(index)
+            shapes[(info.layer, info.datatype)] = region
+    return shapes
+
+
+def same_drawing(cell, other):
+    if cell.layout().dbu != other.layout().dbu:
+        return False
+    shapes, other_shapes = flat_shapes(cell), flat_shapes(other)
+    if shapes.keys() != other_shapes.keys():
+        return False
+    return all((shapes[key] ^ other_shapes[key]).is_empty() for key in shapes)
+
+
+# A hardened block's GDS holds its own cells. Its instances of library cells
+# are joined by name to those of the merged layout, so that a kit cell used
+# both in the block and at the top is one cell in the stream. A via of the
+# block's own routing may share its name with a different via of the DEF. The
+# block keeps the name, as its own GDS has it, and the DEF's via is renamed.
+def draw(layout, cell, source, library_cells):
+    cell.copy_shapes(source)
+    children = {}
+    for index in source.each_child_cell():
+        child_source = source.layout().cell(index)
+        name = child_source.name
+        if not layout.has_cell(name):
+            child = layout.create_cell(name)
+            child.ghost_cell = True
+        elif layout.cell(name).is_ghost_cell() or name in library_cells:
+            child = layout.cell(name)
+        elif same_drawing(layout.cell(name), child_source):
+            child = layout.cell(name)
         else:
-            missing.append(cell.name)
-        cell.ghost_cell = False
-    return drawn, empty, missing
+            clash = layout.cell(name)
+            clash.name = layout.unique_cell_name(name)
+            child = layout.create_cell(name)
+            child.copy_tree(child_source)
+        children[index] = child.cell_index()
+    for instance in source.each_inst():
+        array = instance.dcell_inst
+        array.cell_index = children[instance.cell_index]
+        cell.insert(array)
+
+
+def merge(layout, top, libraries, black_boxes):
+    drawn, empty, missing = set(), [], []
+    pending = True
+    while pending:
+        pending = False
+        for index in sorted(top.called_cells()):
+            cell = layout.cell(index)
+            if not cell.is_ghost_cell():
+                continue
+            pending = True
+            source = find_source(libraries, cell.name)
+            if source is not None:
+                draw(layout, cell, source, drawn)
+                drawn.add(cell.name)
+            elif any(fnmatch.fnmatch(cell.name, pattern) for pattern in black_boxes):
+                empty.append(cell.name)
+            else:
+                missing.append(cell.name)
+            cell.ghost_cell = False
+    return len(drawn), empty, missing
 
 
 def main():

@@ -1,0 +1,117 @@
+# ==============================================================================
+# top_back.mk : top clock tree, routing, GDS and sign-off
+# ==============================================================================
+
+ifndef SYNTHESIZE
+include tools/tools.mk
+endif
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+# The lane's timing view of each corner sits beside its slow one, which
+# placement already reads.
+TOP_LANE_LIBS  = $(foreach corner,SS TT FF,BLOCK_LIBS_$(corner)=$(wildcard $(LANE_VIEWS)/vac_lane_$(corner).lib))
+TOP_LANE_VIEWS = $(wildcard $(LANE_VIEWS)/vac_lane_*.lib)
+TOP_LANE_GDS   = $(LANE_VIEWS)/vac_lane.gds
+TOP_FLAVOURS   = R L SL
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The staging banks join the register tree. The lanes stay sinks of the tree,
+# which clocks each lane's pin earlier than the top's registers by the lane's
+# own insertion delay, as its timing views give it.
+TOP_CTS_OPTIONS ?= $(wildcard tools/top_cts.tcl)
+
+TOP_CTS_ENV = \
+  CLOCK_PORT=clk \
+  CTS_OPTIONS=$(TOP_CTS_OPTIONS) \
+  CTS_REGISTER_TREE_MACROS="fakeram*" \
+  CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_SRAM_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+  CTS_CLUSTER_SIZE=12 \
+  CTS_CLUSTER_DIAMETER=20
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The hold margin covers the few picoseconds by which flat timing reads hold
+# worse than the lane's views do.
+TOP_REPAIR_ENV = \
+  SETUP_MARGIN=10 \
+  HOLD_MARGIN=10 \
+  HOLD_BUFFER_PERCENT=30
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+TOP_ROUTE_ENV = \
+  ROUTE_ADJUSTMENT=0.25 \
+  DETAIL_ROUTE_ITERATIONS=64 \
+  FILL_CELLS="$(foreach flavour,$(TOP_FLAVOURS),FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))"
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The lane's GDS holds its own cells, so it is read ahead of the kit's. The
+# staging banks and the lane's SRAMs have no GDS and stay empty black boxes.
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach flavour,$(TOP_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+           $(abspath $(LANE_LEF))
+TOP_GDS  = $(TOP_LANE_GDS) \
+           $(foreach flavour,$(TOP_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# ------------------------------------------------------------------------------
+# Rules
+# ------------------------------------------------------------------------------
+.PHONY: top-cts top-route top-final top-gds top-image top-signoff
+
+top-cts:   $(TOP)/cts.odb $(TOP_REPORTS)/clock.txt
+top-route: $(TOP)/routed.odb
+top-final: $(TOP)/final.odb
+top-gds:   $(TOP)/final.gds
+top-image: $(TOP)/final.png
+
+$(TOP)/cts.odb: $(TOP)/placed.odb flow/cts.tcl flow/top_back.mk $(TOP_SDC) $(TOP_CTS_OPTIONS) $(TOP_LANE_VIEWS)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_CTS_ENV) $(TOP_REPAIR_ENV) IN_DB=$< OUT_DB=$@ \
+	  $(LAYOUT) flow/cts.tcl > $(TOP_LOGS)/cts.log 2>&1
+
+$(TOP_REPORTS)/clock.txt: $(TOP)/cts.odb flow/top_clock.tcl
+	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) SDC="$(TOP_REPORT_SDC)" IN_DB=$< \
+	  $(LAYOUT) flow/top_clock.tcl > $(TOP_LOGS)/clock.log 2>&1 || { cat $(TOP_LOGS)/clock.log; exit 1; }
+	grep -E '^(SS|FF) |latency|skew' $(TOP_LOGS)/clock.log > $@
+
+$(TOP)/routed.odb: $(TOP)/cts.odb flow/route.tcl
+	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) IN_DB=$< OUT_DB=$@ \
+	  GLOBAL_ROUTE_DB=$(TOP)/global_route.odb GUIDE=$(TOP)/global_route.guide \
+	  $(LAYOUT) flow/route.tcl > $(TOP_LOGS)/route.log 2>&1
+
+# The final reports time the functional mode.
+$(TOP)/final.odb: $(TOP)/routed.odb flow/finish.tcl $(TOP_LANE_VIEWS)
+	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_ROUTE_ENV) SDC="$(TOP_REPORT_SDC)" IN_DB=$< OUT_DB=$@ \
+	  $(LAYOUT) flow/finish.tcl > $(TOP_LOGS)/final.log 2>&1
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP_LANE_GDS) scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $< \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(TOP_GDS),--gds $(gds)) \
+	  --black-box 'fakeram*' --output $@ > $(TOP_LOGS)/gds.log 2>&1
+
+$(TOP)/final.png: $(TOP)/final.def flow/top_image.tcl
+	TOP_CELL_LEFS="$(foreach flavour,$(TOP_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)" \
+	TOP_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(abspath $(LANE_LEF))" \
+	TOP_IMAGE_DEF=$(abspath $<) TOP_IMAGE_PNG=$(abspath $@) TOP_IMAGE_RESOLUTION=0.2 \
+	  $(PICTURE) flow/top_image.tcl > $(TOP_LOGS)/final_image.log 2>&1
+
+# The levels check reads the lane's own run under build/signoff/vac_lane, so
+# the lane is signed off first. The whole run takes over 20 minutes and tens
+# of GB, so it runs alone.
+top-signoff: $(TOP)/final.def $(TOP)/final.gds
+	$(SIGNOFF) run -j $(THREADS) signoff/vac_top.toml -D lane_views=$(LANE_VIEWS) --out build/signoff/vac_top
