@@ -357,6 +357,14 @@ module vac_lane #(
   always_ff @(posedge clk)
     mbist_start_q <= mbist_start;
 
+  // mbist_mode is registered here as well, because it crosses the top on a
+  // long wire and would otherwise reach the SRAM select of every address
+  // and data pin in the same cycle. It changes only in reset.
+  logic mbist_mode_q;
+
+  always_ff @(posedge clk)
+    mbist_mode_q <= mbist_mode;
+
   vac_mbist #(
     .ADDR_WIDTH (8),
     .WIDTH_A    (RECORD_BITS),
@@ -364,7 +372,7 @@ module vac_lane #(
   ) u_mbist (
     .clk        (clk),
     .rst_n      (lane_rst_n),
-    .enable     (mbist_mode),
+    .enable     (mbist_mode_q),
     .start      (mbist_start_q),
     .done       (bist_done),
     .fail       (bist_fail),
@@ -393,7 +401,7 @@ module vac_lane #(
     .addr       (window_address),
     .wdata      (fetch_record),
     .rdata      (window_rdata),
-    .bist_sel   (mbist_mode),
+    .bist_sel   (mbist_mode_q),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
@@ -407,7 +415,7 @@ module vac_lane #(
     .addr       (head_address),
     .wdata      (head_wdata),
     .rdata      (head_rdata),
-    .bist_sel   (mbist_mode),
+    .bist_sel   (mbist_mode_q),
     .bist_ce    (bist_ce),
     .bist_we    (bist_we),
     .bist_addr  (bist_address),
