@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/lane.mk
 include flow/lane_back.mk
 include flow/top.mk
+include flow/top_back.mk
+include flow/checks.mk
 
 SIGNOFF   ?= signoff
 PYTHON    ?= python3
@@ -60,9 +62,13 @@ test: ci
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
+# Every level from RTL to GDS, each level's whole sign-off, then the
+# project's own checks on the routed design
 signoff: lane-signoff
+	$(MAKE) top-signoff
+	$(MAKE) own-checks
 
-handoff: lane-views
+handoff: lane-views top-gds
 
 clean:
 	rm -rf build/vac_lane build/vac_top build/bench build/unit build/checks

@@ -45,20 +45,23 @@ Taps and end caps                  230 um2           as above, 7,892 cells
 Clock tree and hold repair         100 um2           allowance
 Top cells, routed (estimate)       3,264 um2         sum of the four rows above
 Core of the L, required            72,297 um2        (4 x 7,805 + 2 x 1,556 + 3,264) / 0.52
-Core of the L, as built            72,474 um2        derived below
-Utilization, placed                51.7%             ``make top-check``
-Utilization, routed (estimate)     51.9%             required over built core
+Core of the L, as built            73,485 um2        derived below
+Utilization, placed                51.2%             ``make top-check``
+Utilization, routed                see section 9     ``make check-targets``
 =================================  ================  ==================================
 
 The core of an L with a bounding box of side :math:`S` and a core margin
 :math:`m` is :math:`(S/2 - 2m)(3S/2 - 2m)`. With :math:`m` = 1.08 um (four
-rows) the required core gives :math:`S` = 313.36 um. The side is rounded up
-to 313.74 um, a multiple of 0.54 um, so that both arms of the L hold a whole
-number of rows and sites. The die is the polygon (0, 0), (313.74, 0),
-(313.74, 156.87), (156.87, 156.87), (156.87, 313.74), (0, 313.74), and the
+rows) the required core gives :math:`S` = 313.36 um, and the first outline
+used 313.74 um. The routed top then read 52.6% over the L, because repair
+added about 4,200 buffers on the nets into and over the lanes, far more
+than the allowance. The side was therefore raised to 315.90 um, a multiple
+of 0.54 um, so that both arms of the L hold a whole number of rows and sites.
+That gives a core of 73,485 um2. The die is the polygon (0, 0), (315.90, 0),
+(315.90, 157.95), (157.95, 157.95), (157.95, 315.90), (0, 315.90), and the
 core lies 1.08 um inside it on every edge, the notch edges included. The
-lane's outline is not yet frozen, and the top's side is derived again from
-this table when it is.
+lane origins stay on their 8.64 um grid, so lanes 0 and 1 stand 5.9 um below
+the north core edge, and that strip holds rows of the top.
 
 2. Placement of lanes and units
 ===============================
@@ -77,13 +80,13 @@ Instance               Lower left          Orient  Rule
 =====================  ==================  ======  =========================================
 ``u_lane0``            1.728, 198.72       R0      against the north and west core edges
 ``u_lane1``            82.944, 198.72      R0      one channel east of ``u_lane0``
-``u_lane2``            158.976, 43.2       R0      one channel west of ``u_lane3``
-``u_lane3``            240.192, 43.2       R0      against the notch and the east core edge
-West staging bank      51.462, 11.88       MY      pins east, toward the packer
-East staging bank      117.126, 11.88      R0      pins west, toward the packer
+``u_lane2``            162.432, 43.2       R0      one channel west of ``u_lane3``
+``u_lane3``            243.648, 43.2       R0      against the notch and the east core edge
+West staging bank      52.542, 12.96       MY      pins east, toward the packer
+East staging bank      118.206, 12.96      R0      pins west, toward the packer
 =====================  ==================  ======  =========================================
 
-The banks stand 10.8 um above the south core edge with 32.4 um between them.
+The banks stand 11.88 um above the south core edge, on the M4 track grid of their pins, with 32.4 um between them.
 Their signal pins lie on the west edge of the master, so the west bank is
 mirrored and both pin edges face the gap, where the packer and the staging
 control are placed. The pair sits at the east end of the south-west quarter,

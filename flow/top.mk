@@ -29,12 +29,12 @@ TOP_SCRIPTS     := flow/kit.tcl flow/load.tcl
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export TOP_OUTLINE_UM             = 313.74
+export TOP_OUTLINE_UM             = 315.90
 export TOP_CORE_MARGIN_UM         = 1.08
 export TOP_LANE_CHANNEL_UM        = 10.368
 export TOP_MACRO_HALO_UM          = 1.08
 export TOP_BANK_GAP_UM            = 32.4
-export TOP_BANK_SOUTH_UM          = 10.8
+export TOP_BANK_SOUTH_UM          = 11.88
 export TOP_BANK_EAST_UM           = 5.4
 export TOP_BANK_PIN_CLEARANCE_UM  = 3.24
 

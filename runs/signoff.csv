@@ -5,15 +5,15 @@ vac_lane,bench_output_limited_records,0
 vac_lane,bench_records_per_cycle,2
 vac_lane,bench_window_end_ns,3261
 vac_lane,bench_window_start_ns,438.6
-vac_lane,cell_area_um2,2190.79
+vac_lane,cell_area_um2,2204.67
 vac_lane,core_area_um2,7418.3
 vac_lane,die_area_um2,7804.62
 vac_lane,excepted_endpoints,0
 vac_lane,exceptions,9
-vac_lane,hold_slack_ns,0.007093
+vac_lane,hold_slack_ns,0.007465
 vac_lane,period_ns,1.176
-vac_lane,power_mw,15.1989
-vac_lane,setup_slack_ns,0.190304
-vac_lane,synth_cells,9216
-vac_lane,timed_endpoints,24033
-vac_lane,wire_length_um,80640.1
+vac_lane,power_mw,15.2373
+vac_lane,setup_slack_ns,0.202615
+vac_lane,synth_cells,9205
+vac_lane,timed_endpoints,24036
+vac_lane,wire_length_um,80000

@@ -72,68 +72,69 @@ workload = "test=workload"
 # 27 bumps; feed points on every M9 strap of the bump's net under its pad,
 # at the pad's centre line and 6 um to either side
 sources.VDD = [
-  ["M9",  36.080,  25.870], ["M9",  36.080,  31.870], ["M9",  36.080,  37.870],
-  ["M9",  30.080,  25.870], ["M9",  30.080,  31.870], ["M9",  30.080,  37.870],
-  ["M9", 138.080,  25.870], ["M9", 138.080,  31.870], ["M9", 138.080,  37.870],
-  ["M9", 132.080,  25.870], ["M9", 132.080,  31.870], ["M9", 132.080,  37.870],
-  ["M9", 126.080,  25.870], ["M9", 126.080,  31.870], ["M9", 126.080,  37.870],
-  ["M9", 234.080,  25.870], ["M9", 234.080,  31.870], ["M9", 234.080,  37.870],
-  ["M9", 228.080,  25.870], ["M9", 228.080,  31.870], ["M9", 228.080,  37.870],
-  ["M9",  84.080,  75.870], ["M9",  84.080,  81.870], ["M9",  84.080,  87.870],
-  ["M9",  78.080,  75.870], ["M9",  78.080,  81.870], ["M9",  78.080,  87.870],
-  ["M9", 186.080,  75.870], ["M9", 186.080,  81.870], ["M9", 186.080,  87.870],
-  ["M9", 180.080,  75.870], ["M9", 180.080,  81.870], ["M9", 180.080,  87.870],
-  ["M9", 288.080,  75.870], ["M9", 288.080,  81.870], ["M9", 288.080,  87.870],
-  ["M9", 282.080,  75.870], ["M9", 282.080,  81.870], ["M9", 282.080,  87.870],
-  ["M9", 276.080,  75.870], ["M9", 276.080,  81.870], ["M9", 276.080,  87.870],
-  ["M9",  36.080, 125.870], ["M9",  36.080, 131.870], ["M9",  36.080, 137.870],
-  ["M9",  30.080, 125.870], ["M9",  30.080, 131.870], ["M9",  30.080, 137.870],
-  ["M9", 138.080, 125.870], ["M9", 138.080, 131.870], ["M9", 138.080, 137.870],
-  ["M9", 132.080, 125.870], ["M9", 132.080, 131.870], ["M9", 132.080, 137.870],
-  ["M9", 126.080, 125.870], ["M9", 126.080, 131.870], ["M9", 126.080, 137.870],
-  ["M9", 234.080, 125.870], ["M9", 234.080, 131.870], ["M9", 234.080, 137.870],
-  ["M9", 228.080, 125.870], ["M9", 228.080, 131.870], ["M9", 228.080, 137.870],
-  ["M9",  84.080, 175.870], ["M9",  84.080, 181.870], ["M9",  84.080, 187.870],
-  ["M9",  78.080, 175.870], ["M9",  78.080, 181.870], ["M9",  78.080, 187.870],
-  ["M9",  36.080, 225.870], ["M9",  36.080, 231.870], ["M9",  36.080, 237.870],
-  ["M9",  30.080, 225.870], ["M9",  30.080, 231.870], ["M9",  30.080, 237.870],
-  ["M9", 138.080, 225.870], ["M9", 138.080, 231.870], ["M9", 138.080, 237.870],
-  ["M9", 132.080, 225.870], ["M9", 132.080, 231.870], ["M9", 132.080, 237.870],
-  ["M9", 126.080, 225.870], ["M9", 126.080, 231.870], ["M9", 126.080, 237.870],
-  ["M9",  84.080, 275.870], ["M9",  84.080, 281.870], ["M9",  84.080, 287.870],
-  ["M9",  78.080, 275.870], ["M9",  78.080, 281.870], ["M9",  78.080, 287.870],
+  ["M9",  36.080,  26.950], ["M9",  36.080,  32.950], ["M9",  36.080,  38.950],
+  ["M9",  30.080,  26.950], ["M9",  30.080,  32.950], ["M9",  30.080,  38.950],
+  ["M9", 138.080,  26.950], ["M9", 138.080,  32.950], ["M9", 138.080,  38.950],
+  ["M9", 132.080,  26.950], ["M9", 132.080,  32.950], ["M9", 132.080,  38.950],
+  ["M9", 126.080,  26.950], ["M9", 126.080,  32.950], ["M9", 126.080,  38.950],
+  ["M9", 234.080,  26.950], ["M9", 234.080,  32.950], ["M9", 234.080,  38.950],
+  ["M9", 228.080,  26.950], ["M9", 228.080,  32.950], ["M9", 228.080,  38.950],
+  ["M9",  84.080,  76.950], ["M9",  84.080,  82.950], ["M9",  84.080,  88.950],
+  ["M9",  78.080,  76.950], ["M9",  78.080,  82.950], ["M9",  78.080,  88.950],
+  ["M9", 186.080,  76.950], ["M9", 186.080,  82.950], ["M9", 186.080,  88.950],
+  ["M9", 180.080,  76.950], ["M9", 180.080,  82.950], ["M9", 180.080,  88.950],
+  ["M9", 288.080,  76.950], ["M9", 288.080,  82.950], ["M9", 288.080,  88.950],
+  ["M9", 282.080,  76.950], ["M9", 282.080,  82.950], ["M9", 282.080,  88.950],
+  ["M9", 276.080,  76.950], ["M9", 276.080,  82.950], ["M9", 276.080,  88.950],
+  ["M9",  36.080, 126.950], ["M9",  36.080, 132.950], ["M9",  36.080, 138.950],
+  ["M9",  30.080, 126.950], ["M9",  30.080, 132.950], ["M9",  30.080, 138.950],
+  ["M9", 138.080, 126.950], ["M9", 138.080, 132.950], ["M9", 138.080, 138.950],
+  ["M9", 132.080, 126.950], ["M9", 132.080, 132.950], ["M9", 132.080, 138.950],
+  ["M9", 126.080, 126.950], ["M9", 126.080, 132.950], ["M9", 126.080, 138.950],
+  ["M9", 234.080, 126.950], ["M9", 234.080, 132.950], ["M9", 234.080, 138.950],
+  ["M9", 228.080, 126.950], ["M9", 228.080, 132.950], ["M9", 228.080, 138.950],
+  ["M9",  84.080, 176.950], ["M9",  84.080, 182.950], ["M9",  84.080, 188.950],
+  ["M9",  78.080, 176.950], ["M9",  78.080, 182.950], ["M9",  78.080, 188.950],
+  ["M9",  36.080, 226.950], ["M9",  36.080, 232.950], ["M9",  36.080, 238.950],
+  ["M9",  30.080, 226.950], ["M9",  30.080, 232.950], ["M9",  30.080, 238.950],
+  ["M9", 138.080, 226.950], ["M9", 138.080, 232.950], ["M9", 138.080, 238.950],
+  ["M9", 132.080, 226.950], ["M9", 132.080, 232.950], ["M9", 132.080, 238.950],
+  ["M9", 126.080, 226.950], ["M9", 126.080, 232.950], ["M9", 126.080, 238.950],
+  ["M9",  84.080, 276.950], ["M9",  84.080, 282.950], ["M9",  84.080, 288.950],
+  ["M9",  78.080, 276.950], ["M9",  78.080, 282.950], ["M9",  78.080, 288.950],
 ]
 sources.VSS = [
-  ["M9",  87.080,  25.870], ["M9",  87.080,  31.870], ["M9",  87.080,  37.870],
-  ["M9",  81.080,  25.870], ["M9",  81.080,  31.870], ["M9",  81.080,  37.870],
-  ["M9",  75.080,  25.870], ["M9",  75.080,  31.870], ["M9",  75.080,  37.870],
-  ["M9", 183.080,  25.870], ["M9", 183.080,  31.870], ["M9", 183.080,  37.870],
-  ["M9", 177.080,  25.870], ["M9", 177.080,  31.870], ["M9", 177.080,  37.870],
-  ["M9", 285.080,  25.870], ["M9", 285.080,  31.870], ["M9", 285.080,  37.870],
-  ["M9", 279.080,  25.870], ["M9", 279.080,  31.870], ["M9", 279.080,  37.870],
-  ["M9",  33.080,  75.870], ["M9",  33.080,  81.870], ["M9",  33.080,  87.870],
-  ["M9",  27.080,  75.870], ["M9",  27.080,  81.870], ["M9",  27.080,  87.870],
-  ["M9", 135.080,  75.870], ["M9", 135.080,  81.870], ["M9", 135.080,  87.870],
-  ["M9", 129.080,  75.870], ["M9", 129.080,  81.870], ["M9", 129.080,  87.870],
-  ["M9", 237.080,  75.870], ["M9", 237.080,  81.870], ["M9", 237.080,  87.870],
-  ["M9", 231.080,  75.870], ["M9", 231.080,  81.870], ["M9", 231.080,  87.870],
-  ["M9", 225.080,  75.870], ["M9", 225.080,  81.870], ["M9", 225.080,  87.870],
-  ["M9",  87.080, 125.870], ["M9",  87.080, 131.870], ["M9",  87.080, 137.870],
-  ["M9",  81.080, 125.870], ["M9",  81.080, 131.870], ["M9",  81.080, 137.870],
-  ["M9",  75.080, 125.870], ["M9",  75.080, 131.870], ["M9",  75.080, 137.870],
-  ["M9", 183.080, 125.870], ["M9", 183.080, 131.870], ["M9", 183.080, 137.870],
-  ["M9", 177.080, 125.870], ["M9", 177.080, 131.870], ["M9", 177.080, 137.870],
-  ["M9", 285.080, 125.870], ["M9", 285.080, 131.870], ["M9", 285.080, 137.870],
-  ["M9", 279.080, 125.870], ["M9", 279.080, 131.870], ["M9", 279.080, 137.870],
-  ["M9",  33.080, 175.870], ["M9",  33.080, 181.870], ["M9",  33.080, 187.870],
-  ["M9",  27.080, 175.870], ["M9",  27.080, 181.870], ["M9",  27.080, 187.870],
-  ["M9", 135.080, 175.870], ["M9", 135.080, 181.870], ["M9", 135.080, 187.870],
-  ["M9", 129.080, 175.870], ["M9", 129.080, 181.870], ["M9", 129.080, 187.870],
-  ["M9",  87.080, 225.870], ["M9",  87.080, 231.870], ["M9",  87.080, 237.870],
-  ["M9",  81.080, 225.870], ["M9",  81.080, 231.870], ["M9",  81.080, 237.870],
-  ["M9",  75.080, 225.870], ["M9",  75.080, 231.870], ["M9",  75.080, 237.870],
-  ["M9",  33.080, 275.870], ["M9",  33.080, 281.870], ["M9",  33.080, 287.870],
-  ["M9",  27.080, 275.870], ["M9",  27.080, 281.870], ["M9",  27.080, 287.870],
-  ["M9", 135.080, 275.870], ["M9", 135.080, 281.870], ["M9", 135.080, 287.870],
-  ["M9", 129.080, 275.870], ["M9", 129.080, 281.870], ["M9", 129.080, 287.870],
+  ["M9",  87.080,  26.950], ["M9",  87.080,  32.950], ["M9",  87.080,  38.950],
+  ["M9",  81.080,  26.950], ["M9",  81.080,  32.950], ["M9",  81.080,  38.950],
+  ["M9", 189.080,  26.950], ["M9", 189.080,  32.950], ["M9", 189.080,  38.950],
+  ["M9", 183.080,  26.950], ["M9", 183.080,  32.950], ["M9", 183.080,  38.950],
+  ["M9", 177.080,  26.950], ["M9", 177.080,  32.950], ["M9", 177.080,  38.950],
+  ["M9", 285.080,  26.950], ["M9", 285.080,  32.950], ["M9", 285.080,  38.950],
+  ["M9", 279.080,  26.950], ["M9", 279.080,  32.950], ["M9", 279.080,  38.950],
+  ["M9",  39.080,  76.950], ["M9",  39.080,  82.950], ["M9",  39.080,  88.950],
+  ["M9",  33.080,  76.950], ["M9",  33.080,  82.950], ["M9",  33.080,  88.950],
+  ["M9",  27.080,  76.950], ["M9",  27.080,  82.950], ["M9",  27.080,  88.950],
+  ["M9", 135.080,  76.950], ["M9", 135.080,  82.950], ["M9", 135.080,  88.950],
+  ["M9", 129.080,  76.950], ["M9", 129.080,  82.950], ["M9", 129.080,  88.950],
+  ["M9", 237.080,  76.950], ["M9", 237.080,  82.950], ["M9", 237.080,  88.950],
+  ["M9", 231.080,  76.950], ["M9", 231.080,  82.950], ["M9", 231.080,  88.950],
+  ["M9",  87.080, 126.950], ["M9",  87.080, 132.950], ["M9",  87.080, 138.950],
+  ["M9",  81.080, 126.950], ["M9",  81.080, 132.950], ["M9",  81.080, 138.950],
+  ["M9", 189.080, 126.950], ["M9", 189.080, 132.950], ["M9", 189.080, 138.950],
+  ["M9", 183.080, 126.950], ["M9", 183.080, 132.950], ["M9", 183.080, 138.950],
+  ["M9", 177.080, 126.950], ["M9", 177.080, 132.950], ["M9", 177.080, 138.950],
+  ["M9", 285.080, 126.950], ["M9", 285.080, 132.950], ["M9", 285.080, 138.950],
+  ["M9", 279.080, 126.950], ["M9", 279.080, 132.950], ["M9", 279.080, 138.950],
+  ["M9",  39.080, 176.950], ["M9",  39.080, 182.950], ["M9",  39.080, 188.950],
+  ["M9",  33.080, 176.950], ["M9",  33.080, 182.950], ["M9",  33.080, 188.950],
+  ["M9",  27.080, 176.950], ["M9",  27.080, 182.950], ["M9",  27.080, 188.950],
+  ["M9", 135.080, 176.950], ["M9", 135.080, 182.950], ["M9", 135.080, 188.950],
+  ["M9", 129.080, 176.950], ["M9", 129.080, 182.950], ["M9", 129.080, 188.950],
+  ["M9",  87.080, 226.950], ["M9",  87.080, 232.950], ["M9",  87.080, 238.950],
+  ["M9",  81.080, 226.950], ["M9",  81.080, 232.950], ["M9",  81.080, 238.950],
+  ["M9",  39.080, 276.950], ["M9",  39.080, 282.950], ["M9",  39.080, 288.950],
+  ["M9",  33.080, 276.950], ["M9",  33.080, 282.950], ["M9",  33.080, 288.950],
+  ["M9",  27.080, 276.950], ["M9",  27.080, 282.950], ["M9",  27.080, 288.950],
+  ["M9", 135.080, 276.950], ["M9", 135.080, 282.950], ["M9", 135.080, 288.950],
+  ["M9", 129.080, 276.950], ["M9", 129.080, 282.950], ["M9", 129.080, 288.950],
 ]
