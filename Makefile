@@ -51,9 +51,12 @@ lane-ci: lane-placed lane-check lane-equiv
 
 # The top is placed against an abstract of the placed lane, which needs no
 # routed lane, so paths into the lanes go untimed here.
+TOP_CI := build/vac_top_ci
+
 top-ci: lane-placed
-	$(MAKE) $(foreach corner,SS TT FF,$(TOP)/lane_placed/vac_lane_$(corner).lib) $(TOP)/lane_placed/vac_lane.lef
-	$(MAKE) LANE_VIEWS=$(TOP)/lane_placed top-placed top-check top-early
+	$(MAKE) TOP=$(TOP_CI) $(foreach corner,SS TT FF,$(TOP_CI)/lane_placed/vac_lane_$(corner).lib) \
+	  $(TOP_CI)/lane_placed/vac_lane.lef
+	$(MAKE) TOP=$(TOP_CI) LANE_VIEWS=$(TOP_CI)/lane_placed top-placed top-check top-early
 
 ci: model-test unit bench bench-signoff lane-ci top-ci
 
@@ -71,7 +74,7 @@ signoff: lane-signoff
 handoff: lane-views top-gds
 
 clean:
-	rm -rf build/vac_lane build/vac_top build/bench build/unit build/checks
+	rm -rf build/vac_lane build/vac_top build/vac_top_ci build/bench build/unit build/checks build/signoff
 
 # -----------------------------------------------------------------------------
 # README picture

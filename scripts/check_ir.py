@@ -79,7 +79,7 @@ def read_level(name, report_path, def_path):
     if abs(worst - figures["ir_drop_mv"]) > FIGURE_TOLERANCE_MV:
         raise CheckError(f"{report_path.parent / 'ir'}: worst drop {worst:.3f} mV, but the report gives "
                          f"{figures['ir_drop_mv']:.3f} mV")
-    return {"supply": supply, "nets": nets, "report": report_path}
+    return {"supply": supply, "nets": nets, "report": report_path, "figures": figures}
 
 
 # ------------------------------------------------------------------------------
@@ -184,6 +184,18 @@ def main():
         turned = [name for name, c in instances.items() if c["orient"] != "N"]
         if turned:
             raise CheckError(f"{arguments.top_def}: {', '.join(turned)} not at R0, which the map assumes")
+
+        # The top's grid must carry every lane's own workload power; a lane
+        # that draws nothing there would hide a weak grid.
+        lane_mw = lane["figures"].get("power_mw")
+        macro_mw = top["figures"].get("macro_power_mw")
+        if not lane_mw or macro_mw is None:
+            raise CheckError("the reports give no power_mw for the lane or macro_power_mw for the top")
+        needed = len(instances) * lane_mw
+        print(f"lane load at the top: {macro_mw:.2f} mW of macros, {len(instances)} lanes of {lane_mw:.2f} mW")
+        if macro_mw < 0.99 * needed:
+            failures.append(f"the top's macros draw {macro_mw:.2f} mW, less than "
+                            f"{len(instances)} lanes at {lane_mw:.2f} mW")
     except CheckError as error:
         print(f"check_ir: ERROR {error}")
         return 2
