@@ -69,7 +69,7 @@ test: ci
 # project's own checks on the routed design
 signoff: lane-signoff
 	$(MAKE) top-signoff
-	$(MAKE) own-checks
+	$(MAKE) own-checks check-drc-blackbox
 
 handoff: lane-views top-gds
 
@@ -87,3 +87,11 @@ doc/images/vac_top.png: $(README_DEF) flow/top_image.tcl
 	TOP_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(abspath $(LANE_LEF))" \
 	TOP_IMAGE_DEF=$(abspath $<) TOP_IMAGE_PNG=$(abspath $@) TOP_IMAGE_RESOLUTION=0.5 \
 	  $(PICTURE) flow/top_image.tcl > $(TOP_LOGS)/readme_image.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Stand-in for the top's DRC on the lanes' SRAM pins
+# -----------------------------------------------------------------------------
+check-drc-blackbox:
+	$(PYTHON) scripts/check_drc_blackbox.py build/signoff/vac_top/drc/violations.txt --rule M4.W.3 \
+	  --top-def $(TOP)/final.def --lane-def $(LANE)/final.def \
+	  --sram-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --sram-lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
