@@ -168,33 +168,33 @@ registers.
 7. Results
 ==========
 
-The results on the routed lane (``build/vac_lane``, signed off in run 04)
-and the first routed top (``build/vac_top`` with its sign-off run under
-``build/signoff/vac_top``) are given in the following table.
+The results of the first routed build are kept below as run 05 of the runs
+table records them. The results on the current build (the lane and the top of
+run 06, both with their sign-off runs under ``build/signoff``) are given in
+the following table.
 
 =======================  =======  ==============================================================
-Check                    Result   Figures
+Check                    Result   Figures (run 06)
 =======================  =======  ==============================================================
-``check-scan-lane``      PASS     chains 0 and 1: 1,939 and 1,940 flops, shifted after exactly
-                                  that many cycles, chain 0 inverted and chain 1 true
-``check-scan-top``       PASS     chains 0 to 7 as the lane's, 8 and 9: 2,311 and 2,312 flops
-``check-known-rtl``      PASS     3,646 edges, no unknown output
-``check-known-netlist``  PASS     3,646 edges on the routed netlists, no unknown output
-``check-targets``        FAIL     top utilization 52.62% over 52%; lane 53.61%; channels
-                                  10.368 um; SLVT 0.61% (lane), 2.76% (top), 1.38% (block);
-                                  skew 13.5 ps (lane), 56.4 ps (top); insertion 182.6 ps
-                                  (lane), 361.9 ps (top)
-``check-ir``             PASS     worst 11.57 mV at 1.25 times peak at ``u_lane1`` (VDD: 2.418
-                                  mV in the lane, 6.834 mV at its terminal in the top), against
-                                  21.0 mV
-``check-flat``           FAIL     setup func SS -171.9 ps (TNS -11,087.6 ps), mbist SS -171.4
-                                  ps; hold at least +7.4 ps (FF); scan_shift met
+``check-scan-lane``      PASS     two chains, each shifted after exactly its length
+``check-scan-top``       PASS     all ten chains, 8 and 9 with 2,311 and 2,312 flops
+``check-known-rtl``      PASS     no unknown control output after reset
+``check-known-netlist``  PASS     no unknown control output on the routed netlists
+``check-targets``        FAIL     top utilization 52.03% over 52%; lane 53.80%; channels
+                                  10.368 um; SLVT 0.81% (lane), 5.16% (top), 2.38% (block);
+                                  skew 14.3 ps (lane), 28.9 ps (top); insertion 189.4 ps
+                                  (lane), 337.7 ps (top)
+``check-ir``             PASS     worst 12.28 mV at 1.25 times peak at ``u_lane1`` (VDD),
+                                  against 21.0 mV; the top's macros draw 75.86 mW, four
+                                  lanes of 15.24 mW and the banks
+``check-flat``           PASS     setup func SS +101.2 ps, hold FF +8.3 ps, every mode met
 =======================  =======  ==============================================================
 
-The top's utilization counts 230 um2 of taps, as the definition asks. Without
-them it would read 52.3%.
+The results on the first routed top (run 05) were as follows: top
+utilization 52.62%, flat setup func SS -171.9 ps (TNS -11,087.6 ps) and
+mbist SS -171.4 ps, every other check as above.
 
-The flat setup miss is a path from the top's ``mbist_mode`` register
+The flat setup miss of run 05 was a path from the top's ``mbist_mode`` register
 (``u_test_access``) through 16 buffers and an inverter across the top to
 ``u_lane3``, and through the lane's SRAM wrappers to the address and
 write-data pins of both SRAMs of lane 3 (192 endpoints, a few in lanes 0 and

@@ -12,16 +12,19 @@ ideal), and a dash marks a figure that the stage does not have. The sign-off
 figures of the last passing run of each level stand in ``signoff.csv``,
 which the sign-off command writes.
 
-=====  ========  ===================  =======  =====  ======  =========  =====  ====================
-Run    Level     Stage reached        WNS      TNS    Hold    Overflow   DRC    Area
-=====  ========  ===================  =======  =====  ======  =========  =====  ====================
-01     both      synthesis            met      0      -       -          -      lane 3,405 um2
-02     lane      detailed placement   +126.6   0      +45.0   -          -      core 7,418 um2
-03a    top       detailed placement   +76.9    0      +22.9   -          -      L core 72,474 um2
-03b    top       detailed placement   +94.1    0      +23.0   -          -      L core 72,474 um2
-04a    lane      sign-off, FAIL       +189.5   0      +7.0    0          33     die 7,805 um2
-04b    lane      sign-off, PASS       +190.3   0      +7.1    0          0      die 7,805 um2
-=====  ========  ===================  =======  =====  ======  =========  =====  ====================
+===  =====  ==================  ======  =======  =====  ========  ===  =================
+Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
+===  =====  ==================  ======  =======  =====  ========  ===  =================
+01   both   synthesis           met     0        -      -         -    lane 3,405 um2
+02   lane   detailed placement  +126.6  0        +45.0  -         -    core 7,418 um2
+03a  top    detailed placement  +76.9   0        +22.9  -         -    L core 72,474 um2
+03b  top    detailed placement  +94.1   0        +23.0  -         -    L core 72,474 um2
+04a  lane   sign-off, FAIL      +189.5  0        +7.0   0         33   die 7,805 um2
+04b  lane   sign-off, PASS      +190.3  0        +7.1   0         0    die 7,805 um2
+05   both   flat timing, FAIL   -171.9  -11,088  +7.4   -         -    L core 72,474 um2
+06a  lane   sign-off, PASS      +202.6  0        +7.5   0         0    die 7,805 um2
+06b  top    sign-off, OPEN      +118.6  0        +9.8   0         604  L core 73,485 um2
+===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
 
@@ -30,3 +33,5 @@ The records are:
 * ``03_top_out_ready.rst``: the out_ready path and the three-beat buffer
 * ``04_lane_signoff.rst``: the lane's first sign-off, its three failures and
   the passing run
+* ``05_flat_timing.rst``: the mbist_mode path that only flat timing showed
+* ``06_top_signoff.rst``: the routed top's sign-off and its open items

@@ -9,38 +9,43 @@ double-buffered staging store. The block is implemented in ASAP7 at 850 MHz (1.1
 0.63 V, 100 C, as a lane partition (`vac_lane`, hardened once and placed four times) inside an
 L-shaped top (`vac_top`).
 
-![Placed top: lanes 0 and 1 north-west, lanes 2 and 3 against the notch, staging banks south](doc/images/vac_top.png)
+![Routed top: lanes 0 and 1 north-west, lanes 2 and 3 against the notch, staging banks south](doc/images/vac_top.png)
 
-The picture is the placed top (`make doc/images/vac_top.png`), with the notch of the neighbouring
-block in the north-east quarter.
+The picture is the routed top (`make doc/images/vac_top.png README_DEF=build/vac_top/final.def`),
+with the notch of the neighbouring block in the north-east quarter.
 
 ## Status
 
-The figures below come from commit `8564a31` and the runs recorded in [runs/](runs/index.rst).
+The figures below come from the design at commit `339285e` and the runs recorded in
+[runs/](runs/index.rst) (runs 06a and 06b unless another is named).
 
-- **Closed:** the specification, reference model, RTL and testbench; the lane from RTL to GDS,
-  whose whole sign-off gives SIGNOFF PASS in every mode at SS, TT and FF (run 04b).
-- **Open:** the top after placement (clock tree, routing, GDS merge with the lanes, whole
-  sign-off, bump-fed IR drop); the project's own scan-shift, four-state, flat-timing and
-  IR-map scripts; coverage in CI. The design is not signed off until the top passes.
+- **Closed:** the specification, reference model, RTL, testbench and the project's own checks;
+  the lane from RTL to GDS and views, whose whole sign-off gives SIGNOFF PASS in every mode at
+  SS, TT and FF; the top from RTL to a merged GDS, with 28 of its 29 judged checks passing,
+  levels included; flat timing across the hierarchy in every mode.
+- **Open:** the top's sign-off is SIGNOFF OPEN, so the design is **not signed off**. Two items
+  stand in [signoff/pending](signoff/pending): a DRC rule (M4.W.3) whose 604 markers all lie on
+  the lanes' SRAM pins that the kit ships without layout, which the sign-off command cannot see
+  as black boxes inside the lane's GDS (a `tool:` row; `make check-drc-blackbox` stands in), and
+  the top's utilization of 52.03% over the L against 52%.
 
 The targets of the specification against the measured figures are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.176 ns | lane setup slack +190.3 ps; top placed +94.1 ps (ideal clocks) | 04b, 03b |
-| Hold at FF | 8 ps uncertainty | lane +7.1 ps after it | 04b |
-| Scan shift | 10 ns | lane setup slack +4.64 ns | 04b |
-| Port budgets at the top | input 530 ps, output 590 ps | top placed, routed timing open | 03b |
-| Utilization | lane 54%, top 52% | lane 53.6% routed; top 51.7% placed | 04b, 03b |
-| Channels between lanes | at most 12 um | 10.368 um | floorplan |
-| Layers | lane M1-M6, top M1-M7, M8/M9 power | lane routed on M2-M6; top open | 04b |
-| SLVT share | at most 28% | lane 0.1%, top 0.6% (placed) | 02, 03b |
-| Static IR drop at 1.25 x peak | 3% per rail (0.5% lane + 1.9% top at peak) | lane 0.35% at peak; top open | 04b |
+| Core clock at SS | 1.176 ns | setup slack: lane +202.6 ps, top +118.6 ps, flat +101.2 ps | 06 |
+| Hold at FF | 8 ps uncertainty | lane +7.5 ps, top +9.8 ps, flat +8.3 ps after it | 06 |
+| Scan shift | 10 ns | met at both levels; every chain shifts in simulation | 06 |
+| Port budgets at the top | input 530 ps, output 590 ps | met in the top's sign-off | 06b |
+| Utilization | lane 54%, top 52% | lane 53.8%, top 52.03% (open) | 06 |
+| Channels between lanes | at most 12 um | 10.368 um | 06b |
+| Layers | lane M1-M6, top M1-M7, M8/M9 power | lane M2-M6, top M2-M7 signals, M7-M9 power at the top | 06 |
+| SLVT share | at most 28% | lane 0.8%, top 5.2%, block 2.4% | 06 |
+| Static IR drop at 1.25 x peak | 3% per rail | both levels added: 12.3 mV worst (1.75% of 0.70 V) | 06 |
 | Latency without backpressure | at most 15 cycles | 14 (largest over all bench runs) | bench |
 | Throughput, peak workload | at least 1.99 records per cycle | 2.00 | bench |
-| Synthesized cells | lane 44,000, top 24,000 | lane 9,216, top 11,566 | 01, 04b |
-| Lane SRAM BIST on the final netlist | passes | passes (gate simulation of both BIST runs) | 04b |
+| Synthesized cells | lane 44,000, top 24,000 | lane 9,205, top 11,556 | 06 |
+| BIST on the final netlists | passes | passes at both levels (gate simulation) | 06 |
 
 The lane is far below the 22,000-instance estimate even at the largest token FIFO depth (run 01);
 no logic was added to reach it.
@@ -57,7 +62,10 @@ placement with its stage checks, equivalence of its placed netlist to the RTL, i
 check and early sign-off, and the top through placement against an abstract of the placed lane
 with its floorplan check and early sign-off.
 
-`make lane-signoff` rebuilds the lane from RTL to GDS and views and runs its whole sign-off.
+`make signoff` rebuilds both levels from RTL to GDS, runs each level's whole sign-off and then
+the project's own checks (`make own-checks`): scan shift through every chain, a four-state run
+after reset, routed targets, the IR drop of both levels at 1.25 times peak with a map, and flat
+timing.
 The tools are named in one place, [tools/](tools/README.rst): synthesis, the router, the
 simulator and the equivalence checker, with their versions. The project also needs the installed
 `signoff` command, which is its sign-off, OpenROAD, OpenSTA, Verilator and KLayout, and the
