@@ -33,8 +33,8 @@ bench:
 
 # The lane is tested where it stands, by the top's bench
 bench-signoff:
-	$(SIGNOFF) run signoff/vac_lane.toml --only lock,design,bench,mutants --out $(CHECKS)/lane_bench
-	$(SIGNOFF) run signoff/vac_top.toml --only lock,design,bench,mutants --out $(CHECKS)/top_bench
+	$(SIGNOFF) run signoff/vac_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/lane_bench
+	$(SIGNOFF) run signoff/vac_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/top_bench
 
 # -----------------------------------------------------------------------------
 # Placement checks

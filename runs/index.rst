@@ -35,3 +35,5 @@ The records are:
   the passing run
 * ``05_flat_timing.rst``: the mbist_mode path that only flat timing showed
 * ``06_top_signoff.rst``: the routed top's sign-off and its open items
+* ``07_rtl_freeze.rst``: RTL freeze, routed areas and the outline for the
+  next pass

@@ -16,6 +16,9 @@ with the notch of the neighbouring block in the north-east quarter.
 
 ## Status
 
+The RTL is frozen at commit `42ba299` (run 07). Later RTL changes need a reason from a report,
+a review or a failing test.
+
 The figures below come from the design at commit `339285e` and the runs recorded in
 [runs/](runs/index.rst) (runs 06a and 06b unless another is named).
 
@@ -57,7 +60,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's own test, the unit benches, the testbench in Verilator, the sign-off
-command's `lock`, `design`, `bench` and `mutants` checks at both levels, the lane through
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the lane through
 placement with its stage checks, equivalence of its placed netlist to the RTL, its floorplan
 check and early sign-off, and the top through placement against an abstract of the placed lane
 with its floorplan check and early sign-off.
