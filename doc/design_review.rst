@@ -93,7 +93,8 @@ following table.
      - Medium
      - Utilization is measured on the routed design, and the outline is
        derived from the first full pass and fixed at RTL freeze.
-     - Utilization check of the flow, open: first full pass
+     - ``make check-targets`` on the routed design (lane 53.8%, top 52.03%,
+       open, run 06)
    * - R10
      - ``in_ready`` must be a register, but the stream IDs that decide
        whether a beat can be taken arrive late in the cycle.
@@ -114,8 +115,8 @@ following table.
        drop at the top missed the current drawn by four lanes.
      - High
      - The top grid is loaded with each lane's power from the lane's own
-       workload run, and the run fails if a lane draws zero.
-     - The flow, open: first full pass
+       workload run, and the project's IR check fails if a lane draws zero.
+     - Top sign-off ir (each lane at 15.24 mW) and ``make check-ir``, run 06
    * - R13
      - A stream of 5-word literals on four lanes brings two tokens per cycle
        that cannot share a beat, so tokens queue in the packer and latency
@@ -135,6 +136,13 @@ following table.
        without counting on a transfer, so ``out_ready`` acts on the buffer
        alone. D stays 3.
      - ``+test=stalls``, ``+test=workload``, placed top timing
+   * - R15
+     - The top's ``mbist_mode`` register reached lane 3 about 800 ps after
+       its clock and went on unregistered into the select of every SRAM pin.
+       Neither level's own sign-off times the whole path.
+     - High
+     - The lane registers ``mbist_mode``, which changes only in reset.
+     - ``make check-flat``, run 05
 
 2. Checked without finding
 ==========================
