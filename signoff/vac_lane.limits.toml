@@ -1,7 +1,7 @@
 # vac_lane: the lane partition, hardened once and placed four times
 kind = "block"
 kit = "asap7"
-cells = 44000                      # twice the 22,000-instance estimate
+cells = 18400                      # twice the 9,200 cells of the first synthesis at depth 12
 
 [[corner]]
 name = "SS"
@@ -36,3 +36,7 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"                   # outline fixed at RTL freeze: 70.848 x 110.160 um at 54%
+max = 7805

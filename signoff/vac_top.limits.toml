@@ -59,3 +59,7 @@ min = 1.99
 [[goal]]
 figure = "bench_max_latency_max_cycles"   # largest over every run with out_ready high
 max = 15
+
+[[goal]]
+figure = "die_area_um2"                   # L bounding box fixed at RTL freeze: 316.44 um square at 52%
+max = 100135
