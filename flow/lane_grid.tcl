@@ -34,3 +34,49 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Via pads on the SRAM stripes
+# -----------------------------------------------------------------------------
+# The grid sizes the M4 pad of each via onto an SRAM supply stripe to the
+# stripe's own 96 nm, an even multiple of the 24 nm M4 width, which the deck
+# bars (M4.W.3). The kit has no layout for the SRAMs, so in the GDS the pads
+# stand alone. Each such pad is cut by 24 nm, keeping both cuts, which it
+# still encloses by 24 nm.
+set block [ord::get_db_block]
+foreach via [$block getVias] {
+  set pad ""
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4" && ([$box yMax] - [$box yMin]) % 48 == 0} {
+      set pad $box
+    }
+  }
+  if {$pad eq ""} continue
+
+  set trimmed [odb::dbVia_create $block "[$via getName]_m4trim"]
+  foreach box [$via getBoxes] {
+    set y_min [$box yMin]
+    set y_max [$box yMax]
+    if {$box eq $pad} {
+      incr y_min 12
+      incr y_max -12
+    }
+    odb::dbBox_create $trimmed [$box getTechLayer] [$box xMin] $y_min [$box xMax] $y_max
+  }
+
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox getBlockVia] ne $via} continue
+        lassign [$sbox getViaXY] x y
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $trimmed $x $y $shape
+        incr count
+      }
+    }
+  }
+  puts "via [$via getName]: $count pads trimmed to [expr {[$pad yMax] - [$pad yMin] - 24}] nm"
+}
