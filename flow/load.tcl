@@ -32,6 +32,9 @@ proc read_constraints {} {
   }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  if {[stage_setting REPAIR_OPTIONS] ne ""} {
+    source [stage_setting REPAIR_OPTIONS]
+  }
 }
 
 # Every stage after the floorplan starts here. The database holds the LEF

@@ -24,12 +24,15 @@ LANE_SLOW_LIB = $(wildcard $(LANE_VIEWS)/vac_lane_SS.lib)
 TOP_SDC         := constraints/vac_top.flow.sdc
 TOP_REPORT_SDC  := constraints/vac_top.func.sdc
 TOP_CONSTRAINTS := $(wildcard constraints/vac_top.*.sdc)
-TOP_SCRIPTS     := flow/kit.tcl flow/load.tcl
+# TOP_REPAIR_OPTIONS names a script in tools/ with the repair settings of the
+# layout tool.
+TOP_REPAIR_OPTIONS ?= $(wildcard tools/top_repair.tcl)
+TOP_SCRIPTS     := flow/kit.tcl flow/load.tcl $(TOP_REPAIR_OPTIONS)
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export TOP_OUTLINE_UM             = 315.90
+export TOP_OUTLINE_UM             = 316.44
 export TOP_CORE_MARGIN_UM         = 1.08
 export TOP_LANE_CHANNEL_UM        = 10.368
 export TOP_MACRO_HALO_UM          = 1.08
@@ -42,7 +45,7 @@ export TOP_BANK_PIN_CLEARANCE_UM  = 3.24
 # Stages
 # ------------------------------------------------------------------------------
 TOP_STAGE_ENV = DESIGN=vac_top MACROS="$(TOP_MACROS)" SDC="$(TOP_SDC)" \
-                BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS=$(LANE_SLOW_LIB) \
+                BLOCK_LEFS=$(LANE_LEF) BLOCK_LIBS=$(LANE_SLOW_LIB) REPAIR_OPTIONS=$(TOP_REPAIR_OPTIONS) \
                 REPORTS=$(TOP_REPORTS) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 
 # The top's own chains are 8 and 9. The lanes' chains reach their ports in the RTL.

@@ -69,72 +69,82 @@ reason = "scan flip-flops and the top's chains 8 and 9 are added by the placemen
 [power]
 mode     = "func"
 workload = "test=workload"
-# 27 bumps; feed points on every M9 strap of the bump's net under its pad,
+# 33 bumps; feed points on every M9 strap of the bump's net under its pad,
 # at the pad's centre line and 6 um to either side
 sources.VDD = [
-  ["M9",  36.080,  26.950], ["M9",  36.080,  32.950], ["M9",  36.080,  38.950],
-  ["M9",  30.080,  26.950], ["M9",  30.080,  32.950], ["M9",  30.080,  38.950],
-  ["M9", 138.080,  26.950], ["M9", 138.080,  32.950], ["M9", 138.080,  38.950],
-  ["M9", 132.080,  26.950], ["M9", 132.080,  32.950], ["M9", 132.080,  38.950],
-  ["M9", 126.080,  26.950], ["M9", 126.080,  32.950], ["M9", 126.080,  38.950],
-  ["M9", 234.080,  26.950], ["M9", 234.080,  32.950], ["M9", 234.080,  38.950],
-  ["M9", 228.080,  26.950], ["M9", 228.080,  32.950], ["M9", 228.080,  38.950],
-  ["M9",  84.080,  76.950], ["M9",  84.080,  82.950], ["M9",  84.080,  88.950],
-  ["M9",  78.080,  76.950], ["M9",  78.080,  82.950], ["M9",  78.080,  88.950],
-  ["M9", 186.080,  76.950], ["M9", 186.080,  82.950], ["M9", 186.080,  88.950],
-  ["M9", 180.080,  76.950], ["M9", 180.080,  82.950], ["M9", 180.080,  88.950],
-  ["M9", 288.080,  76.950], ["M9", 288.080,  82.950], ["M9", 288.080,  88.950],
-  ["M9", 282.080,  76.950], ["M9", 282.080,  82.950], ["M9", 282.080,  88.950],
-  ["M9", 276.080,  76.950], ["M9", 276.080,  82.950], ["M9", 276.080,  88.950],
-  ["M9",  36.080, 126.950], ["M9",  36.080, 132.950], ["M9",  36.080, 138.950],
-  ["M9",  30.080, 126.950], ["M9",  30.080, 132.950], ["M9",  30.080, 138.950],
-  ["M9", 138.080, 126.950], ["M9", 138.080, 132.950], ["M9", 138.080, 138.950],
-  ["M9", 132.080, 126.950], ["M9", 132.080, 132.950], ["M9", 132.080, 138.950],
-  ["M9", 126.080, 126.950], ["M9", 126.080, 132.950], ["M9", 126.080, 138.950],
-  ["M9", 234.080, 126.950], ["M9", 234.080, 132.950], ["M9", 234.080, 138.950],
-  ["M9", 228.080, 126.950], ["M9", 228.080, 132.950], ["M9", 228.080, 138.950],
-  ["M9",  84.080, 176.950], ["M9",  84.080, 182.950], ["M9",  84.080, 188.950],
-  ["M9",  78.080, 176.950], ["M9",  78.080, 182.950], ["M9",  78.080, 188.950],
-  ["M9",  36.080, 226.950], ["M9",  36.080, 232.950], ["M9",  36.080, 238.950],
-  ["M9",  30.080, 226.950], ["M9",  30.080, 232.950], ["M9",  30.080, 238.950],
-  ["M9", 138.080, 226.950], ["M9", 138.080, 232.950], ["M9", 138.080, 238.950],
-  ["M9", 132.080, 226.950], ["M9", 132.080, 232.950], ["M9", 132.080, 238.950],
-  ["M9", 126.080, 226.950], ["M9", 126.080, 232.950], ["M9", 126.080, 238.950],
-  ["M9",  84.080, 276.950], ["M9",  84.080, 282.950], ["M9",  84.080, 288.950],
-  ["M9",  78.080, 276.950], ["M9",  78.080, 282.950], ["M9",  78.080, 288.950],
+  ["M9",  12.080,   8.220], ["M9",  12.080,  14.220], ["M9",   6.080,   8.220],
+  ["M9",   6.080,  14.220], ["M9", 114.080,   8.220], ["M9", 114.080,  14.220],
+  ["M9", 108.080,   8.220], ["M9", 108.080,  14.220], ["M9", 102.080,   8.220],
+  ["M9", 102.080,  14.220], ["M9", 210.080,   8.220], ["M9", 210.080,  14.220],
+  ["M9", 204.080,   8.220], ["M9", 204.080,  14.220], ["M9", 312.080,   8.220],
+  ["M9", 312.080,  14.220], ["M9", 306.080,   8.220], ["M9", 306.080,  14.220],
+  ["M9",  60.080,  52.220], ["M9",  60.080,  58.220], ["M9",  60.080,  64.220],
+  ["M9",  54.080,  52.220], ["M9",  54.080,  58.220], ["M9",  54.080,  64.220],
+  ["M9", 162.080,  52.220], ["M9", 162.080,  58.220], ["M9", 162.080,  64.220],
+  ["M9", 156.080,  52.220], ["M9", 156.080,  58.220], ["M9", 156.080,  64.220],
+  ["M9", 264.080,  52.220], ["M9", 264.080,  58.220], ["M9", 264.080,  64.220],
+  ["M9", 258.080,  52.220], ["M9", 258.080,  58.220], ["M9", 258.080,  64.220],
+  ["M9", 252.080,  52.220], ["M9", 252.080,  58.220], ["M9", 252.080,  64.220],
+  ["M9",  12.080, 102.220], ["M9",  12.080, 108.220], ["M9",  12.080, 114.220],
+  ["M9",   6.080, 102.220], ["M9",   6.080, 108.220], ["M9",   6.080, 114.220],
+  ["M9", 114.080, 102.220], ["M9", 114.080, 108.220], ["M9", 114.080, 114.220],
+  ["M9", 108.080, 102.220], ["M9", 108.080, 108.220], ["M9", 108.080, 114.220],
+  ["M9", 102.080, 102.220], ["M9", 102.080, 108.220], ["M9", 102.080, 114.220],
+  ["M9", 210.080, 102.220], ["M9", 210.080, 108.220], ["M9", 210.080, 114.220],
+  ["M9", 204.080, 102.220], ["M9", 204.080, 108.220], ["M9", 204.080, 114.220],
+  ["M9", 312.080, 102.220], ["M9", 312.080, 108.220], ["M9", 312.080, 114.220],
+  ["M9", 306.080, 102.220], ["M9", 306.080, 108.220], ["M9", 306.080, 114.220],
+  ["M9",  60.080, 152.220], ["M9",  60.080, 158.220], ["M9",  60.080, 164.220],
+  ["M9",  54.080, 152.220], ["M9",  54.080, 158.220], ["M9",  54.080, 164.220],
+  ["M9",  12.080, 202.220], ["M9",  12.080, 208.220], ["M9",  12.080, 214.220],
+  ["M9",   6.080, 202.220], ["M9",   6.080, 208.220], ["M9",   6.080, 214.220],
+  ["M9", 114.080, 202.220], ["M9", 114.080, 208.220], ["M9", 114.080, 214.220],
+  ["M9", 108.080, 202.220], ["M9", 108.080, 208.220], ["M9", 108.080, 214.220],
+  ["M9", 102.080, 202.220], ["M9", 102.080, 208.220], ["M9", 102.080, 214.220],
+  ["M9",  60.080, 252.220], ["M9",  60.080, 258.220], ["M9",  60.080, 264.220],
+  ["M9",  54.080, 252.220], ["M9",  54.080, 258.220], ["M9",  54.080, 264.220],
+  ["M9",  12.080, 302.220], ["M9",  12.080, 308.220], ["M9",   6.080, 302.220],
+  ["M9",   6.080, 308.220], ["M9", 114.080, 302.220], ["M9", 114.080, 308.220],
+  ["M9", 108.080, 302.220], ["M9", 108.080, 308.220], ["M9", 102.080, 302.220],
+  ["M9", 102.080, 308.220],
 ]
 sources.VSS = [
-  ["M9",  87.080,  26.950], ["M9",  87.080,  32.950], ["M9",  87.080,  38.950],
-  ["M9",  81.080,  26.950], ["M9",  81.080,  32.950], ["M9",  81.080,  38.950],
-  ["M9", 189.080,  26.950], ["M9", 189.080,  32.950], ["M9", 189.080,  38.950],
-  ["M9", 183.080,  26.950], ["M9", 183.080,  32.950], ["M9", 183.080,  38.950],
-  ["M9", 177.080,  26.950], ["M9", 177.080,  32.950], ["M9", 177.080,  38.950],
-  ["M9", 285.080,  26.950], ["M9", 285.080,  32.950], ["M9", 285.080,  38.950],
-  ["M9", 279.080,  26.950], ["M9", 279.080,  32.950], ["M9", 279.080,  38.950],
-  ["M9",  39.080,  76.950], ["M9",  39.080,  82.950], ["M9",  39.080,  88.950],
-  ["M9",  33.080,  76.950], ["M9",  33.080,  82.950], ["M9",  33.080,  88.950],
-  ["M9",  27.080,  76.950], ["M9",  27.080,  82.950], ["M9",  27.080,  88.950],
-  ["M9", 135.080,  76.950], ["M9", 135.080,  82.950], ["M9", 135.080,  88.950],
-  ["M9", 129.080,  76.950], ["M9", 129.080,  82.950], ["M9", 129.080,  88.950],
-  ["M9", 237.080,  76.950], ["M9", 237.080,  82.950], ["M9", 237.080,  88.950],
-  ["M9", 231.080,  76.950], ["M9", 231.080,  82.950], ["M9", 231.080,  88.950],
-  ["M9",  87.080, 126.950], ["M9",  87.080, 132.950], ["M9",  87.080, 138.950],
-  ["M9",  81.080, 126.950], ["M9",  81.080, 132.950], ["M9",  81.080, 138.950],
-  ["M9", 189.080, 126.950], ["M9", 189.080, 132.950], ["M9", 189.080, 138.950],
-  ["M9", 183.080, 126.950], ["M9", 183.080, 132.950], ["M9", 183.080, 138.950],
-  ["M9", 177.080, 126.950], ["M9", 177.080, 132.950], ["M9", 177.080, 138.950],
-  ["M9", 285.080, 126.950], ["M9", 285.080, 132.950], ["M9", 285.080, 138.950],
-  ["M9", 279.080, 126.950], ["M9", 279.080, 132.950], ["M9", 279.080, 138.950],
-  ["M9",  39.080, 176.950], ["M9",  39.080, 182.950], ["M9",  39.080, 188.950],
-  ["M9",  33.080, 176.950], ["M9",  33.080, 182.950], ["M9",  33.080, 188.950],
-  ["M9",  27.080, 176.950], ["M9",  27.080, 182.950], ["M9",  27.080, 188.950],
-  ["M9", 135.080, 176.950], ["M9", 135.080, 182.950], ["M9", 135.080, 188.950],
-  ["M9", 129.080, 176.950], ["M9", 129.080, 182.950], ["M9", 129.080, 188.950],
-  ["M9",  87.080, 226.950], ["M9",  87.080, 232.950], ["M9",  87.080, 238.950],
-  ["M9",  81.080, 226.950], ["M9",  81.080, 232.950], ["M9",  81.080, 238.950],
-  ["M9",  39.080, 276.950], ["M9",  39.080, 282.950], ["M9",  39.080, 288.950],
-  ["M9",  33.080, 276.950], ["M9",  33.080, 282.950], ["M9",  33.080, 288.950],
-  ["M9",  27.080, 276.950], ["M9",  27.080, 282.950], ["M9",  27.080, 288.950],
-  ["M9", 135.080, 276.950], ["M9", 135.080, 282.950], ["M9", 135.080, 288.950],
-  ["M9", 129.080, 276.950], ["M9", 129.080, 282.950], ["M9", 129.080, 288.950],
+  ["M9",  63.080,   2.220], ["M9",  63.080,   8.220], ["M9",  63.080,  14.220],
+  ["M9",  57.080,   2.220], ["M9",  57.080,   8.220], ["M9",  57.080,  14.220],
+  ["M9", 165.080,   2.220], ["M9", 165.080,   8.220], ["M9", 165.080,  14.220],
+  ["M9", 159.080,   2.220], ["M9", 159.080,   8.220], ["M9", 159.080,  14.220],
+  ["M9", 153.080,   2.220], ["M9", 153.080,   8.220], ["M9", 153.080,  14.220],
+  ["M9", 261.080,   2.220], ["M9", 261.080,   8.220], ["M9", 261.080,  14.220],
+  ["M9", 255.080,   2.220], ["M9", 255.080,   8.220], ["M9", 255.080,  14.220],
+  ["M9",  15.080,  52.220], ["M9",  15.080,  58.220], ["M9",  15.080,  64.220],
+  ["M9",   9.080,  52.220], ["M9",   9.080,  58.220], ["M9",   9.080,  64.220],
+  ["M9",   3.080,  52.220], ["M9",   3.080,  58.220], ["M9",   3.080,  64.220],
+  ["M9", 111.080,  52.220], ["M9", 111.080,  58.220], ["M9", 111.080,  64.220],
+  ["M9", 105.080,  52.220], ["M9", 105.080,  58.220], ["M9", 105.080,  64.220],
+  ["M9", 213.080,  52.220], ["M9", 213.080,  58.220], ["M9", 213.080,  64.220],
+  ["M9", 207.080,  52.220], ["M9", 207.080,  58.220], ["M9", 207.080,  64.220],
+  ["M9", 315.080,  52.220], ["M9", 315.080,  58.220], ["M9", 315.080,  64.220],
+  ["M9", 309.080,  52.220], ["M9", 309.080,  58.220], ["M9", 309.080,  64.220],
+  ["M9", 303.080,  52.220], ["M9", 303.080,  58.220], ["M9", 303.080,  64.220],
+  ["M9",  63.080, 102.220], ["M9",  63.080, 108.220], ["M9",  63.080, 114.220],
+  ["M9",  57.080, 102.220], ["M9",  57.080, 108.220], ["M9",  57.080, 114.220],
+  ["M9", 165.080, 102.220], ["M9", 165.080, 108.220], ["M9", 165.080, 114.220],
+  ["M9", 159.080, 102.220], ["M9", 159.080, 108.220], ["M9", 159.080, 114.220],
+  ["M9", 153.080, 102.220], ["M9", 153.080, 108.220], ["M9", 153.080, 114.220],
+  ["M9", 261.080, 102.220], ["M9", 261.080, 108.220], ["M9", 261.080, 114.220],
+  ["M9", 255.080, 102.220], ["M9", 255.080, 108.220], ["M9", 255.080, 114.220],
+  ["M9",  15.080, 152.220], ["M9",  15.080, 158.220], ["M9",  15.080, 164.220],
+  ["M9",   9.080, 152.220], ["M9",   9.080, 158.220], ["M9",   9.080, 164.220],
+  ["M9",   3.080, 152.220], ["M9",   3.080, 158.220], ["M9",   3.080, 164.220],
+  ["M9", 111.080, 152.220], ["M9", 111.080, 158.220], ["M9", 111.080, 164.220],
+  ["M9", 105.080, 152.220], ["M9", 105.080, 158.220], ["M9", 105.080, 164.220],
+  ["M9",  63.080, 202.220], ["M9",  63.080, 208.220], ["M9",  63.080, 214.220],
+  ["M9",  57.080, 202.220], ["M9",  57.080, 208.220], ["M9",  57.080, 214.220],
+  ["M9",  15.080, 252.220], ["M9",  15.080, 258.220], ["M9",  15.080, 264.220],
+  ["M9",   9.080, 252.220], ["M9",   9.080, 258.220], ["M9",   9.080, 264.220],
+  ["M9",   3.080, 252.220], ["M9",   3.080, 258.220], ["M9",   3.080, 264.220],
+  ["M9", 111.080, 252.220], ["M9", 111.080, 258.220], ["M9", 111.080, 264.220],
+  ["M9", 105.080, 252.220], ["M9", 105.080, 258.220], ["M9", 105.080, 264.220],
+  ["M9",  63.080, 302.220], ["M9",  63.080, 308.220], ["M9",  63.080, 314.220],
+  ["M9",  57.080, 302.220], ["M9",  57.080, 308.220], ["M9",  57.080, 314.220],
 ]
