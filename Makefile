@@ -66,8 +66,10 @@ test: ci
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
 # Every level from RTL to GDS, each level's whole sign-off, then the
-# project's own checks on the routed design
-signoff: lane-signoff
+# project's own checks on the routed design. The top's make starts after the
+# lane's views exist, because it takes their Liberty by wildcard.
+signoff:
+	$(MAKE) lane-signoff lane-views
 	$(MAKE) top-signoff
 	$(MAKE) own-checks check-drc-blackbox
 
