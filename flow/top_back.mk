@@ -115,3 +115,20 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_image.tcl
 # of GB, so it runs alone.
 top-signoff: $(TOP)/final.def $(TOP)/final.gds
 	$(SIGNOFF) run -j $(THREADS) signoff/vac_top.toml -D lane_views=$(LANE_VIEWS) --out build/signoff/vac_top
+
+# ------------------------------------------------------------------------------
+# Cells by origin
+# ------------------------------------------------------------------------------
+# The buffers that timing-driven placement adds carry the same names as those
+# of setup repair, so the globally placed database tells them apart.
+.PHONY: top-cells
+
+top-cells: $(TOP_REPORTS)/cell_origins.txt
+
+$(TOP)/%.cells: $(TOP)/%.odb flow/dump_cells.tcl
+	$(TOP_STAGE_ENV) IN_DB=$< OUT_TABLE=$@ $(LAYOUT) flow/dump_cells.tcl > $(TOP_LOGS)/cells_$*.log 2>&1
+
+$(TOP_REPORTS)/cell_origins.txt: $(TOP)/global.cells $(TOP)/placed.cells $(TOP)/final.cells scripts/cell_origins.py
+	$(PYTHON) scripts/cell_origins.py placed=$(TOP)/placed.cells routed=$(TOP)/final.cells \
+	  --global-placement $(TOP)/global.cells > $@
+	cat $@
