@@ -10,6 +10,9 @@ include flow/top_back.mk
 include flow/checks.mk
 
 SIGNOFF   ?= signoff
+# Sign-off runs of make signoff write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
+export SIGNOFF_FLAGS
 PYTHON    ?= python3
 CHECKS    := build/checks
 CELL_LEFS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

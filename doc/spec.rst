@@ -21,20 +21,24 @@ beats, which pass through a staging store to the output stream.
 The block runs at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C) in ASAP7.
 It has two levels. ``vac_lane`` is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``). ``vac_top`` holds the rest of the logic and the
-staging store. The sizes are given in the following table.
+staging store. The sizes are the measured counts of the last full build
+(run 10), and are given in the following table. Placed cells are counted
+without taps, end caps and fill.
 
-=============  ======================  ==========================================
-Level          Instances (estimate)    Macros
-=============  ======================  ==========================================
-``vac_lane``   22,000 each             ``fakeram_256x128``, ``fakeram7_256x32``
-``vac_top``    12,000 of its own       two ``fakeram7_64x256``
-Block          about 100,000           10
-=============  ======================  ==========================================
+=============  =================  =================  ==========================================
+Level          Synthesized cells  Placed cells       Macros
+=============  =================  =================  ==========================================
+``vac_lane``   9,207 each         12,016 each        ``fakeram_256x128``, ``fakeram7_256x32``
+``vac_top``    11,562 of its own  19,760 of its own  two ``fakeram7_64x256``
+Block          48,390             67,824             10
+=============  =================  =================  ==========================================
 
 The lane parameter ``TOKEN_FIFO_DEPTH`` (allowed 4 to 12) is the sizing
 parameter. After the first synthesis it was set to 12, the value whose lane
-cell count is nearest 22,000. The top instantiates the lanes without a
-parameter override.
+cell count came nearest the first estimate of 22,000 instances a lane (about
+100,000 in the block). Even at that depth the lane synthesizes to less than
+half of the estimate, and no logic is added to reach it. The top instantiates
+the lanes without a parameter override.
 
 2. Units
 ========

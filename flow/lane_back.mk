@@ -123,4 +123,4 @@ $(LANE)/final.png: $(LANE)/final.def flow/save_image.tcl
 # The whole sign-off of the lane takes about 20 minutes and over 30 GB, so it
 # runs alone.
 lane-signoff: $(LANE)/final.def $(LANE)/final.gds
-	$(SIGNOFF) run -j $(THREADS) signoff/vac_lane.toml --out build/signoff/vac_lane
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vac_lane.toml --out build/signoff/vac_lane

@@ -114,7 +114,7 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_image.tcl
 # the lane is signed off first. The whole run takes over 20 minutes and tens
 # of GB, so it runs alone.
 top-signoff: $(TOP)/final.def $(TOP)/final.gds
-	$(SIGNOFF) run -j $(THREADS) signoff/vac_top.toml -D lane_views=$(LANE_VIEWS) --out build/signoff/vac_top
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vac_top.toml -D lane_views=$(LANE_VIEWS) --out build/signoff/vac_top
 
 # ------------------------------------------------------------------------------
 # Cells by origin
