@@ -175,9 +175,34 @@ Plusarg                Use
 ``+test=NAME``         Run of section 2, default ``workload``
 ``+seed=N``            Stimulus seed, default 1
 ``+period_ns=T``       Clock period, default 1.176
-``+sram_fault=TEXT``   Fault planted by the SRAM models, read by ``mbist_fault``
+``+sram_fault=LIST``   Faults planted by the SRAM models (section 3.1)
 ``+fail_flags=HEX``    Expected ``mbist_fail`` of ``mbist_fault``
 =====================  ============================================================
+
+3.1 Fault planting
+------------------
+
+The SRAM models read ``+sram_fault`` themselves. Its value is a
+comma-separated list of entries ``PATH[:WORD[:BIT[:VALUE]]]``. Every model
+instance whose path holds the dot-separated pieces of ``PATH`` in order
+returns ``VALUE`` in bit ``BIT`` whenever word ``WORD`` is read. The fields
+are decimal and default to word 5, bit 0 and value 1, and an empty field
+keeps its default, so ``+sram_fault=u_lane2.u_history`` still plants the
+fault of earlier runs. A slash counts as a dot, and backslashes and blanks
+are dropped from both texts, so one entry hits the same macro in the RTL
+(``u_lane0.u_history.u_macro``) and in a netlist, where the instance name may
+be escaped (``u_lane0.\u_history.u_macro``). The following plusarg holds
+bit 93 of word 17 of the lane 0 history window at 1 and bit 200 of word 60 of
+staging bank 1 at 0::
+
+    +sram_fault=u_lane0.u_history:17:93:1,u_staging.u_bank1:60:200:0
+
+An entry that cannot be read, a word or bit outside a matching instance, or
+more than 16 faults in one instance ends the simulation with an ``ERROR``
+line.
+
+3.2 Figures
+-----------
 
 Every run prints ``FIGURE cycles``. Runs with ``out_ready`` held high print
 ``FIGURE latency_max_cycles`` and ``FIGURE output_limited_records``. The
