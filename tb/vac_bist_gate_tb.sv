@@ -110,8 +110,10 @@ module vac_bist_gate_tb;
   // ---------------------------------------------------------------------------
   // Observation
   // ---------------------------------------------------------------------------
-  // Outputs are read at the falling edge. Cycles count rising edges from the
-  // one that samples mbist_start high.
+  // Outputs are read at the falling edge, and must be known from the release
+  // of reset on. Cycles count rising edges from the one that samples
+  // mbist_start high.
+  bit checking    = 1'b0;
   bit watching    = 1'b0;
   int cycle       = 0;
   int unknown     = 0;
@@ -123,13 +125,13 @@ module vac_bist_gate_tb;
       engine_cycle[engine] = -1;
 
   always @(negedge clk) begin
+    if (checking && $isunknown({mbist_done, mbist_fail, engine_done})) begin
+      if (unknown < 10)
+        $display("BIST UNKNOWN cycle %0d done %b fail %b engines %b", cycle, mbist_done, mbist_fail, engine_done);
+      unknown++;
+    end
     if (watching) begin
       cycle++;
-      if ($isunknown({mbist_done, mbist_fail, engine_done})) begin
-        if (unknown < 10)
-          $display("BIST UNKNOWN cycle %0d done %b fail %b engines %b", cycle, mbist_done, mbist_fail, engine_done);
-        unknown++;
-      end
       if (mbist_done === 1'b1 && done_cycle < 0)
         done_cycle = cycle;
       for (int engine = 0; engine < ENGINES; engine++)
@@ -143,7 +145,8 @@ module vac_bist_gate_tb;
   // ---------------------------------------------------------------------------
   initial begin
     repeat (RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
+    rst_n    = 1'b1;
+    checking = 1'b1;
     repeat (START_DELAY) @(negedge clk);
     $display("BIST RESET done %b fail %b", mbist_done, mbist_fail);
     mbist_start = 1'b1;
