@@ -158,6 +158,65 @@ def write_map(points_by_net, limit, outline, folder):
 
 
 # ------------------------------------------------------------------------------
+# Both levels
+# ------------------------------------------------------------------------------
+def read_levels(lane_report, lane_def, top_report, top_def):
+    lane = read_level("lane", lane_report, lane_def)
+    top = read_level("top", top_report, top_def)
+    if abs(lane["supply"] - top["supply"]) > 0.001:
+        raise CheckError(f"the levels were solved at {lane['supply']:.3f} V and {top['supply']:.3f} V")
+    if set(lane["nets"]) != set(top["nets"]):
+        raise CheckError(f"the levels have the nets {sorted(lane['nets'])} and {sorted(top['nets'])}")
+    design = read_def(top_def)
+    instances = {name: c for name, c in design["components"].items() if c["master"] == LANE_MASTER}
+    if not instances:
+        raise CheckError(f"{top_def}: no {LANE_MASTER} instance")
+    turned = [name for name, c in instances.items() if c["orient"] != "N"]
+    if turned:
+        raise CheckError(f"{top_def}: {', '.join(turned)} not at R0, which the map assumes")
+    return lane, top, design, instances
+
+
+def lane_load(lane, top, instances):
+    # The top's grid must carry every lane's own workload power; a lane
+    # that draws nothing there would hide a weak grid.
+    lane_mw = lane["figures"].get("power_mw")
+    macro_mw = top["figures"].get("macro_power_mw")
+    if not lane_mw or macro_mw is None:
+        raise CheckError("the reports give no power_mw for the lane or macro_power_mw for the top")
+    return lane_mw, macro_mw, macro_mw >= 0.99 * len(instances) * lane_mw
+
+
+def add_levels(lane, top, instances):
+    # Per net: the places where the drops add, each with the worst point of
+    # either level there (None for the lane at the top's own cells), the lanes
+    # that the top's result misses, and the map points at PEAK_SCALE.
+    sums = {}
+    for net in sorted(top["nets"]):
+        lane_points = lane["nets"][net]
+        top_points = top["nets"][net]
+        lane_worst = max(lane_points, key=lambda p: p[3])
+        at_pins = {}
+        for point in top_points:
+            if point[0] in instances and (point[0] not in at_pins or point[3] > at_pins[point[0]][3]):
+                at_pins[point[0]] = point
+        places = [{"where": "top", "lane": None, "top": max(top_points, key=lambda p: p[3])}]
+        places += [{"where": name, "lane": lane_worst, "top": at_pins[name]}
+                   for name in sorted(instances) if name in at_pins]
+        for place in places:
+            lane_drop = place["lane"][3] if place["lane"] else 0.0
+            place["total"] = PEAK_SCALE * (lane_drop + place["top"][3])
+
+        points = [(inst, x, y, PEAK_SCALE * drop) for inst, x, y, drop in top_points if inst not in instances]
+        for name, pin_point in at_pins.items():
+            origin_x, origin_y = instances[name]["x"], instances[name]["y"]
+            points += [(f"{name}/{inst}", origin_x + x, origin_y + y, PEAK_SCALE * (drop + pin_point[3]))
+                       for inst, x, y, drop in lane_points]
+        sums[net] = {"places": places, "missing": sorted(set(instances) - set(at_pins)), "points": points}
+    return sums
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 def main():
@@ -171,29 +230,11 @@ def main():
 
     failures = []
     try:
-        lane = read_level("lane", arguments.lane_report, arguments.lane_def)
-        top = read_level("top", arguments.top_report, arguments.top_def)
-        if abs(lane["supply"] - top["supply"]) > 0.001:
-            raise CheckError(f"the levels were solved at {lane['supply']:.3f} V and {top['supply']:.3f} V")
-        if set(lane["nets"]) != set(top["nets"]):
-            raise CheckError(f"the levels have the nets {sorted(lane['nets'])} and {sorted(top['nets'])}")
-        design = read_def(arguments.top_def)
-        instances = {name: c for name, c in design["components"].items() if c["master"] == LANE_MASTER}
-        if not instances:
-            raise CheckError(f"{arguments.top_def}: no {LANE_MASTER} instance")
-        turned = [name for name, c in instances.items() if c["orient"] != "N"]
-        if turned:
-            raise CheckError(f"{arguments.top_def}: {', '.join(turned)} not at R0, which the map assumes")
-
-        # The top's grid must carry every lane's own workload power; a lane
-        # that draws nothing there would hide a weak grid.
-        lane_mw = lane["figures"].get("power_mw")
-        macro_mw = top["figures"].get("macro_power_mw")
-        if not lane_mw or macro_mw is None:
-            raise CheckError("the reports give no power_mw for the lane or macro_power_mw for the top")
-        needed = len(instances) * lane_mw
+        lane, top, design, instances = read_levels(arguments.lane_report, arguments.lane_def,
+                                                   arguments.top_report, arguments.top_def)
+        lane_mw, macro_mw, carried = lane_load(lane, top, instances)
         print(f"lane load at the top: {macro_mw:.2f} mW of macros, {len(instances)} lanes of {lane_mw:.2f} mW")
-        if macro_mw < 0.99 * needed:
+        if not carried:
             failures.append(f"the top's macros draw {macro_mw:.2f} mW, less than "
                             f"{len(instances)} lanes at {lane_mw:.2f} mW")
     except CheckError as error:
@@ -206,33 +247,17 @@ def main():
     print(f"{'net':<5} {'where':<10} {'lane':>9} {'top':>9} {'sum x1.25':>10} {'limit':>8}  verdict")
 
     points_by_net = {}
-    for net in sorted(top["nets"]):
-        lane_points = lane["nets"][net]
-        top_points = top["nets"][net]
-        lane_worst = max(p[3] for p in lane_points)
-        top_own = max(p[3] for p in top_points)
-        rows = [("top", 0.0, top_own)]
-        at_pins = {}
-        for name in sorted(instances):
-            drops = [p[3] for p in top_points if p[0] == name]
-            if not drops:
-                failures.append(f"{net}: the top's result has no point at {name}")
-                continue
-            at_pins[name] = max(drops)
-            rows.append((name, lane_worst, at_pins[name]))
-        for where, lane_drop, top_drop in rows:
-            total = PEAK_SCALE * (lane_drop + top_drop)
+    for net, result in add_levels(lane, top, instances).items():
+        for name in result["missing"]:
+            failures.append(f"{net}: the top's result has no point at {name}")
+        for place in result["places"]:
+            lane_drop = place["lane"][3] if place["lane"] else 0.0
+            top_drop, total, where = place["top"][3], place["total"], place["where"]
             verdict = "PASS" if total <= limit else "FAIL"
             print(f"{net:<5} {where:<10} {lane_drop:>9.3f} {top_drop:>9.3f} {total:>10.3f} {limit:>8.2f}  {verdict}")
             if total > limit:
                 failures.append(f"{net} at {where}: {total:.3f} mV at {PEAK_SCALE} times peak, over {limit:.2f} mV")
-
-        points = [(inst, x, y, PEAK_SCALE * drop) for inst, x, y, drop in top_points if inst not in instances]
-        for name, drop_at_pins in at_pins.items():
-            origin_x, origin_y = instances[name]["x"], instances[name]["y"]
-            points += [(f"{name}/{inst}", origin_x + x, origin_y + y, PEAK_SCALE * (drop + drop_at_pins))
-                       for inst, x, y, drop in lane_points]
-        points_by_net[net] = points
+        points_by_net[net] = result["points"]
 
     table, pictures = write_map(points_by_net, limit, design["die"], Path(arguments.out))
     print(f"map: {table}" + "".join(f", {p}" for p in pictures))
