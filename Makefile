@@ -8,6 +8,7 @@ include flow/lane_back.mk
 include flow/top.mk
 include flow/top_back.mk
 include flow/checks.mk
+include flow/power.mk
 
 SIGNOFF   ?= signoff
 PYTHON    ?= python3
