@@ -573,8 +573,9 @@ def table(header, rows):
 
 
 def um(value):
+    # A lone dash would read as an empty list in a table cell.
     if value is None:
-        return "-"
+        return "n/a"
     text = f"{value:.3f}".rstrip("0")
     return text + "0" if text.endswith(".") else text
 
@@ -612,7 +613,7 @@ def macro_table(rows):
         name = f"``{row['via_name']}``" + (f" and {row['other_vias']} more" if row["other_vias"] else "")
         body.append([level_name(row["level"]), f"``{row['master']}`` x {row['placed']}", row["pin_layer"],
                      f"{row['reached']['VDD']} of {row['stripes']['VDD']} / {row['reached']['VSS']} of {row['stripes']['VSS']}",
-                     straps, name, str(via["cuts"]), size(via["pad"]),
+                     straps, name, cut_text([via]), size(via["pad"]),
                      f"{row['vias']['VDD']:,} / {row['vias']['VSS']:,}"])
     return table(["Level", "Macro", "Pins", "Pin shapes reached VDD / VSS", "Straps over it VDD / VSS", "Via",
                   "Cuts", "Lower pad um", "Vias VDD / VSS"], body)
@@ -638,7 +639,7 @@ def drop_table(sums, lane, top, lane_origin, supply, limit, estimate):
             else:
                 name, x, y, _ = named(top["nets"][net], place["top"])
             body.append([net, "top grid" if place["where"] == "top" else f"``{place['where']}``",
-                         f"{lane_point[3]:.2f}" if lane_point else "-", f"{place['top'][3]:.2f}",
+                         f"{lane_point[3]:.2f}" if lane_point else "none", f"{place['top'][3]:.2f}",
                          f"{place['total']:.2f}", f"{100.0 * place['total'] / (1000.0 * supply):.2f}%",
                          f"{limit - place['total']:.2f}", f"``{name}`` ({x:.1f}, {y:.1f})",
                          "yes" if estimate else "no"])
