@@ -332,10 +332,12 @@ instead.
 The supply pins of every SRAM are M4 stripes across the macro. In the lane
 the M5 straps cross both SRAMs, and at the top they cross the staging banks,
 with a via onto every M4 stripe below them. The lower pad of that via must
-lie within the stripe. The top's M7 straps reach the M6 supply pins of each
-lane through the macro grid of the lanes. The connections are given in the
-following table, with the pin shapes that at least one via reaches, the
-straps of the via's upper layer over each macro and the via most used there.
+lie within the stripe, so that it comes no closer to the macro's other M4
+shapes than the stripe itself. The top's M7 straps reach the M6 supply pins
+of each lane through the macro grid of the lanes. The connections are given
+in the following table, with the pin shapes that at least one via reaches,
+the straps of the via's upper layer over each macro, the via most used there
+and the number of lower pads that leave their pin shape.
 
 .. include:: floorplan_power.rst
    :start-after: .. table: macros

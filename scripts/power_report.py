@@ -85,7 +85,7 @@ def via_from_rects(name, shapes, origin):
     pad = bounding(shapes[metals[0]])
     return {"bottom": metals[0], "top": metals[1], "cuts": len(rects), "array": None,
             "cut": (rects[0][2] - rects[0][0], rects[0][3] - rects[0][1]),
-            "pitch": min(steps) if steps else None, "pad": (pad[2] - pad[0], pad[3] - pad[1])}
+            "pitch": min(steps) if steps else None, "pad": (pad[2] - pad[0], pad[3] - pad[1]), "pad_box": pad}
 
 
 def bounding(rects):
@@ -188,9 +188,13 @@ def def_via(text, scale, path):
         pitch = None
         if rows * columns > 1:
             pitch = (cut_x + space_x) if columns > 1 else (cut_y + space_y)
+        if re.search(r"\+\s+(ORIGIN|OFFSET)\b", text):
+            raise CheckError(f"{path}: via {name} has an ORIGIN or OFFSET, which the pad check does not handle")
+        width, height = pad[0] / scale, pad[1] / scale
         return name, {"bottom": layers.group(1), "top": layers.group(3), "cuts": rows * columns,
                       "array": (rows, columns), "cut": (cut_x / scale, cut_y / scale),
-                      "pitch": pitch / scale if pitch else None, "pad": (pad[0] / scale, pad[1] / scale)}
+                      "pitch": pitch / scale if pitch else None, "pad": (width, height),
+                      "pad_box": (-width / 2.0, -height / 2.0, width / 2.0, height / 2.0)}
     shapes = defaultdict(list)
     for layer, x0, y0, x1, y1 in re.findall(r"\+\s+RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
         shapes[layer].append((int(x0) / scale, int(y0) / scale, int(x1) / scale, int(y1) / scale))
@@ -400,19 +404,27 @@ def macro_rows(level, grid, masters, connections):
         vias = {net: 0 for net in NETS}
         over = Counter()
         pin_layers = set()
+        off_pins = 0
         for macro in placed:
             box = macro_box(macro, masters)
             mine = [c for c in connections if c[0] is macro]
             for net in NETS:
-                for layer, rects in master["pins"].get(net, {}).items():
+                pins = {layer: [placed_rect(rect, macro, master) for rect in rects]
+                        for layer, rects in master["pins"].get(net, {}).items()}
+                ours = [c for c in mine if c[1] == net]
+                for layer, rects in pins.items():
                     pin_layers.add(layer)
-                    for rect in rects:
-                        placed_pin = placed_rect(rect, macro, master)
-                        stripes[net] += 1
-                        if any(c[1] == net and grid["vias"][c[2]]["bottom"] == layer and inside(c[3], c[4], placed_pin, 0.001)
-                               for c in mine):
-                            reached[net] += 1
-                vias[net] += sum(1 for c in mine if c[1] == net)
+                    stripes[net] += len(rects)
+                    reached[net] += sum(1 for rect in rects if any(
+                        grid["vias"][c[2]]["bottom"] == layer and inside(c[3], c[4], rect, 0.001) for c in ours))
+                # The via's lower pad must stay on the pin shape under it.
+                for _, _, name, x, y in ours:
+                    via = grid["vias"][name]
+                    low_x, low_y, high_x, high_y = via["pad_box"]
+                    if not any(inside(x + low_x, y + low_y, rect, 0.001) and inside(x + high_x, y + high_y, rect, 0.001)
+                               for rect in pins.get(via["bottom"], [])):
+                        off_pins += 1
+                vias[net] += len(ours)
             via_names.update(c[2] for c in mine)
             for wire in straps:
                 if crosses(wire, box) and wire[1] not in pin_layers:
@@ -425,6 +437,7 @@ def macro_rows(level, grid, masters, connections):
                      "pin_layer": ", ".join(sorted(pin_layers, key=metal_index)),
                      "stripes": stripes, "reached": reached, "vias": vias, "via": grid["vias"][name],
                      "via_name": name, "other_vias": len(via_names) - 1, "strap_layer": strap_layer,
+                     "off_pins": off_pins,
                      "straps": {net: over[(strap_layer, net)] for net in NETS}})
     return rows
 
@@ -614,9 +627,9 @@ def macro_table(rows):
         body.append([level_name(row["level"]), f"``{row['master']}`` x {row['placed']}", row["pin_layer"],
                      f"{row['reached']['VDD']} of {row['stripes']['VDD']} / {row['reached']['VSS']} of {row['stripes']['VSS']}",
                      straps, name, cut_text([via]), size(via["pad"]),
-                     f"{row['vias']['VDD']:,} / {row['vias']['VSS']:,}"])
+                     f"{row['vias']['VDD']:,} / {row['vias']['VSS']:,}", str(row["off_pins"])])
     return table(["Level", "Macro", "Pins", "Pin shapes reached VDD / VSS", "Straps over it VDD / VSS", "Via",
-                  "Cuts", "Lower pad um", "Vias VDD / VSS"], body)
+                  "Cuts", "Lower pad um", "Vias VDD / VSS", "Pads off the pin"], body)
 
 
 def named(points, worst):
@@ -790,6 +803,10 @@ def main():
     os.replace(scratch["lane"], arguments.lane_map)
     os.replace(scratch["top"], arguments.top_map)
     os.replace(partial, rst)
+    for row in connected:
+        if row["off_pins"]:
+            print(f"power_report: WARNING {row['off_pins']} lower pads of {row['via_name']} leave the pin "
+                  f"shapes of {row['master']} in vac_{row['level']}")
     print(f"power_report: run {arguments.run}, worst {worst_net} at {worst['where']} {worst['total']:.2f} mV "
           f"of {limit:.2f} mV; wrote {rst}, {arguments.lane_map}, {arguments.top_map}")
     return 0
