@@ -9,6 +9,7 @@ include flow/top.mk
 include flow/top_back.mk
 include flow/checks.mk
 include flow/bist.mk
+include flow/power.mk
 
 SIGNOFF   ?= signoff
 # Sign-off runs of make signoff write their figures to runs/signoff.csv.
