@@ -63,7 +63,7 @@ top-ci: lane-placed
 	  $(TOP_CI)/lane_placed/vac_lane.lef
 	$(MAKE) TOP=$(TOP_CI) LANE_VIEWS=$(TOP_CI)/lane_placed top-placed top-check top-early
 
-ci: model-test unit bench bench-signoff lane-ci top-ci
+ci: model-test power-test unit bench bench-signoff lane-ci top-ci
 
 test: ci
 

@@ -33,7 +33,7 @@ define run_check
 endef
 
 OWN_CHECKS = check-scan-lane check-scan-top check-known-rtl check-known-netlist \
-             check-targets check-ir check-flat
+             check-targets check-ir check-flat bist-gate
 
 .PHONY: own-checks $(OWN_CHECKS)
 
