@@ -85,7 +85,8 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/vac_top.func.sdc"
+      "constraints/vac_top.func.sdc",
+      "constraints/vac_top.drivers.sdc"
     ]
   },
   "goal": {

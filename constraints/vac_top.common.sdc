@@ -71,9 +71,8 @@ set_timing_derate -late  $sram_late  -cell_delay $sram_cells
 set_timing_derate -late  $sram_late  -cell_check $sram_cells
 
 # =============================================================================
-# Port drivers and loads
+# Port loads
 # =============================================================================
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # =============================================================================

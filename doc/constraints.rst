@@ -142,9 +142,10 @@ File                                 Read by
 ``vac_top.func.sdc`` and others      Sign-off of the top, one file for each mode
 ``vac_top.flow.sdc``                 Top synthesis and layout stages
 ``vac_top.common.sdc``               Every top mode file
+``vac_top.drivers.sdc``              Top synthesis, layout and sign-off, after the mode file
 ===================================  ==============================================
 
-The lane's port drivers stand in a file of their own. The lane's timing views
-are written from a mode file alone, because a driver on ``clk`` there would
-count its delay (about 25 ps) into every arc of the view and hide hold at the
-top. The top writes no views, so its drivers stand in its common file.
+The port drivers of each level stand in a file of their own. The timing views
+of both levels are written from a mode file alone, because a driver on
+``clk`` there would count its delay (about 25 ps) into every arc of the view
+and hide hold at the next level up.

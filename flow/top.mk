@@ -21,8 +21,8 @@ LANE_LEF      = $(LANE_VIEWS)/vac_lane.lef
 LANE_SLOW_LIB = $(wildcard $(LANE_VIEWS)/vac_lane_SS.lib)
 
 # The layout stages time the flow mode, with the test controls free.
-TOP_SDC         := constraints/vac_top.flow.sdc
-TOP_REPORT_SDC  := constraints/vac_top.func.sdc
+TOP_SDC         := constraints/vac_top.flow.sdc constraints/vac_top.drivers.sdc
+TOP_REPORT_SDC  := constraints/vac_top.func.sdc constraints/vac_top.drivers.sdc
 TOP_CONSTRAINTS := $(wildcard constraints/vac_top.*.sdc)
 TOP_SCRIPTS     := flow/kit.tcl flow/load.tcl
 

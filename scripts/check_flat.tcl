@@ -41,6 +41,7 @@ foreach lane $::env(FLAT_LANES) {
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc constraints/vac_top.$mode.sdc
+read_sdc constraints/vac_top.drivers.sdc
 
 # The top's constraints derate only its own banks. The lanes' SRAMs get the
 # same derates as in the lane's constraints, for the same reason.

@@ -41,15 +41,15 @@ lib  = { SS = "$lane_views/vac_lane_SS.lib", TT = "$lane_views/vac_lane_TT.lib",
 # ------------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/vac_top.func.sdc"]
+sdc  = ["constraints/vac_top.func.sdc", "constraints/vac_top.drivers.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc  = ["constraints/vac_top.scan_shift.sdc"]
+sdc  = ["constraints/vac_top.scan_shift.sdc", "constraints/vac_top.drivers.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/vac_top.mbist.sdc"]
+sdc  = ["constraints/vac_top.mbist.sdc", "constraints/vac_top.drivers.sdc"]
 
 # ------------------------------------------------------------------------------
 # Scan
