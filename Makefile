@@ -8,6 +8,7 @@ include flow/lane_back.mk
 include flow/top.mk
 include flow/top_back.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 SIGNOFF   ?= signoff
 PYTHON    ?= python3
@@ -71,7 +72,8 @@ signoff: lane-signoff
 	$(MAKE) top-signoff
 	$(MAKE) own-checks check-drc-blackbox
 
-handoff: lane-views top-gds
+# Views of both levels for integration, each read back by its consumer
+handoff: handoff-views handoff-readback handoff-figures
 
 clean:
 	rm -rf build/vac_lane build/vac_top build/vac_top_ci build/bench build/unit build/checks build/signoff
