@@ -16,6 +16,9 @@ Register Interface, and the function in the Specification.
 1. Boundary timing
 ==================
 
+1.1 Port budgets
+----------------
+
 Every input is captured in a register and every output is driven by one, so
 no path crosses the block combinationally. The budgets that the block meets
 at its ports are given in the following table, counted from the mean clock
@@ -32,6 +35,84 @@ Load                10 fF                           the same
 
 ``out_ready`` acts only on the block's output buffer, and ``in_ready`` is a
 register that does not depend on the beat being offered in its cycle.
+
+1.2 Timing model
+----------------
+
+The block's Liberty view (section 5) models the whole block, lanes included,
+for the chip's timing. It is written from the functional mode, and its
+clock edge stands at the ``clk`` pin. The figures below hold no clock
+uncertainty, which the chip's constraints add. They are taken at 20 ps of
+transition on ``clk`` and on the inputs and at 10 fF on every output, and
+come from the trial hand-off run on the routed databases of runs 06a and
+06b. ``make handoff`` writes them again into
+``build/handoff/vac_top_boundary.txt``.
+
+The clock arrival inside the block at each corner is given in the following
+table, in ps. The mean arrival is the one that the port budgets count from.
+The clock tree path is the model's own latency from ``clk`` to the earliest
+and the latest register.
+
+======  =============  ===================  ===================
+Corner  Mean arrival   Clock tree path min  Clock tree path max
+======  =============  ===================  ===================
+SS      326.9          306.3                371.8
+TT      242.1          231.3                289.2
+FF      194.6          186.8                241.9
+======  =============  ===================  ===================
+
+The setup and hold requirements of the inputs at the ``clk`` pin are given
+in the following table, in ps, as the largest over the bits of each group.
+``test_mode``, ``scan_en`` and ``mbist_mode`` are held by case analysis in
+the functional mode, so the model has no check on them.
+
+=================================================  ========  ========  ========  =======  =======  =======
+Port group                                         Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+=================================================  ========  ========  ========  =======  =======  =======
+``in_data``                                        -110.7    -98.3     -85.8     233.3    181.7    150.8
+``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  49.7      13.4      -0.8      253.5    189.7    153.6
+``out_ready``                                      140.9     79.7      50.7      221.1    168.0    138.0
+``rst_n``                                          43.5      3.8       -14.8     232.5    182.1    151.8
+``scan_in``                                        48.3      10.5      -10.8     221.9    179.0    155.1
+``mbist_start``                                    -108.3    -97.4     -85.1     203.3    163.4    138.1
+=================================================  ========  ========  ========  =======  =======  =======
+
+The delays of the outputs from the ``clk`` pin are given in the following
+table, in ps, as the largest and the smallest over the bits of each group.
+
+==============================  ======  ======  ======  ======  ======  ======
+Port group                      Max SS  Max TT  Max FF  Min SS  Min TT  Min FF
+==============================  ======  ======  ======  ======  ======  ======
+``out_data``                    554.6   391.9   300.0   480.0   345.2   268.3
+``out_valid``                   617.6   441.4   341.4   588.0   421.9   326.9
+``in_ready``                    657.2   462.1   351.8   628.2   445.1   340.8
+``scan_out``                    731.2   541.7   433.1   578.2   424.3   336.2
+``mbist_done``, ``mbist_fail``  663.5   470.8   361.4   574.2   419.2   323.5
+==============================  ======  ======  ======  ======  ======  ======
+
+Measured from the mean arrival, an input meets its late budget when the
+period less its setup and the mean arrival is at least 530 ps, and its early
+budget when its hold is at most the mean arrival. An output meets its late
+budget when its largest delay less the mean arrival is at most the period
+less 590 ps, and its early budget when its smallest delay is at least the
+mean arrival. The margins of the groups that carry the functional budgets
+(the record and token streams, ``out_ready`` and ``rst_n``) are given in the
+following table, in ps, for the worst group of each kind.
+
+======  ==========  ===========  ===========  ============
+Corner  Input late  Input early  Output late  Output early
+======  ==========  ===========  ===========  ============
+SS      178.2       73.5         255.7        153.1
+TT      324.2       52.4         366.0        103.1
+FF      400.8       41.0         428.7        73.8
+======  ==========  ===========  ===========  ============
+
+The model meets every budget at every corner. The block's own timing reads
+less than these margins, because it adds the clock uncertainty and the 5%
+derate on the reference register's clock arrival, and drives the inputs
+through ``BUFx4_ASAP7_75t_R``. For ``out_ready`` at SS, for example, the
+routed netlist with its SDC gives 118.6 ps of setup slack against the margin
+of 178.2 ps.
 
 2. Clock, reset and modes
 =========================
@@ -79,19 +160,102 @@ which 0.5% is spent inside a lane and 1.9% in the top grid at the peak power.
 5. Hand-off views
 =================
 
-The views are built from the repository by make. The targets are given in
-the following table.
+5.1 Views
+---------
 
-======================  =============================================  =================
-View                    Target and file                                State
-======================  =============================================  =================
-Lane GDS, LEF, Liberty  ``make lane-views``, ``build/vac_lane/views``  built, signed off
-Lane netlist, SPEF      ``make lane-final``, ``build/vac_lane``        built
-Top netlist, DEF        ``make top-placed``, ``build/vac_top``         placed only
-Top GDS, SPEF, SDC      top back end                                   open
-Bump map                ``make top-bumps``, ``doc/bump_map.csv``       built
-======================  =============================================  =================
+``make handoff`` builds the views of both levels from their final routed
+databases, one folder a level (``build/handoff/vac_lane`` and
+``build/handoff/vac_top``), reads each back with the tool that consumes it,
+and writes the figures of section 1.2. The views of the top are given in the
+following table. The lane's views are named alike, with ``vac_lane`` in place
+of ``vac_top``.
 
-The SRAM macros of the kit have no GDS and only a typical timing view. Their
-layout is a black box in every GDS, and their timing carries a derate that
-the Constraints document derives.
+=================  ===============================  ===================  ===================================================
+View               File                             Corners and modes    Made by
+=================  ===============================  ===================  ===================================================
+Layout             ``vac_top.gds``                  none                 copy of the final GDS, which for the top is merged
+                                                                         with the lanes' GDS
+Abstract           ``vac_top.lef``                  none                 ``write_abstract_lef`` from the final database
+Timing model       ``vac_top_SS.lib`` and TT, FF    SS, TT, FF, func     ``write_timing_model``, one session a corner
+Netlist            ``vac_top.v``                    none                 the final netlist, fill and tap cells included
+Parasitics         ``vac_top_SS.spef`` and TT, FF   SS, TT, FF           the final extraction under each corner's name
+Constraints        ``vac_top.func.SS.sdc`` and the  func, scan_shift     ``write_sdc`` after the project's SDC, one session
+                   others of each mode and corner   and mbist at SS,     a mode and corner
+                                                    TT and FF
+=================  ===============================  ===================  ===================================================
+
+The lane's abstract and timing models are the views that the top was built
+against (``build/vac_lane/views``). Both abstracts close
+every layer in use over the block, so the chip reaches a block only at its
+pins. The top's abstract gives its M9 straps as the ``VDD`` and ``VSS`` pins,
+since the supply enters there from the bumps, and its obstructions cover the
+L alone. Its ``SIZE`` is the bounding box (315.90 um square), because LEF
+has no other outline, so the chip's floorplan must let the neighbouring
+block into the notch.
+
+Each timing model is written in a session with one corner loaded, because
+with several corners loaded every model gets the slow clock-to-output, which
+hides hold misses at the next level. The session reads the functional mode
+file without the port drivers, because a driver on ``clk`` would count its
+delay into every arc. The top's session loads the lanes' models of the same
+corner. The models cover the functional mode alone. The test modes are timed
+from the netlist, parasitics and SDC.
+
+The kit has one set of extraction rules, at nominal resistance and
+capacitance. The three SPEF files of a level are therefore one extraction,
+copied byte for byte under the name of each corner. Only the cells change
+between corners, and wire delays at SS and FF are those of nominal wires.
+Timing with these files therefore leaves out the spread of the wires, which
+a second set of rules would add. The top's SPEF holds the top's own nets. A
+flat analysis reads the lane's SPEF for each lane instance as well.
+
+The SDC files hold clocks, case analysis, derates, port delays, drivers and
+loads as the timer held them after reading the project's mode file and
+drivers file. They need no project Tcl and no installed helper. Times are in
+ps and capacitances in fF, the units of the kit's Liberty. The constraints
+depend on the corner in two ways, so each mode has one file a corner. The
+SRAM derates follow the role of the corner (SS slow, TT typical, FF fast) as
+the Timing Constraints document gives them in section 2 (Derates), and the
+port delays name as reference pin the register nearest the mean clock
+arrival at that corner. Unlike the timing models, the SDC files carry the
+port drivers, as sign-off does.
+
+5.2 Read-back
+-------------
+
+Each view is read back from the hand-off folder alone, in a fresh session of
+the tool that consumes it. The checks are given in the following table.
+
+=======================  ==========================  ==================================================
+View                     Read by                     Check
+=======================  ==========================  ==================================================
+GDS                      KLayout                     one top cell named as the level, and ``vac_lane``
+                                                     inside the top's
+Abstract, timing models  the router                  the macro with ``VDD``, ``VSS`` and every port of
+                                                     the netlist as a pin, and in each corner's library
+                                                     the cell with the same pins and ``clk`` as clock
+Netlist, SPEF, SDC       static timing, one session  the netlist links (the top's with the lane's models
+                         a mode and corner           of that corner), the corner's SPEF annotates every
+                                                     driver that has a load, ``report_checks`` runs,
+                                                     and the worst setup and hold slack equal those of
+                                                     the project's SDC in the writing session
+=======================  ==========================  ==================================================
+
+A view that is missing or empty fails ``make handoff``, as does a session
+that reports an error, crashes, runs past 30 minutes or ends without its
+closing line, and a log older than the views it read. The summary stands in
+``build/handoff/readback.txt``. Drivers whose nets have no load, such as
+unused adder outputs, have nothing to annotate and are not counted.
+
+On the routed databases of runs 06a and 06b every check passed, in 18 timing
+sessions with no unannotated driver. A truncated timing model stopped the
+router's session with a syntax error, and a missing SPEF stopped the three
+timing sessions of its corner, so both failed the target.
+
+5.3 Other views
+---------------
+
+The bump map is ``doc/bump_map.csv``, written by ``make top-bumps``. The SRAM
+macros of the kit have no GDS and only a typical timing view. Their layout
+is a black box in every GDS, and their timing carries a derate that the
+Timing Constraints document derives in section 2 (Derates).
