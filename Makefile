@@ -10,6 +10,7 @@ include flow/top_back.mk
 include flow/checks.mk
 include flow/bist.mk
 include flow/power.mk
+include flow/handoff.mk
 
 SIGNOFF   ?= signoff
 # Sign-off runs of make signoff write their figures to runs/signoff.csv.
@@ -78,10 +79,12 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) own-checks check-drc-blackbox
 
-handoff: lane-views top-gds
+# Views of both levels for integration, each read back by its consumer
+handoff: handoff-views handoff-readback handoff-figures
 
 clean:
-	rm -rf build/vac_lane build/vac_top build/vac_top_ci build/bench build/unit build/checks build/signoff
+	rm -rf build/vac_lane build/vac_top build/vac_top_ci build/bench build/unit build/checks build/signoff \
+	  build/handoff build/bist_gate
 
 # -----------------------------------------------------------------------------
 # README picture
