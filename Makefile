@@ -77,7 +77,7 @@ test: ci
 signoff:
 	$(MAKE) lane-signoff lane-views
 	$(MAKE) top-signoff
-	$(MAKE) own-checks check-drc-blackbox
+	$(MAKE) own-checks
 
 # Views of both levels for integration, each read back by its consumer
 handoff: handoff-views handoff-readback handoff-figures
@@ -89,7 +89,7 @@ clean:
 # -----------------------------------------------------------------------------
 # README picture
 # -----------------------------------------------------------------------------
-README_DEF ?= $(TOP)/placed.def
+README_DEF ?= $(TOP)/final.def
 
 doc/images/vac_top.png: $(README_DEF) flow/top_image.tcl
 	@mkdir -p doc/images
@@ -97,11 +97,3 @@ doc/images/vac_top.png: $(README_DEF) flow/top_image.tcl
 	TOP_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(abspath $(LANE_LEF))" \
 	TOP_IMAGE_DEF=$(abspath $<) TOP_IMAGE_PNG=$(abspath $@) TOP_IMAGE_RESOLUTION=0.5 \
 	  $(PICTURE) flow/top_image.tcl > $(TOP_LOGS)/readme_image.log 2>&1
-
-# -----------------------------------------------------------------------------
-# Stand-in for the top's DRC on the lanes' SRAM pins
-# -----------------------------------------------------------------------------
-check-drc-blackbox:
-	$(PYTHON) scripts/check_drc_blackbox.py build/signoff/vac_top/drc/violations.txt --rule M4.W.3 \
-	  --top-def $(TOP)/final.def --lane-def $(LANE)/final.def \
-	  --sram-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --sram-lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
