@@ -12,8 +12,8 @@ once, and the L-shaped top ``vac_top`` with the lane placed four times as
 checks described here cover what it leaves out: the scan chains, unknown
 control outputs after reset, the routed targets of the floorplan and Vt mix,
 the clock tree, the static drop of both levels together at 1.25 times peak
-power, and timing of the top with the lanes' own netlists and parasitics
-under it.
+power, timing of the top with the lanes' own netlists and parasitics under it,
+and memory BIST on the routed netlists.
 
 Each check is a make target of ``flow/checks.mk``, and ``make own-checks``
 runs all of them and names the ones that failed. Every check prints a table,
@@ -38,6 +38,9 @@ Target                   Script                        Limit
 ``check-ir``             ``scripts/check_ir.py``       3% of the supply at 1.25 times peak, levels added
 ``check-flat``           ``scripts/check_flat.py``     Setup and hold WNS of at least 0 in every mode at
                                                        SS and FF
+``bist-gate``            ``scripts/bist_gate.py``      Every BIST engine passes on the routed netlists,
+                                                       and a planted fault raises its own macro's flag
+                                                       and no other
 =======================  ============================  ====================================================
 
 2. Scan Shift
@@ -165,7 +168,21 @@ Note that the port budgets in the top's constraints count from the mean clock
 arrival at the registers, which in a flat session includes the lanes'
 registers.
 
-7. Results
+7. BIST on the Routed Netlists
+==============================
+
+``make bist-gate`` simulates the routed netlist of the lane alone and of the
+top with the lane's netlist under each lane, with the kit's cell models and
+the SRAM models. Each level runs once clean and once for each macro with one
+fault planted (a stuck bit at its own word and bit), and the top is started
+and read through its test access ports only. The faults are listed in
+``tests/cases/bist_gate_faults.txt``. Every run must end with
+``mbist_done`` within the cycle bound, with no flag or done unknown after
+reset, and with exactly the planted macro's flag raised. The procedure and
+results are given in the Abancay-VAC Memory BIST on the Routed Netlists
+document, which ``make bist-doc`` generates.
+
+8. Results
 ==========
 
 The results of the first routed build are kept below as run 05 of the runs
@@ -202,11 +219,11 @@ write-data pins of both SRAMs of lane 3 (192 endpoints, a few in lanes 0 and
 reaches the pin of lane 3 about 800 ps after the clock at its register.
 Neither level alone sees this path.
 
-8. Failures Seen
+9. Failures Seen
 ================
 
-Each check was run once on a bad input, made under ``build/checks/bad``, and
-failed as given in the following table.
+Each check was run once on a bad input, made under ``build/checks/bad`` or
+a scratch folder, and failed as given in the following table.
 
 =======================  ===============================================  ==================================================
 Check                    Bad input                                        Output
@@ -233,10 +250,14 @@ Check                    Bad input                                        Output
 ``check-flat``           The routed design as built                       ``FAIL setup func SS: WNS -171.9 ps``
 ``check-flat``           No top SPEF                                      ``FAIL ... is missing: the top's nets are timed
                                                                           without parasitics``, although every slack met
+``bist-gate``            The top netlist with the test access unit's      The fault runs of lane 1's two macros fail, 14
+                         ``mbist_fail[2]`` and ``[3]`` inputs swapped     runs pass, and make stops
+``bist-gate``            No lane netlist                                  ``the lane netlist build/vac_lane/final.v is
+                                                                          missing``
 =======================  ===============================================  ==================================================
 
-9. Not Checked
-==============
+10. Not Checked
+===============
 
 Clock-pin slew is not measured, since no constraint limits it. The four-state
 run checks only the listed control outputs, and data outputs may stay unknown
