@@ -81,7 +81,9 @@ def test_committed_cases_are_current():
     with tempfile.TemporaryDirectory() as directory:
         gen_cases.main(["--directory", directory])
         names = sorted(os.listdir(directory))
-        assert names == sorted(os.listdir(CASES))
+        # Other benches keep their own inputs beside the generated beats.
+        kept_names = [name for name in os.listdir(CASES) if name.endswith((".vec", ".tok"))]
+        assert names == sorted(kept_names)
         for name in names:
             with open(os.path.join(directory, name)) as fresh, open(os.path.join(CASES, name)) as kept:
                 assert fresh.read() == kept.read(), name
