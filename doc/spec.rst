@@ -22,15 +22,15 @@ The block runs at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C) in ASAP7.
 It has two levels. ``vac_lane`` is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``). ``vac_top`` holds the rest of the logic and the
 staging store. The sizes are the measured counts of the last full build
-(run 10), and are given in the following table. Placed cells are counted
-without taps, end caps and fill.
+(run 10), as the sign-off command counts them, and are given in the
+following table. Placed cells are counted without taps, end caps and fill.
 
 =============  =================  =================  ==========================================
 Level          Synthesized cells  Placed cells       Macros
 =============  =================  =================  ==========================================
-``vac_lane``   9,207 each         12,016 each        ``fakeram_256x128``, ``fakeram7_256x32``
-``vac_top``    11,562 of its own  19,760 of its own  two ``fakeram7_64x256``
-Block          48,390             67,824             10
+``vac_lane``   9,205 each         12,016 each        ``fakeram_256x128``, ``fakeram7_256x32``
+``vac_top``    11,556 of its own  19,760 of its own  two ``fakeram7_64x256``
+Block          48,376             67,824             10
 =============  =================  =================  ==========================================
 
 The lane parameter ``TOKEN_FIFO_DEPTH`` (allowed 4 to 12) is the sizing

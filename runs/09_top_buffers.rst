@@ -6,7 +6,7 @@
 Run 09: Top Cells by Origin
 =============================
 
-The 11,562 cells that synthesis gives the top became 27,156 placed cells in
+The 11,556 cells that synthesis gives the top became 27,156 placed cells in
 run 06b. ``make top-cells`` counts the cells of the placed and routed
 databases by origin. The router names the cells that it adds by their
 purpose, and the buffers of timing-driven placement, which carry the same

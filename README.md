@@ -11,47 +11,62 @@ L-shaped top (`vac_top`).
 
 ![Routed top: lanes 0 and 1 north-west, lanes 2 and 3 against the notch, staging banks south](doc/images/vac_top.png)
 
-The picture is the routed top (`make doc/images/vac_top.png README_DEF=build/vac_top/final.def`),
-with the notch of the neighbouring block in the north-east quarter.
+The picture is the routed top of run 10 (`make doc/images/vac_top.png`), with the notch of the
+neighbouring block in the north-east quarter.
 
 ## Status
 
-The RTL is frozen at commit `42ba299` (run 07). Later RTL changes need a reason from a report,
-a review or a failing test.
+RELEASE_LINE
 
-The figures below come from the design at commit `339285e` and the runs recorded in
-[runs/](runs/index.rst) (runs 06a and 06b unless another is named).
+The figures below come from run 10, one clean `make signoff` at commit `RUN10_COMMIT`, recorded
+in [runs/](runs/index.rst) with its report lines.
 
-- **Closed:** the specification, reference model, RTL, testbench and the project's own checks;
-  the lane from RTL to GDS and views, whose whole sign-off gives SIGNOFF PASS in every mode at
-  SS, TT and FF; the top from RTL to a merged GDS, with 28 of its 29 judged checks passing,
-  levels included; flat timing across the hierarchy in every mode.
-- **Open:** the top's sign-off is SIGNOFF OPEN, so the design is **not signed off**. Two items
-  stand in [signoff/pending](signoff/pending): a DRC rule (M4.W.3) whose 604 markers all lie on
-  the lanes' SRAM pins that the kit ships without layout, which the sign-off command cannot see
-  as black boxes inside the lane's GDS (a `tool:` row; `make check-drc-blackbox` stands in), and
-  the top's utilization of 52.03% over the L against 52%.
+- **Signed off:** `vac_lane` and `vac_top` each give **SIGNOFF PASS** in every mode (`func`,
+  `scan_shift`, `mbist`) at SS, TT and FF, and every own check passes on the same databases:
+  scan shift through all ten chains, the four-state run after reset, BIST on the routed
+  netlists, routed targets, the IR drop of both levels at 1.25 times peak, and flat timing.
+- **Open:** nothing is listed as pending. The weaknesses that remain are named under
+  [Known limits](#known-limits).
 
 The targets of the specification against the measured figures are given in the following table.
+Every figure is from run 10 unless another source is named.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS | 1.176 ns | setup slack: lane +202.6 ps, top +118.6 ps, flat +101.2 ps | 06 |
-| Hold at FF | 8 ps uncertainty | lane +7.5 ps, top +9.8 ps, flat +8.3 ps after it | 06 |
-| Scan shift | 10 ns | met at both levels; every chain shifts in simulation | 06 |
-| Port budgets at the top | input 530 ps, output 590 ps | met in the top's sign-off | 06b |
-| Utilization | lane 54%, top 52% | lane 53.8%, top 52.03% (open) | 06 |
-| Channels between lanes | at most 12 um | 10.368 um | 06b |
-| Layers | lane M1-M6, top M1-M7, M8/M9 power | lane M2-M6, top M2-M7 signals, M7-M9 power at the top | 06 |
-| SLVT share | at most 28% | lane 0.8%, top 5.2%, block 2.4% | 06 |
-| Static IR drop at 1.25 x peak | 3% per rail | both levels added: 12.3 mV worst (1.75% of 0.70 V) | 06 |
-| Latency without backpressure | at most 15 cycles | 14 (largest over all bench runs) | bench |
-| Throughput, peak workload | at least 1.99 records per cycle | 2.00 | bench |
-| Synthesized cells | lane 44,000, top 24,000 | lane 9,205, top 11,556 | 06 |
-| BIST on the final netlists | passes | passes at both levels (gate simulation) | 06 |
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock at SS | 1.176 ns | setup slack: lane +202.6 ps, top +92.1 ps, flat +76.0 ps |
+| Hold at FF | 8 ps uncertainty | slack after it: lane +7.5 ps, top +9.9 ps, flat +8.3 ps |
+| Scan shift | 10 ns | met at both levels; every chain shifts in simulation |
+| Port budgets at the top | input 530 ps, output 590 ps | met in the top's sign-off |
+| Die area (outline at RTL freeze) | lane 7,805 um2, top 100,135 um2 | lane 7,804.6 um2, top 100,134.3 um2 |
+| Utilization | lane 54%, top 52% | lane 53.80%, top 50.99% over the L |
+| Channels between lanes | at most 12 um | 10.368 um |
+| Layers | lane M1-M6, top M1-M7, M8/M9 power | lane M2-M6, top M2-M7 signals, M7-M9 power at the top |
+| SLVT share | at most 28% | lane 0.81%, top 0.21%, block 0.63% |
+| Static IR drop at 1.25 x peak | 3% per rail | both levels added: 13.17 mV worst (1.88% of 0.70 V), an estimate |
+| Power at the peak workload (TT) | - | 84.3 mW for the block, of which 15.24 mW per lane, an estimate |
+| Latency without backpressure | at most 15 cycles | LATENCY_FIGURE |
+| Throughput, peak workload | at least 1.99 records per cycle | 2.00 |
+| Synthesized cells | lane 18,400, top 24,000 | lane 9,205, top 11,556 |
+| Memory BIST on the final netlists | every macro passes, every fault found | ten macros pass; each planted fault raises its own flag only ([results](doc/bist_results.rst)) |
 
-The lane is far below the 22,000-instance estimate even at the largest token FIFO depth (run 01);
-no logic was added to reach it.
+SRAM timing and power rest on the typical views and power figures of the specification, so the
+SRAM paths, the power and the IR drop are estimates.
+
+## Hand-off
+
+`make handoff` builds the views of both levels from their final routed databases into
+`build/handoff/vac_lane` and `build/handoff/vac_top`, and reads each one back with the tool that
+consumes it: GDS (the top merged with the lanes), LEF abstract, Liberty at SS, TT and FF, the
+routed netlist, SPEF and the SDC of each mode. The [Integration Notes](doc/integration.rst) list
+the views and give the block's boundary timing. The other hand-over items are the bump map
+([doc/bump_map.csv](doc/bump_map.csv), [picture](doc/images/bump_map.png)), the IR maps at 1.25
+times peak ([lane](doc/images/ir_lane.png), [top](doc/images/ir_top.png)) with the grid as built in
+section 10 of the [Floorplan](doc/floorplan.rst), and the
+[BIST results on the final netlists](doc/bist_results.rst).
+
+## Known limits
+
+KNOWN_LIMITS
 
 ## Building and testing
 
@@ -59,32 +74,35 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's own test, the unit benches, the testbench in Verilator, the sign-off
-command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at both levels, the lane through
-placement with its stage checks, equivalence of its placed netlist to the RTL, its floorplan
-check and early sign-off, and the top through placement against an abstract of the placed lane
-with its floorplan check and early sign-off.
+It runs the model's own test, the power scripts' own test, the unit benches, the testbench in
+Verilator, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at
+both levels, the lane through placement with its stage checks, equivalence of its placed netlist
+to the RTL, its floorplan check and early sign-off, and the top through placement against an
+abstract of the placed lane with its floorplan check and early sign-off.
 
-`make signoff` rebuilds both levels from RTL to GDS, runs each level's whole sign-off and then
-the project's own checks (`make own-checks`): scan shift through every chain, a four-state run
-after reset, routed targets, the IR drop of both levels at 1.25 times peak with a map, and flat
-timing.
+`make signoff` rebuilds both levels from RTL to GDS, runs each level's whole sign-off (recording
+its figures in `runs/signoff.csv`) and then the project's own checks (`make own-checks`), which
+the [Own Checks](doc/checks.rst) document describes. `make handoff` then builds the hand-off
+views, `make power-maps POWER_RUN=NN` the bump and IR maps and grid tables, and `make bist-doc`
+the BIST results document. A whole run of `make signoff` takes about an hour on 8 threads.
+
 The tools are named in one place, [tools/](tools/README.rst): synthesis, the router, the
-simulator and the equivalence checker, with their versions. The project also needs the installed
-`signoff` command, which is its sign-off, OpenROAD, OpenSTA, Verilator and KLayout, and the
-ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`).
+simulator and the equivalence checker, with their versions and the steps each runs. The project
+also needs the installed `signoff` command, which is its sign-off, OpenROAD, OpenSTA, Verilator
+and KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts
+(`FLOW_HOME`).
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `sram/` | simulation models of the three SRAM macros |
-| `tb/`, `tests/` | testbench and port monitors, unit benches, model test and cases |
+| `sram/` | simulation models of the three SRAM macros, with fault planting |
+| `tb/`, `tests/` | testbench and port monitors, gate-level BIST bench, unit benches, model test and cases |
 | `model/` | Python reference model and case generator |
-| `constraints/` | SDC of each level for `func`, `scan_shift` and `mbist` |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing and view scripts |
-| `scripts/` | bench runners, floorplan check, bump map, GDS merge |
+| `constraints/` | SDC of each level for `func`, `scan_shift` and `mbist`, and the port drivers |
+| `flow/` | floorplan, grid, placement, scan, clock tree, routing, view and hand-off scripts |
+| `scripts/` | bench runners, own checks, bump and IR maps, cell accounting, GDS merge |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, design review, constraints, floorplan, verification |
+| `doc/` | specification, interface, design review, constraints, floorplan, verification, checks, integration, BIST results |
 | `runs/` | table and records of the implementation runs |
