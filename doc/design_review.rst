@@ -80,7 +80,7 @@ following table.
        queue loop is alike.
      - Medium
      - Four input-queue entries and four packer slots per lane.
-     - ``+test=credits``, ``+test=workload``
+     - ``+test=stalls``, ``+test=workload``
    * - R8
      - Sign-off allows 1.5 times the cell figure, so ceilings of 44,000 and
        24,000 became 66,000 and 36,000.

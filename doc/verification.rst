@@ -95,11 +95,13 @@ The bench also checks the following rules.
   ``a + 9`` on). Every other record must have a latency of 15 or less.
 * Runs whose tokens always pair up in a beat (``workload``,
   ``mixed_sizes``) must have no output-limited record.
-* The ``credits`` run must see ``in_ready`` low for at least 200 edges of
+* The ``stalls`` run must see ``in_ready`` low for at least 200 edges of
   each 500-edge stall, so the stall really exhausts the credits.
-* Memory BIST: ``mbist_done`` rises 2,560 to 2,600 edges after
-  ``mbist_start`` is sampled high, and ``mbist_fail`` equals the expected
-  flags.
+* Memory BIST. ``mbist_done`` must rise 2,560 to 2,600 edges after the edge
+  that samples ``mbist_start`` high. Each ``mbist_fail`` bit is checked on
+  its own at every edge against the first faulty read of its macro, as given
+  in section 2.1. After ``mbist_done`` every bit must equal its own
+  expectation.
 
 1.4 Stimulus
 ------------
@@ -139,9 +141,9 @@ Run               Stimulus                                           Checks     
                   that need 16 bits, enables changed behind a
                   record, flush behind a repeat, flush with width,
                   beats without records, random packets
-``stalls``        Near-match traffic under stalls of 1 to 12, 31,    Every beat once and in order          R6
-                  32, 63 and 64 edges, then random stalls
-``credits``       Three rounds of full-rate traffic with a 500-edge  ``in_ready`` closes, nothing lost      R7
+``stalls``        Near-match traffic under stalls of 1 to 12, 31,    Every beat once and in order,         R6, R7
+                  32, 63 and 64 edges, then random stalls, then      ``in_ready`` closes in each long
+                  three rounds of full-rate traffic with a 500-edge  stall
                   stall, literals in one round
 ``reset``         Six resets of 4 cycles in mid-traffic, an offer    ``in_ready`` low in the first cycle,  R5
                   in the first cycle after each, then four groups    recovery, latency
@@ -149,9 +151,9 @@ Run               Stimulus                                           Checks     
 ``mbist``         Reset into ``mbist_mode``, ``mbist_start`` for     No flag, done timing, traffic after   R5
                   one cycle in the first cycle after the release,
                   then a reset back to function and traffic
-``mbist_fault``   As ``mbist`` with ``+sram_fault=TEXT``,            Exactly the flags of the macros       
-                  ``mbist_start`` 16 cycles after the release        whose path contains the text
-                  and held for 3 cycles
+``mbist_fault``   Two runs, each as ``mbist`` with the faults of     Each flag low up to its first faulty
+                  section 2.1, ``mbist_start`` 64 cycles after the   read and high after it, done timing
+                  release and held for 3 cycles
 ``literals``      Two unrelated records per beat at full rate        Latency of records not                R13
                                                                      output-limited
 ``random``        Reference cases compared with the bench model,     Model agreement, every token once     
@@ -159,10 +161,60 @@ Run               Stimulus                                           Checks     
                   beats with gaps, stalls and bursts
 ================  =================================================  ====================================  =======
 
-The flags of ``mbist_fault`` follow from the text: a flag is expected for every
-macro whose path fragment (``u_laneL.u_history``, ``u_laneL.u_head``,
-``u_staging.u_bank0``, ``u_staging.u_bank1``) contains the text or is contained in it.
-``+fail_flags=HEX`` gives the flags directly.
+2.1 Fault runs
+--------------
+
+The ``mbist_fault`` run reads ``+sram_fault`` as the SRAM models do
+(section 3.1) and maps each entry to the macros whose path below the bench
+(``vac_tb.dut.u_laneL.u_history``, ``u_laneL.u_head``,
+``u_staging.u_bank0``, ``u_staging.u_bank1``) holds its pieces in order, or
+whose path pieces lie in order in the entry. An entry that hits no macro is
+an error. March C- reads a word first in element 1 (r0) and then in element
+2 (r1), both ascending, so a bit stuck at 1 in word ``w`` of a macro of
+depth ``D`` is first read at operation ``D + 2w`` and a bit stuck at 0 at
+operation ``3D + 2w``. The earliest of a macro's faults is its first faulty
+read ``n``. Counted from the edge that samples ``mbist_start`` high, the
+macro's flag must be low at every edge up to ``n`` and high at every edge
+from ``n + 41`` on, which is the allowance that the bound on ``mbist_done``
+gives the last read (operation 2,559). The flag of a clean macro must stay
+low, also before ``mbist_start``. ``mbist_start`` comes 64 cycles after the
+release, so an engine that starts without it raises its flag early.
+
+The two runs plant the faults given in the following table as
+``WORD:BIT:VALUE``, each with the first faulty read of its macro. Run A
+plants every macro, with the staging banks found first and the lanes in flag
+order. Run B plants the lane macros in the reverse order and leaves the
+banks clean.
+
+====  =====================  ====================  ====================
+Flag  Macro                  Run A                 Run B
+====  =====================  ====================  ====================
+0     ``u_lane0.u_history``  17:93:1, read 290     255:117:0, read 1278
+1     ``u_lane0.u_head``     60:23:1, read 376     55:9:0, read 878
+2     ``u_lane1.u_history``  101:8:1, read 458     229:52:1, read 714
+3     ``u_lane1.u_head``     140:4:1, read 536     177:31:1, read 610
+4     ``u_lane2.u_history``  187:44:1, read 630    130:104:1, read 516
+5     ``u_lane2.u_head``     3:29:0, read 774      88:17:1, read 432
+6     ``u_lane3.u_history``  90:66:0, read 948     41:127:1, read 338
+7     ``u_lane3.u_head``     200:14:0, read 1168   2:7:1, read 260
+8     ``u_staging.u_bank0``  9:255:1, read 82      clean
+9     ``u_staging.u_bank1``  13:130:0, read 218    clean
+====  =====================  ====================  ====================
+
+The first faulty reads of one run lie at least 72 operations apart, more than
+the allowance, so each flag has an interval of its own in which it alone may
+rise. A flag that carries another macro's result therefore rises outside its
+interval in both runs. A flag ORed with another is caught in the run where
+the other macro is found first or the flag's own macro is clean, which
+covers every ordered pair except bank 0's flag ORed with bank 1's. The banks
+are read first in every run, so that pair would need bank 1 planted alone, at
+the cost of the pairs of bank 1 with the lanes.
+
+A fold input of the engine is checked only where a fault sits on its bit.
+The planted bits cover 8 of the 16 eight-bit groups of the history windows
+(bits 93 and 117 in lane 0), every group of the head tables twice (bits 23
+and 9 in lane 0) and 2 of the 32 groups of each staging bank. The lane's own
+sign-off mutates lane 0 alone, so its fold inputs are checked on four bits.
 
 3. Plusargs and figures
 =======================
@@ -176,7 +228,6 @@ Plusarg                Use
 ``+seed=N``            Stimulus seed, default 1
 ``+period_ns=T``       Clock period, default 1.176
 ``+sram_fault=LIST``   Faults planted by the SRAM models (section 3.1)
-``+fail_flags=HEX``    Expected ``mbist_fail`` of ``mbist_fault``
 =====================  ============================================================
 
 3.1 Fault planting

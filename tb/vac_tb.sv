@@ -18,6 +18,7 @@ module vac_tb;
   localparam int WINDOW_DEPTH       = 256;
   localparam int MBIST_MIN_CYCLES   = 2560;
   localparam int MBIST_CYCLES       = 2600;
+  localparam int FLAG_ALLOWANCE     = MBIST_CYCLES - MBIST_MIN_CYCLES + 1;
 
   localparam logic [2:0] KIND_LITERAL = 3'd1;
   localparam logic [2:0] KIND_EXACT   = 3'd2;
@@ -29,6 +30,7 @@ module vac_tb;
   // ---------------------------------------------------------------------------
   localparam int MAX_EDGES          = 65536;
   localparam int REPORT_LIMIT       = 20;
+  localparam int START_WAIT         = 64;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -151,6 +153,12 @@ module vac_tb;
   int           ready_low_longest = 0;
   int           mbist_start_edge  = -1;
   int           mbist_done_edge   = -1;
+
+  // memory BIST plan
+  logic         flag_watch        = 1'b0;
+  logic [9:0]   flag_reported     = '0;
+  int           first_faulty_read [10];
+  int           flag_rise         [10];
 
   // lane model
   logic [31:0]  head_table   [4][WINDOW_DEPTH];
@@ -633,6 +641,8 @@ module vac_tb;
     // edge is taken only once a start has been given.
     if (mbist_done === 1'b1 && mbist_done_edge < 0 && mbist_start_edge >= 0)
       mbist_done_edge = next_edge;
+    if (flag_watch)
+      check_fail_flags(next_edge);
 
     // A beat that leaves at the first edge of a reset stands, and everything
     // inside the block, including a beat accepted at that edge, is dropped.
@@ -1116,18 +1126,14 @@ module vac_tb;
       send_spread(b, (b < 900) ? 3 : -1, (b < 900) ? 3 : -1, 0);
     drain(8000);
     stall_generator = 1'b0;
+
+    out_ready_request = 1'b1;
+    exhaust_credits();
   endtask
 
-  task automatic run_credits();
+  // Each round ends in a stall long enough to use up every credit.
+  task automatic exhaust_credits();
     int longest;
-    start_run();
-    send_config(2'd3, 4'hf, 1'b0, 0);
-    for (int lane = 0; lane < 4; lane++) begin
-      last_record[lane] = random_record();
-      for (int i = 0; i < 16; i++)
-        pool[lane][i] = random_record();
-    end
-
     for (int round = 0; round < 3; round++) begin
       for (int b = 0; b < 700; b++)
         send_spread(b, (round == 1) ? 0 : -1, (round == 2) ? 1 : -1, 0);
@@ -1191,19 +1197,197 @@ module vac_tb;
     end
   endtask
 
-  // The first run pulses mbist_start for one cycle in the first cycle after
-  // the release, the fault run holds it for three cycles later on.
-  task automatic run_mbist(input logic [9:0] expected_fail, input logic late_start);
-    int waited;
+  // ---------------------------------------------------------------------------
+  // Memory BIST expectations
+  // ---------------------------------------------------------------------------
+  // Flag bit of each macro, its path below the bench and its size
+  function automatic string macro_path(input int flag);
+    if (flag == 8)
+      return "vac_tb.dut.u_staging.u_bank0";
+    if (flag == 9)
+      return "vac_tb.dut.u_staging.u_bank1";
+    if (flag % 2 == 0)
+      return $sformatf("vac_tb.dut.u_lane%0d.u_history", flag / 2);
+    return $sformatf("vac_tb.dut.u_lane%0d.u_head", flag / 2);
+  endfunction
+
+  function automatic int macro_depth(input int flag);
+    return (flag >= 8) ? 64 : 256;
+  endfunction
+
+  function automatic int macro_width(input int flag);
+    if (flag >= 8)
+      return 256;
+    return (flag % 2 == 0) ? 128 : 32;
+  endfunction
+
+  // Separators are compared as the SRAM models compare them.
+  function automatic string clean_path(input string text);
+    string clean;
+    byte   character;
+    clean = "";
+    for (int i = 0; i < text.len(); i++) begin
+      character = text.getc(i);
+      if (character == "/")
+        character = ".";
+      if (character != "\\" && character != " ")
+        clean = {clean, string'(character)};
+    end
+    return clean;
+  endfunction
+
+  function automatic logic pieces_in_order(input string pattern, input string path);
+    int    position;
+    int    piece_start;
+    int    piece_end;
+    logic  found;
+    string piece;
+    position    = 0;
+    piece_start = 0;
+    while (piece_start < pattern.len()) begin
+      piece_end = piece_start;
+      while (piece_end < pattern.len() && pattern.getc(piece_end) != ".")
+        piece_end = piece_end + 1;
+      piece = (piece_end > piece_start) ? pattern.substr(piece_start, piece_end - 1) : "";
+      found = 1'b0;
+      for (int start = position; !found && start + piece.len() <= path.len(); start++)
+        if (piece.len() == 0 || path.substr(start, start + piece.len() - 1) == piece) begin
+          found    = 1'b1;
+          position = start + piece.len();
+        end
+      if (!found)
+        return 1'b0;
+      piece_start = piece_end + 1;
+    end
+    return 1'b1;
+  endfunction
+
+  // An entry hits a macro when its pieces lie in order in the macro's path,
+  // or the other way round for a longer path into the wrapper.
+  function automatic logic entry_hits(input string entry_path, input int flag);
+    string pattern;
+    string path;
+    pattern = clean_path(entry_path);
+    path    = macro_path(flag);
+    return pattern.len() > 0 && (pieces_in_order(pattern, path) || pieces_in_order(path, pattern));
+  endfunction
+
+  function automatic logic decimal_field(input string text, input int default_value, output int value);
+    value = default_value;
+    if (text.len() == 0)
+      return 1'b1;
+    for (int i = 0; i < text.len(); i++)
+      if (text.getc(i) < "0" || text.getc(i) > "9" || i >= 6)
+        return 1'b0;
+    value = text.atoi();
+    return 1'b1;
+  endfunction
+
+  // March C- reads the stuck word first in element 1 (r0) for a bit stuck
+  // at 1 and in element 2 (r1) for a bit stuck at 0, both ascending, and
+  // each macro keeps the earliest of its faults.
+  task automatic plan_faults(input string text);
+    string fields [$];
+    string entry;
+    int    entry_start;
+    int    field_start;
+    int    word;
+    int    bit_index;
+    int    value;
+    int    operation;
+    logic  readable;
+    logic  hit;
+
+    for (int flag = 0; flag < 10; flag++)
+      first_faulty_read[flag] = -1;
+
+    entry_start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) != ",")
+        continue;
+      entry = (i > entry_start) ? text.substr(entry_start, i - 1) : "";
+      entry_start = i + 1;
+      if (entry.len() == 0)
+        continue;
+
+      fields.delete();
+      field_start = 0;
+      for (int j = 0; j <= entry.len(); j++)
+        if (j == entry.len() || entry.getc(j) == ":") begin
+          fields.push_back((j > field_start) ? entry.substr(field_start, j - 1) : "");
+          field_start = j + 1;
+        end
+      while (fields.size() < 4)
+        fields.push_back("");
+      readable = fields.size() == 4 && fields[0].len() > 0 &&
+                 decimal_field(fields[1], 5, word) && decimal_field(fields[2], 0, bit_index) &&
+                 decimal_field(fields[3], 1, value) && value <= 1;
+      if (!readable) begin
+        report_error($sformatf("cannot read +sram_fault entry %s", entry));
+        continue;
+      end
+
+      hit = 1'b0;
+      for (int flag = 0; flag < 10; flag++) begin
+        if (!entry_hits(fields[0], flag))
+          continue;
+        hit = 1'b1;
+        if (word >= macro_depth(flag) || bit_index >= macro_width(flag)) begin
+          report_error($sformatf("+sram_fault entry %s lies outside %s", entry, macro_path(flag)));
+          continue;
+        end
+        operation = (value == 1) ? macro_depth(flag) + 2 * word : 3 * macro_depth(flag) + 2 * word;
+        if (first_faulty_read[flag] < 0 || operation < first_faulty_read[flag])
+          first_faulty_read[flag] = operation;
+      end
+      if (!hit)
+        report_error($sformatf("+sram_fault entry %s hits no macro", entry));
+    end
+  endtask
+
+  // A flag must be low up to the edge of its first faulty read, counted from
+  // the edge that takes mbist_start, and high from the allowance of
+  // mbist_done after it. A clean macro's flag stays low, also before the start.
+  task automatic check_fail_flags(input int sample_edge);
+    int   since_start;
+    logic expect_low;
+    logic expect_high;
+    since_start = (mbist_start_edge < 0) ? -1 : sample_edge - mbist_start_edge;
+    for (int flag = 0; flag < 10; flag++) begin
+      if (mbist_fail[flag] === 1'b1 && flag_rise[flag] < 0)
+        flag_rise[flag] = since_start;
+      expect_low  = first_faulty_read[flag] < 0 || since_start <= first_faulty_read[flag];
+      expect_high = first_faulty_read[flag] >= 0 && since_start >= first_faulty_read[flag] + FLAG_ALLOWANCE;
+      if (flag_reported[flag])
+        continue;
+      if (expect_low && mbist_fail[flag] !== 1'b0) begin
+        flag_reported[flag] = 1'b1;
+        report_error($sformatf("mbist_fail[%0d] (%s) is %b %0d edges after mbist_start, first faulty read %0d",
+                               flag, macro_path(flag), mbist_fail[flag], since_start, first_faulty_read[flag]));
+      end else if (expect_high && mbist_fail[flag] !== 1'b1) begin
+        flag_reported[flag] = 1'b1;
+        report_error($sformatf("mbist_fail[%0d] (%s) is %b %0d edges after mbist_start, first faulty read %0d",
+                               flag, macro_path(flag), mbist_fail[flag], since_start, first_faulty_read[flag]));
+      end
+    end
+  endtask
+
+  // The clean run pulses mbist_start for one cycle in the first cycle after
+  // the release. A fault run holds it for three cycles after a wait, so an
+  // engine that starts by itself shows its fault before the start.
+  task automatic run_mbist(input logic planted);
+    int         waited;
+    logic [9:0] expected_fail;
     start_run();
 
     // memory BIST owns every SRAM port, the mode changes inside the reset
     reset_request = 1'b1;
     wait_edges(2);
     mbist_mode_request = 1'b1;
-    if (late_start) begin
+    if (planted) begin
       apply_reset(RESET_CYCLES);
-      wait_edges(16);
+      flag_watch = 1'b1;
+      wait_edges(START_WAIT);
       if (mbist_done_seen !== 1'b0)
         report_error("mbist_done high before mbist_start");
       mbist_start_request = 1'b1;
@@ -1212,6 +1396,7 @@ module vac_tb;
       wait_edges(RESET_CYCLES - 1);
       mbist_start_request = 1'b1;
       reset_request = 1'b0;
+      flag_watch = 1'b1;
       wait_edges(1);
     end
     mbist_start_request = 1'b0;
@@ -1228,6 +1413,15 @@ module vac_tb;
       report_error($sformatf("mbist_done rose %0d edges after mbist_start, expected %0d to %0d",
                              mbist_done_edge - mbist_start_edge, MBIST_MIN_CYCLES, MBIST_CYCLES));
     wait_edges(8);
+    flag_watch = 1'b0;
+
+    // final flags, each against its own plan
+    for (int flag = 0; flag < 10; flag++) begin
+      expected_fail[flag] = first_faulty_read[flag] >= 0;
+      if (expected_fail[flag])
+        $display("mbist_fail[%0d] %s: first faulty read %0d, high %0d edges after mbist_start", flag,
+                 macro_path(flag), first_faulty_read[flag], flag_rise[flag]);
+    end
     $display("mbist_done %0d edges after mbist_start, mbist_fail %b",
              mbist_done_edge - mbist_start_edge, mbist_fail_seen);
     if (mbist_fail_seen !== expected_fail)
@@ -1235,7 +1429,7 @@ module vac_tb;
 
     // A planted fault stays in the functional path, so only a clean run
     // goes back to traffic.
-    if (expected_fail != 10'd0)
+    if (planted)
       return;
 
     // back to function
@@ -1253,36 +1447,6 @@ module vac_tb;
       send_spread(b, -1, -1, 0);
     drain(4000);
   endtask
-
-  // A planted fault hits every macro whose path contains the text, so a
-  // flag is expected where the text and the macro's own path fragment
-  // overlap in either direction. +fail_flags=HEX overrides this.
-  function automatic logic contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic logic [9:0] fault_flags(input string text);
-    logic [9:0] flags;
-    string      fragment;
-    string      clean;
-    clean = "";
-    for (int i = 0; i < text.len(); i++)
-      clean = {clean, (text.getc(i) == 8'h2f) ? "." : string'(text.getc(i))};
-    flags = '0;
-    for (int bit_index = 0; bit_index < 10; bit_index++) begin
-      case (bit_index)
-        8:       fragment = "u_staging.u_bank0";
-        9:       fragment = "u_staging.u_bank1";
-        default: fragment = $sformatf("u_lane%0d.%s", bit_index / 2, (bit_index % 2 == 0) ? "u_history" : "u_head");
-      endcase
-      if (clean.len() > 0 && (contains(fragment, clean) || contains(clean, fragment)))
-        flags[bit_index] = 1'b1;
-    end
-    return flags;
-  endfunction
 
   task automatic run_literals();
     start_run();
@@ -1420,8 +1584,8 @@ module vac_tb;
   // Main sequence
   // ---------------------------------------------------------------------------
   initial begin : main
-    string      fault_text;
-    logic [9:0] fault_expected;
+    string fault_text;
+    logic  planted;
 
     for (int e = 0; e < MAX_EDGES; e++) begin
       out_fired[e]  = 1'b0;
@@ -1433,6 +1597,10 @@ module vac_tb;
         pool[lane][i] = '0;
       for (int i = 0; i < WINDOW_DEPTH; i++)
         window[lane][i] = '0;
+    end
+    for (int flag = 0; flag < 10; flag++) begin
+      first_faulty_read[flag] = -1;
+      flag_rise[flag]         = -1;
     end
     model_reset();
 
@@ -1455,18 +1623,20 @@ module vac_tb;
       "lane_burst":   run_lane_burst();
       "config_order": run_config_order();
       "stalls":       run_stalls();
-      "credits":      run_credits();
       "reset":        run_reset();
-      "mbist":        run_mbist(10'd0, 1'b0);
+      "mbist":        run_mbist(1'b0);
       "mbist_fault": begin
         fault_text = "";
         if (!$value$plusargs("sram_fault=%s", fault_text))
-          report_error("mbist_fault needs +sram_fault=TEXT");
-        if (!$value$plusargs("fail_flags=%h", fault_expected))
-          fault_expected = fault_flags(fault_text);
-        if (fault_expected == 10'd0)
-          report_error($sformatf("no fail flag follows from +sram_fault=%s", fault_text));
-        run_mbist(fault_expected, 1'b1);
+          report_error("mbist_fault needs +sram_fault=LIST");
+        plan_faults(fault_text);
+        planted = 1'b0;
+        for (int flag = 0; flag < 10; flag++)
+          if (first_faulty_read[flag] >= 0)
+            planted = 1'b1;
+        if (!planted)
+          report_error($sformatf("no macro is hit by +sram_fault=%s", fault_text));
+        run_mbist(1'b1);
       end
       "literals":     run_literals();
       "random":       run_random();
