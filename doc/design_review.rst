@@ -123,7 +123,8 @@ following table.
        grows past 15 with ``out_ready`` high.
      - Medium
      - Output saturation counts as backpressure. The testbench excludes
-       output-limited records by the port-level rule and prints their count.
+       records that its model shows delayed by saturation and prints their
+       count.
      - ``+test=literals``
    * - R14
      - With a two-beat output buffer, full rate needed ``out_ready`` to decide

@@ -435,13 +435,13 @@ conflict, so output saturation is the only backpressure left.
 
 The testbench measures latency at the ports, in runs with ``out_ready`` held
 high, as the output transfer edge of the token's beat minus D and minus the
-acceptance edge. A record is output-limited when its latency exceeds 14 and
-the staging store was written (an output transfer D edges later) at every
-edge from ``a + 9`` to its own write edge minus 1. ``latency_max_cycles`` is
-the largest latency over the records that are not output-limited, and the
-testbench also prints ``FIGURE output_limited_records N``. In a run whose
-tokens all fit two to a beat (four words or less, or pairs that the packer
-can place together) no record can be output-limited, so N must be 0 there.
+acceptance edge. A record delayed by output saturation is output-limited, by
+the rule given in the Abancay-VAC Verification, section 1.4 (Latency rule).
+``latency_max_cycles`` is the largest latency over the records that are not
+output-limited, and the testbench also prints
+``FIGURE output_limited_records N``. In a run whose tokens all fit two to a
+beat (four words or less, or pairs that the packer can place together) no
+record can be output-limited, so N must be 0 there.
 
 11.5 Throughput
 ---------------

@@ -88,11 +88,7 @@ The bench also checks the following rules.
   than ``k + 3``. Credit waits only make dispatch later, so this holds for any
   credit state. It covers a beat with two records for one lane, which must
   close ``in_ready`` for two cycles.
-* Latency. In runs with ``out_ready`` held high, the latency of a record is
-  its output transfer edge minus 3 minus its acceptance edge. A record is
-  output-limited when its latency exceeds 14 and an output transfer happened
-  at every edge from ``a + 12`` to its own edge minus 1 (staging writes from
-  ``a + 9`` on). Every other record must have a latency of 15 or less.
+* Latency, by the rule of section 1.4.
 * Runs whose tokens always pair up in a beat (``workload``,
   ``mixed_sizes``) must have no output-limited record.
 * The ``stalls`` run must see ``in_ready`` low for at least 200 edges of
@@ -103,7 +99,52 @@ The bench also checks the following rules.
   in section 2.1. After ``mbist_done`` every bit must equal its own
   expectation.
 
-1.4 Stimulus
+1.4 Latency rule
+----------------
+
+Latency is measured in the runs with ``out_ready`` held high, where a beat
+written to the staging store at edge ``w`` is transferred at ``w + 3``. The
+rule uses the edges given in the following table.
+
+=====  =====================================================================
+Name   Edge
+=====  =====================================================================
+``a``  Acceptance edge of the record
+``W``  Staging write edge of its token, the output transfer edge minus 3
+``d``  Dispatch edge in the bench's schedule, ``a + 1`` or the lane's
+       previous dispatch edge plus 2, whichever is later (credits ignored)
+``F``  Free-output write edge, ``d + 9``
+``P``  Write edge of the previous entry of the same lane since the last reset
+=====  =====================================================================
+
+The latency of a record is ``L = W - a``. Entries are numbered in acceptance
+order, slot 0 before slot 1, and a configuration beat gives one entry per
+lane, lane 0 first. A record with ``L`` of 14 or less is counted as it is. A
+record with ``L`` above 14 is output-limited when every edge ``e`` with
+``F <= e < W`` is covered in one of two ways:
+
+* the beat written at ``e`` holds a token of an earlier entry, or
+* ``e <= P + 3``, so the lane's previous entry had not yet left, or left
+  less than one round-robin turn over the other three lanes before.
+
+Output-limited records are excluded and counted in
+``FIGURE output_limited_records``. Every other record must have ``L`` of 15
+or less, and ``FIGURE latency_max_cycles`` is the largest ``L`` among them.
+The records are judged after the drain, when every beat of the run is known,
+and the bench prints how many were held to the bound, how many were
+excluded and how many of those needed the second case.
+
+The first case is output saturation as the Specification, section 11.3
+(Backpressure and output saturation), defines it: the record could have
+been written at ``F``, and the output was busy with work accepted before it.
+The second case covers the order inside a lane and the packer's round robin,
+under which a later record of another lane may leave first. A record that
+waits while the output idles, or while only later entries leave for longer
+than a round-robin turn, is held to the bound. This catches a packer that
+starves a lane under load, which a rule based on output activity alone
+excuses.
+
+1.5 Stimulus
 ------------
 
 Records are drawn per lane as a literal, a repeat of the lane's last record, a
@@ -228,6 +269,8 @@ Plusarg                Use
 ``+seed=N``            Stimulus seed, default 1
 ``+period_ns=T``       Clock period, default 1.176
 ``+sram_fault=LIST``   Faults planted by the SRAM models (section 3.1)
+``+late_record=N``     Counts entry ``N`` as written 6 edges late, to test the
+                       latency rule
 =====================  ============================================================
 
 3.1 Fault planting

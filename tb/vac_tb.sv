@@ -13,8 +13,10 @@ module vac_tb;
   localparam int INIT_CYCLES        = 256;
   localparam int STAGING_DELAY      = 3;
   localparam int LATENCY_LIMIT      = 15;
-  localparam int SATURATED_LATENCY  = 14;
-  localparam int SATURATION_START   = 9;
+  localparam int UNSATURATED_WORST  = 14;
+  localparam int DISPATCH_TO_WRITE  = 9;
+  localparam int ROUND_ROBIN_TURN   = 3;
+  localparam int LATE_EDGES         = 6;
   localparam int WINDOW_DEPTH       = 256;
   localparam int MBIST_MIN_CYCLES   = 2560;
   localparam int MBIST_CYCLES       = 2600;
@@ -31,6 +33,7 @@ module vac_tb;
   localparam int MAX_EDGES          = 65536;
   localparam int REPORT_LIMIT       = 20;
   localparam int START_WAIT         = 64;
+  localparam int ENTRY_NONE         = 32'h7fff_ffff;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -113,7 +116,18 @@ module vac_tb;
     logic [2:0]   length;
     logic         is_record;
     logic [31:0]  accept_edge;
+    logic [31:0]  entry;
+    logic [31:0]  free_write_edge;
   } token_t;
+
+  typedef struct {
+    int entry;
+    int lane;
+    int accept_edge;
+    int free_write_edge;
+    int write_edge;
+    int previous_write;
+  } written_record_t;
 
   // ---------------------------------------------------------------------------
   // Run state
@@ -169,17 +183,22 @@ module vac_tb;
   logic [3:0]   enables        [4];
   token_t       expected       [4][$];
   int           next_dispatch  [4];
+  int           lane_write_edge [4];
+  written_record_t written_records [$];
 
   // measurements
   logic         measure_latency   = 1'b0;
   int           latency_max       = 0;
   int           latency_records   = 0;
   int           output_limited    = 0;
+  int           limited_by_lane   = 0;
+  int           entry_count       = 0;
+  int           late_entry        = -1;
   int           records_accepted  = 0;
   int           first_record_edge = -1;
   int           tokens_checked    = 0;
   int           beats_checked     = 0;
-  logic         out_fired   [MAX_EDGES];
+  int           oldest_entry_at [MAX_EDGES];
   byte          records_at  [MAX_EDGES];
 
   // reference cases
@@ -302,11 +321,13 @@ module vac_tb;
       enables[lane]        = 4'hf;
       expected[lane].delete();
       next_dispatch[lane]  = 0;
+      lane_write_edge[lane] = -MAX_EDGES;
     end
   endtask
 
   task automatic model_record(input int lane, input logic [3:0] sid,
-                              input logic [127:0] record, input int accept_edge);
+                              input logic [127:0] record, input int accept_edge,
+                              input int free_write_edge);
     int          width;
     logic [31:0] hash;
     logic [7:0]  bucket;
@@ -359,9 +380,11 @@ module vac_tb;
     end
     reference = window[lane][reference_position];
 
-    token.words       = '0;
-    token.is_record   = 1'b1;
-    token.accept_edge = accept_edge;
+    token.words           = '0;
+    token.is_record       = 1'b1;
+    token.accept_edge     = accept_edge;
+    token.entry           = entry_count;
+    token.free_write_edge = free_write_edge;
     case (kind)
       KIND_EXACT: begin
         token.words[31:0] = {KIND_EXACT, 2'(lane), sid, reference_position, 2'd0, 4'd0, 1'b0, 8'd0};
@@ -395,7 +418,8 @@ module vac_tb;
       fill_count[lane] = fill_count[lane] + 1;
   endtask
 
-  task automatic model_config(input int lane, input logic [8:0] fields, input int accept_edge);
+  task automatic model_config(input int lane, input logic [8:0] fields, input int accept_edge,
+                              input int free_write_edge);
     token_t token;
     width_code[lane] = fields[1:0];
     enables[lane]    = fields[7:4];
@@ -405,9 +429,11 @@ module vac_tb;
     end
     token.words       = '0;
     token.words[31:0] = {KIND_CONFIG, 2'(lane), 4'd0, 8'd0, fields[1:0], fields[7:4], fields[8], 8'd0};
-    token.length      = 3'd1;
-    token.is_record   = 1'b0;
-    token.accept_edge = accept_edge;
+    token.length          = 3'd1;
+    token.is_record       = 1'b0;
+    token.accept_edge     = accept_edge;
+    token.entry           = entry_count;
+    token.free_write_edge = free_write_edge;
     expected[lane].push_back(token);
   endtask
 
@@ -416,11 +442,12 @@ module vac_tb;
   // ---------------------------------------------------------------------------
   // Dispatch times ignore credits. Credits only delay dispatch, so a beat
   // that this schedule already forbids must also be refused by the DUT.
-  task automatic dispatch_entry(input int lane, input int accept_edge);
+  function automatic int dispatch_entry(input int lane, input int accept_edge);
     int dispatch_edge;
     dispatch_edge = (next_dispatch[lane] > accept_edge + 1) ? next_dispatch[lane] : accept_edge + 1;
     next_dispatch[lane] = dispatch_edge + 2;
-  endtask
+    return dispatch_edge;
+  endfunction
 
   task automatic check_admission(input int transfer_edge);
     for (int lane = 0; lane < 4; lane++)
@@ -432,29 +459,34 @@ module vac_tb;
   // ---------------------------------------------------------------------------
   // Input transfers
   // ---------------------------------------------------------------------------
+  // Every entry is numbered in acceptance order, slot 0 first, and gets the
+  // staging write edge that a free output would give it.
   task automatic model_beat(input beat_t beat, input int transfer_edge);
+    int lane;
+    int free_write_edge;
     if (beat.cfg) begin
-      for (int lane = 0; lane < 4; lane++)
-        model_config(lane, beat.data[8:0], transfer_edge);
+      for (lane = 0; lane < 4; lane++) begin
+        free_write_edge = dispatch_entry(lane, transfer_edge) + DISPATCH_TO_WRITE;
+        model_config(lane, beat.data[8:0], transfer_edge, free_write_edge);
+        entry_count = entry_count + 1;
+      end
       return;
     end
     for (int slot = 0; slot < 2; slot++)
-      if (beat.keep[slot])
-        model_record(int'(beat.sid[4*slot +: 2]), beat.sid[4*slot +: 4], beat.data[128*slot +: 128], transfer_edge);
+      if (beat.keep[slot]) begin
+        lane = int'(beat.sid[4*slot +: 2]);
+        free_write_edge = dispatch_entry(lane, transfer_edge) + DISPATCH_TO_WRITE;
+        model_record(lane, beat.sid[4*slot +: 4], beat.data[128*slot +: 128], transfer_edge, free_write_edge);
+        entry_count = entry_count + 1;
+      end
   endtask
 
   task automatic accept_beat(input beat_t beat, input int transfer_edge);
-    int lane;
     model_beat(beat, transfer_edge);
-    if (beat.cfg) begin
-      for (lane = 0; lane < 4; lane++)
-        dispatch_entry(lane, transfer_edge);
+    if (beat.cfg)
       return;
-    end
     for (int slot = 0; slot < 2; slot++) begin
       if (beat.keep[slot]) begin
-        lane = int'(beat.sid[4*slot +: 2]);
-        dispatch_entry(lane, transfer_edge);
         records_accepted = records_accepted + 1;
         if (first_record_edge < 0)
           first_record_edge = transfer_edge;
@@ -465,28 +497,69 @@ module vac_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Output transfers
+  // Latency
   // ---------------------------------------------------------------------------
-  function automatic logic saturated(input int first_edge, input int last_edge);
-    for (int e = first_edge; e <= last_edge; e++)
-      if (e < 0 || e >= MAX_EDGES || !out_fired[e])
-        return 1'b0;
-    return 1'b1;
-  endfunction
+  // Records are judged after the drain, when every beat of the run is known.
+  task automatic note_written(input token_t token, input int lane, input int write_edge, input int previous_write);
+    written_record_t record;
+    record.entry           = int'(token.entry);
+    record.lane            = lane;
+    record.accept_edge     = int'(token.accept_edge);
+    record.free_write_edge = int'(token.free_write_edge);
+    record.write_edge      = write_edge;
+    record.previous_write  = previous_write;
+    if (record.entry == late_entry)
+      record.write_edge = record.write_edge + LATE_EDGES;
+    written_records.push_back(record);
+  endtask
 
-  task automatic record_latency(input token_t token, input int transfer_edge);
-    int latency;
-    latency = transfer_edge - STAGING_DELAY - int'(token.accept_edge);
-    if (latency > SATURATED_LATENCY &&
-        saturated(int'(token.accept_edge) + SATURATION_START + STAGING_DELAY, transfer_edge - 1)) begin
-      output_limited = output_limited + 1;
-      return;
+  // A record over the unsaturated worst case is output-limited when every
+  // edge from its free-output write edge to the edge before its own write
+  // is covered: the beat written there holds a token of an earlier entry,
+  // or the edge lies within one round-robin turn after the write of its
+  // lane's previous entry. Every other record must meet the latency limit.
+  task automatic judge_latency();
+    written_record_t record;
+    int    latency;
+    int    uncovered_edge;
+    logic  by_lane;
+    string uncovered;
+    foreach (written_records[i]) begin
+      record  = written_records[i];
+      latency = record.write_edge - record.accept_edge;
+
+      if (latency > UNSATURATED_WORST) begin
+        uncovered_edge = -1;
+        by_lane        = 1'b0;
+        for (int e = record.free_write_edge; e < record.write_edge && uncovered_edge < 0; e++) begin
+          if (e >= 0 && e < MAX_EDGES && oldest_entry_at[e] < record.entry)
+            continue;
+          if (e <= record.previous_write + ROUND_ROBIN_TURN)
+            by_lane = 1'b1;
+          else
+            uncovered_edge = e;
+        end
+        if (uncovered_edge < 0) begin
+          output_limited = output_limited + 1;
+          if (by_lane)
+            limited_by_lane = limited_by_lane + 1;
+          continue;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          uncovered = "no beat";
+          if (uncovered_edge < MAX_EDGES && oldest_entry_at[uncovered_edge] != ENTRY_NONE)
+            uncovered = "a beat of later entries only";
+          report_error($sformatf("record %0d (lane %0d, accepted at edge %0d) has latency %0d: free-output write edge %0d, %s at edge %0d, previous entry of the lane written at edge %0d",
+                                 record.entry, record.lane, record.accept_edge, latency,
+                                 record.free_write_edge, uncovered, uncovered_edge, record.previous_write));
+        end
+      end
+
+      latency_records = latency_records + 1;
+      if (latency > latency_max)
+        latency_max = latency;
     end
-    latency_records = latency_records + 1;
-    if (latency > latency_max)
-      latency_max = latency;
-    if (latency > LATENCY_LIMIT)
-      report_error($sformatf("record accepted at edge %0d has latency %0d", token.accept_edge, latency));
+    written_records.delete();
   endtask
 
   task automatic check_beat(input logic [255:0] beat, input int transfer_edge);
@@ -495,6 +568,7 @@ module vac_tb;
     logic [31:0] header;
     logic [159:0] received;
     token_t      token;
+    int          write_edge;
     index = 0;
     beats_checked = beats_checked + 1;
     while (index < 8) begin
@@ -523,8 +597,12 @@ module vac_tb;
         return;
       end
       tokens_checked = tokens_checked + 1;
+      write_edge = transfer_edge - STAGING_DELAY;
       if (token.is_record && measure_latency)
-        record_latency(token, transfer_edge);
+        note_written(token, lane, write_edge, lane_write_edge[lane]);
+      lane_write_edge[lane] = write_edge;
+      if (write_edge >= 0 && write_edge < MAX_EDGES && int'(token.entry) < oldest_entry_at[write_edge])
+        oldest_entry_at[write_edge] = int'(token.entry);
       index = index + int'(token.length);
     end
   endtask
@@ -647,11 +725,8 @@ module vac_tb;
     // A beat that leaves at the first edge of a reset stands, and everything
     // inside the block, including a beat accepted at that edge, is dropped.
     if (!rst_n) begin
-      if (armed && out_fire) begin
-        if (next_edge < MAX_EDGES)
-          out_fired[next_edge] = 1'b1;
+      if (armed && out_fire)
         check_beat(out_data, next_edge);
-      end
       model_reset();
       in_fire = 1'b0;
     end else if (armed) begin
@@ -659,11 +734,8 @@ module vac_tb;
         check_admission(next_edge);
       if (in_fire)
         accept_beat('{data: in_data, keep: in_keep, sid: in_sid, cfg: in_cfg, gap: 16'd0}, next_edge);
-      if (out_fire) begin
-        if (next_edge < MAX_EDGES)
-          out_fired[next_edge] = 1'b1;
+      if (out_fire)
         check_beat(out_data, next_edge);
-      end
     end
   end
 
@@ -905,6 +977,7 @@ module vac_tb;
     drain(4000);
 
     // near tokens pair up in every beat, so no record may be output-limited
+    judge_latency();
     if (output_limited != 0)
       report_error($sformatf("%0d records output-limited in a run of three-word tokens", output_limited));
 
@@ -998,6 +1071,7 @@ module vac_tb;
       end
     end
     drain(6000);
+    judge_latency();
     if (output_limited != 0)
       report_error($sformatf("%0d records output-limited in a run of tokens that pair up", output_limited));
   endtask
@@ -1588,8 +1662,8 @@ module vac_tb;
     logic  planted;
 
     for (int e = 0; e < MAX_EDGES; e++) begin
-      out_fired[e]  = 1'b0;
-      records_at[e] = 8'sd0;
+      oldest_entry_at[e] = ENTRY_NONE;
+      records_at[e]      = 8'sd0;
     end
     for (int lane = 0; lane < 4; lane++) begin
       last_record[lane] = '0;
@@ -1608,6 +1682,8 @@ module vac_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if ($value$plusargs("late_record=%d", late_entry))
+      $display("entry %0d is counted %0d edges late", late_entry, LATE_EDGES);
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     foreach (test_name[i])
       random_state = random_state ^ (64'(test_name[i]) << (8 * (i % 8)));
@@ -1644,9 +1720,13 @@ module vac_tb;
     endcase
 
     // results
+    if (measure_latency)
+      judge_latency();
     $display("records %0d, tokens %0d, beats %0d, edges %0d, latency counted on %0d records",
              records_accepted, tokens_checked, beats_checked, edge_count, latency_records);
     if (measure_latency) begin
+      $display("latency: %0d records held to %0d cycles, %0d output-limited, %0d of these also waiting on the lane's previous entry",
+               latency_records, LATENCY_LIMIT, output_limited, limited_by_lane);
       $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE output_limited_records %0d", output_limited);
     end
