@@ -56,7 +56,7 @@
       "+test=stalls",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=bank0:9:255:1,bank1:13:130:0,lane0.hist:17:93:1,lane0.head:60:23:1,lane1.hist:101:8:1,lane1.head:140:4:1,lane2.hist:187:44:1,lane2.head:3:29:0,lane3.hist:90:66:0,lane3.head:200:14:0",
+      "+test=mbist_fault +sram_fault=bank0:9:255:1,bank1:13:130:0,lane0.hist:17:18:1,lane0.head:60:23:1,lane1.hist:101:8:1,lane1.head:140:4:1,lane2.hist:187:44:1,lane2.head:3:29:0,lane3.hist:90:66:0,lane3.head:200:14:0",
       "+test=mbist_fault +sram_fault=lane3.head:2:7:1,lane3.hist:41:127:1,lane2.head:88:17:1,lane2.hist:130:104:1,lane1.head:177:31:1,lane1.hist:229:52:1,lane0.head:55:9:0,lane0.hist:255:117:0",
       "+test=literals",
       "+test=random +seed=7"
