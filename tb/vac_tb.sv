@@ -1432,13 +1432,8 @@ module vac_tb;
         flag_rise[flag] = since_start;
       expect_low  = first_faulty_read[flag] < 0 || since_start <= first_faulty_read[flag];
       expect_high = first_faulty_read[flag] >= 0 && since_start >= first_faulty_read[flag] + FLAG_ALLOWANCE;
-      if (flag_reported[flag])
-        continue;
-      if (expect_low && mbist_fail[flag] !== 1'b0) begin
-        flag_reported[flag] = 1'b1;
-        report_error($sformatf("mbist_fail[%0d] (%s) is %b %0d edges after mbist_start, first faulty read %0d",
-                               flag, macro_path(flag), mbist_fail[flag], since_start, first_faulty_read[flag]));
-      end else if (expect_high && mbist_fail[flag] !== 1'b1) begin
+      if (!flag_reported[flag] && ((expect_low && mbist_fail[flag] !== 1'b0) ||
+                                   (expect_high && mbist_fail[flag] !== 1'b1))) begin
         flag_reported[flag] = 1'b1;
         report_error($sformatf("mbist_fail[%0d] (%s) is %b %0d edges after mbist_start, first faulty read %0d",
                                flag, macro_path(flag), mbist_fail[flag], since_start, first_faulty_read[flag]));
@@ -1448,7 +1443,7 @@ module vac_tb;
 
   // The clean run pulses mbist_start for one cycle in the first cycle after
   // the release. A fault run holds it for three cycles after a wait, so an
-  // engine that starts by itself shows its fault before the start.
+  // engine that starts by itself raises its flag early.
   task automatic run_mbist(input logic planted);
     int         waited;
     logic [9:0] expected_fail;
