@@ -80,7 +80,7 @@ following table.
        queue loop is alike.
      - Medium
      - Four input-queue entries and four packer slots per lane.
-     - ``+test=credits``, ``+test=workload``
+     - ``+test=stalls``, ``+test=workload``
    * - R8
      - Sign-off allows 1.5 times the cell figure, so ceilings of 44,000 and
        24,000 became 66,000 and 36,000.
@@ -123,7 +123,8 @@ following table.
        grows past 15 with ``out_ready`` high.
      - Medium
      - Output saturation counts as backpressure. The testbench excludes
-       output-limited records by the port-level rule and prints their count.
+       records that its model shows delayed by saturation and prints their
+       count.
      - ``+test=literals``
    * - R14
      - With a two-beat output buffer, full rate needed ``out_ready`` to decide

@@ -13,11 +13,14 @@ module vac_tb;
   localparam int INIT_CYCLES        = 256;
   localparam int STAGING_DELAY      = 3;
   localparam int LATENCY_LIMIT      = 15;
-  localparam int SATURATED_LATENCY  = 14;
-  localparam int SATURATION_START   = 9;
+  localparam int UNSATURATED_WORST  = 14;
+  localparam int DISPATCH_TO_WRITE  = 9;
+  localparam int ROUND_ROBIN_TURN   = 3;
+  localparam int LATE_EDGES         = 6;
   localparam int WINDOW_DEPTH       = 256;
   localparam int MBIST_MIN_CYCLES   = 2560;
   localparam int MBIST_CYCLES       = 2600;
+  localparam int FLAG_ALLOWANCE     = MBIST_CYCLES - MBIST_MIN_CYCLES + 1;
 
   localparam logic [2:0] KIND_LITERAL = 3'd1;
   localparam logic [2:0] KIND_EXACT   = 3'd2;
@@ -29,6 +32,8 @@ module vac_tb;
   // ---------------------------------------------------------------------------
   localparam int MAX_EDGES          = 65536;
   localparam int REPORT_LIMIT       = 20;
+  localparam int START_WAIT         = 64;
+  localparam int ENTRY_NONE         = 32'h7fff_ffff;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -111,7 +116,18 @@ module vac_tb;
     logic [2:0]   length;
     logic         is_record;
     logic [31:0]  accept_edge;
+    logic [31:0]  entry;
+    logic [31:0]  free_write_edge;
   } token_t;
+
+  typedef struct {
+    int entry;
+    int lane;
+    int accept_edge;
+    int free_write_edge;
+    int write_edge;
+    int previous_write;
+  } written_record_t;
 
   // ---------------------------------------------------------------------------
   // Run state
@@ -152,6 +168,12 @@ module vac_tb;
   int           mbist_start_edge  = -1;
   int           mbist_done_edge   = -1;
 
+  // memory BIST plan
+  logic         flag_watch        = 1'b0;
+  logic [9:0]   flag_reported     = '0;
+  int           first_faulty_read [10];
+  int           flag_rise         [10];
+
   // lane model
   logic [31:0]  head_table   [4][WINDOW_DEPTH];
   logic [127:0] window       [4][WINDOW_DEPTH];
@@ -161,17 +183,22 @@ module vac_tb;
   logic [3:0]   enables        [4];
   token_t       expected       [4][$];
   int           next_dispatch  [4];
+  int           lane_write_edge [4];
+  written_record_t written_records [$];
 
   // measurements
   logic         measure_latency   = 1'b0;
   int           latency_max       = 0;
   int           latency_records   = 0;
   int           output_limited    = 0;
+  int           limited_by_lane   = 0;
+  int           entry_count       = 0;
+  int           late_entry        = -1;
   int           records_accepted  = 0;
   int           first_record_edge = -1;
   int           tokens_checked    = 0;
   int           beats_checked     = 0;
-  logic         out_fired   [MAX_EDGES];
+  int           oldest_entry_at [MAX_EDGES];
   byte          records_at  [MAX_EDGES];
 
   // reference cases
@@ -294,11 +321,13 @@ module vac_tb;
       enables[lane]        = 4'hf;
       expected[lane].delete();
       next_dispatch[lane]  = 0;
+      lane_write_edge[lane] = -MAX_EDGES;
     end
   endtask
 
   task automatic model_record(input int lane, input logic [3:0] sid,
-                              input logic [127:0] record, input int accept_edge);
+                              input logic [127:0] record, input int accept_edge,
+                              input int free_write_edge);
     int          width;
     logic [31:0] hash;
     logic [7:0]  bucket;
@@ -351,9 +380,11 @@ module vac_tb;
     end
     reference = window[lane][reference_position];
 
-    token.words       = '0;
-    token.is_record   = 1'b1;
-    token.accept_edge = accept_edge;
+    token.words           = '0;
+    token.is_record       = 1'b1;
+    token.accept_edge     = accept_edge;
+    token.entry           = entry_count;
+    token.free_write_edge = free_write_edge;
     case (kind)
       KIND_EXACT: begin
         token.words[31:0] = {KIND_EXACT, 2'(lane), sid, reference_position, 2'd0, 4'd0, 1'b0, 8'd0};
@@ -387,7 +418,8 @@ module vac_tb;
       fill_count[lane] = fill_count[lane] + 1;
   endtask
 
-  task automatic model_config(input int lane, input logic [8:0] fields, input int accept_edge);
+  task automatic model_config(input int lane, input logic [8:0] fields, input int accept_edge,
+                              input int free_write_edge);
     token_t token;
     width_code[lane] = fields[1:0];
     enables[lane]    = fields[7:4];
@@ -397,9 +429,11 @@ module vac_tb;
     end
     token.words       = '0;
     token.words[31:0] = {KIND_CONFIG, 2'(lane), 4'd0, 8'd0, fields[1:0], fields[7:4], fields[8], 8'd0};
-    token.length      = 3'd1;
-    token.is_record   = 1'b0;
-    token.accept_edge = accept_edge;
+    token.length          = 3'd1;
+    token.is_record       = 1'b0;
+    token.accept_edge     = accept_edge;
+    token.entry           = entry_count;
+    token.free_write_edge = free_write_edge;
     expected[lane].push_back(token);
   endtask
 
@@ -408,11 +442,12 @@ module vac_tb;
   // ---------------------------------------------------------------------------
   // Dispatch times ignore credits. Credits only delay dispatch, so a beat
   // that this schedule already forbids must also be refused by the DUT.
-  task automatic dispatch_entry(input int lane, input int accept_edge);
+  function automatic int dispatch_entry(input int lane, input int accept_edge);
     int dispatch_edge;
     dispatch_edge = (next_dispatch[lane] > accept_edge + 1) ? next_dispatch[lane] : accept_edge + 1;
     next_dispatch[lane] = dispatch_edge + 2;
-  endtask
+    return dispatch_edge;
+  endfunction
 
   task automatic check_admission(input int transfer_edge);
     for (int lane = 0; lane < 4; lane++)
@@ -424,29 +459,34 @@ module vac_tb;
   // ---------------------------------------------------------------------------
   // Input transfers
   // ---------------------------------------------------------------------------
+  // Every entry is numbered in acceptance order, slot 0 first, and gets the
+  // staging write edge that a free output would give it.
   task automatic model_beat(input beat_t beat, input int transfer_edge);
+    int lane;
+    int free_write_edge;
     if (beat.cfg) begin
-      for (int lane = 0; lane < 4; lane++)
-        model_config(lane, beat.data[8:0], transfer_edge);
+      for (lane = 0; lane < 4; lane++) begin
+        free_write_edge = dispatch_entry(lane, transfer_edge) + DISPATCH_TO_WRITE;
+        model_config(lane, beat.data[8:0], transfer_edge, free_write_edge);
+        entry_count = entry_count + 1;
+      end
       return;
     end
     for (int slot = 0; slot < 2; slot++)
-      if (beat.keep[slot])
-        model_record(int'(beat.sid[4*slot +: 2]), beat.sid[4*slot +: 4], beat.data[128*slot +: 128], transfer_edge);
+      if (beat.keep[slot]) begin
+        lane = int'(beat.sid[4*slot +: 2]);
+        free_write_edge = dispatch_entry(lane, transfer_edge) + DISPATCH_TO_WRITE;
+        model_record(lane, beat.sid[4*slot +: 4], beat.data[128*slot +: 128], transfer_edge, free_write_edge);
+        entry_count = entry_count + 1;
+      end
   endtask
 
   task automatic accept_beat(input beat_t beat, input int transfer_edge);
-    int lane;
     model_beat(beat, transfer_edge);
-    if (beat.cfg) begin
-      for (lane = 0; lane < 4; lane++)
-        dispatch_entry(lane, transfer_edge);
+    if (beat.cfg)
       return;
-    end
     for (int slot = 0; slot < 2; slot++) begin
       if (beat.keep[slot]) begin
-        lane = int'(beat.sid[4*slot +: 2]);
-        dispatch_entry(lane, transfer_edge);
         records_accepted = records_accepted + 1;
         if (first_record_edge < 0)
           first_record_edge = transfer_edge;
@@ -457,28 +497,69 @@ module vac_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Output transfers
+  // Latency
   // ---------------------------------------------------------------------------
-  function automatic logic saturated(input int first_edge, input int last_edge);
-    for (int e = first_edge; e <= last_edge; e++)
-      if (e < 0 || e >= MAX_EDGES || !out_fired[e])
-        return 1'b0;
-    return 1'b1;
-  endfunction
+  // Records are judged after the drain, when every beat of the run is known.
+  task automatic note_written(input token_t token, input int lane, input int write_edge, input int previous_write);
+    written_record_t record;
+    record.entry           = int'(token.entry);
+    record.lane            = lane;
+    record.accept_edge     = int'(token.accept_edge);
+    record.free_write_edge = int'(token.free_write_edge);
+    record.write_edge      = write_edge;
+    record.previous_write  = previous_write;
+    if (record.entry == late_entry)
+      record.write_edge = record.write_edge + LATE_EDGES;
+    written_records.push_back(record);
+  endtask
 
-  task automatic record_latency(input token_t token, input int transfer_edge);
-    int latency;
-    latency = transfer_edge - STAGING_DELAY - int'(token.accept_edge);
-    if (latency > SATURATED_LATENCY &&
-        saturated(int'(token.accept_edge) + SATURATION_START + STAGING_DELAY, transfer_edge - 1)) begin
-      output_limited = output_limited + 1;
-      return;
+  // A record over the unsaturated worst case is output-limited when every
+  // edge from its free-output write edge to the edge before its own write
+  // is covered: the beat written there holds a token of an earlier entry,
+  // or the edge lies within one round-robin turn after the write of its
+  // lane's previous entry. Every other record must meet the latency limit.
+  task automatic judge_latency();
+    written_record_t record;
+    int    latency;
+    int    uncovered_edge;
+    logic  by_lane;
+    string uncovered;
+    foreach (written_records[i]) begin
+      record  = written_records[i];
+      latency = record.write_edge - record.accept_edge;
+
+      if (latency > UNSATURATED_WORST) begin
+        uncovered_edge = -1;
+        by_lane        = 1'b0;
+        for (int e = record.free_write_edge; e < record.write_edge && uncovered_edge < 0; e++) begin
+          if (e >= 0 && e < MAX_EDGES && oldest_entry_at[e] < record.entry)
+            continue;
+          if (e <= record.previous_write + ROUND_ROBIN_TURN)
+            by_lane = 1'b1;
+          else
+            uncovered_edge = e;
+        end
+        if (uncovered_edge < 0) begin
+          output_limited = output_limited + 1;
+          if (by_lane)
+            limited_by_lane = limited_by_lane + 1;
+          continue;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          uncovered = "no beat";
+          if (uncovered_edge < MAX_EDGES && oldest_entry_at[uncovered_edge] != ENTRY_NONE)
+            uncovered = "a beat of later entries only";
+          report_error($sformatf("record %0d (lane %0d, accepted at edge %0d) has latency %0d: free-output write edge %0d, %s at edge %0d, previous entry of the lane written at edge %0d",
+                                 record.entry, record.lane, record.accept_edge, latency,
+                                 record.free_write_edge, uncovered, uncovered_edge, record.previous_write));
+        end
+      end
+
+      latency_records = latency_records + 1;
+      if (latency > latency_max)
+        latency_max = latency;
     end
-    latency_records = latency_records + 1;
-    if (latency > latency_max)
-      latency_max = latency;
-    if (latency > LATENCY_LIMIT)
-      report_error($sformatf("record accepted at edge %0d has latency %0d", token.accept_edge, latency));
+    written_records.delete();
   endtask
 
   task automatic check_beat(input logic [255:0] beat, input int transfer_edge);
@@ -487,6 +568,7 @@ module vac_tb;
     logic [31:0] header;
     logic [159:0] received;
     token_t      token;
+    int          write_edge;
     index = 0;
     beats_checked = beats_checked + 1;
     while (index < 8) begin
@@ -515,8 +597,12 @@ module vac_tb;
         return;
       end
       tokens_checked = tokens_checked + 1;
+      write_edge = transfer_edge - STAGING_DELAY;
       if (token.is_record && measure_latency)
-        record_latency(token, transfer_edge);
+        note_written(token, lane, write_edge, lane_write_edge[lane]);
+      lane_write_edge[lane] = write_edge;
+      if (write_edge >= 0 && write_edge < MAX_EDGES && int'(token.entry) < oldest_entry_at[write_edge])
+        oldest_entry_at[write_edge] = int'(token.entry);
       index = index + int'(token.length);
     end
   endtask
@@ -633,15 +719,14 @@ module vac_tb;
     // edge is taken only once a start has been given.
     if (mbist_done === 1'b1 && mbist_done_edge < 0 && mbist_start_edge >= 0)
       mbist_done_edge = next_edge;
+    if (flag_watch)
+      check_fail_flags(next_edge);
 
     // A beat that leaves at the first edge of a reset stands, and everything
     // inside the block, including a beat accepted at that edge, is dropped.
     if (!rst_n) begin
-      if (armed && out_fire) begin
-        if (next_edge < MAX_EDGES)
-          out_fired[next_edge] = 1'b1;
+      if (armed && out_fire)
         check_beat(out_data, next_edge);
-      end
       model_reset();
       in_fire = 1'b0;
     end else if (armed) begin
@@ -649,11 +734,8 @@ module vac_tb;
         check_admission(next_edge);
       if (in_fire)
         accept_beat('{data: in_data, keep: in_keep, sid: in_sid, cfg: in_cfg, gap: 16'd0}, next_edge);
-      if (out_fire) begin
-        if (next_edge < MAX_EDGES)
-          out_fired[next_edge] = 1'b1;
+      if (out_fire)
         check_beat(out_data, next_edge);
-      end
     end
   end
 
@@ -895,6 +977,7 @@ module vac_tb;
     drain(4000);
 
     // near tokens pair up in every beat, so no record may be output-limited
+    judge_latency();
     if (output_limited != 0)
       report_error($sformatf("%0d records output-limited in a run of three-word tokens", output_limited));
 
@@ -988,6 +1071,7 @@ module vac_tb;
       end
     end
     drain(6000);
+    judge_latency();
     if (output_limited != 0)
       report_error($sformatf("%0d records output-limited in a run of tokens that pair up", output_limited));
   endtask
@@ -1116,18 +1200,14 @@ module vac_tb;
       send_spread(b, (b < 900) ? 3 : -1, (b < 900) ? 3 : -1, 0);
     drain(8000);
     stall_generator = 1'b0;
+
+    out_ready_request = 1'b1;
+    exhaust_credits();
   endtask
 
-  task automatic run_credits();
+  // Each round ends in a stall long enough to use up every credit.
+  task automatic exhaust_credits();
     int longest;
-    start_run();
-    send_config(2'd3, 4'hf, 1'b0, 0);
-    for (int lane = 0; lane < 4; lane++) begin
-      last_record[lane] = random_record();
-      for (int i = 0; i < 16; i++)
-        pool[lane][i] = random_record();
-    end
-
     for (int round = 0; round < 3; round++) begin
       for (int b = 0; b < 700; b++)
         send_spread(b, (round == 1) ? 0 : -1, (round == 2) ? 1 : -1, 0);
@@ -1191,19 +1271,192 @@ module vac_tb;
     end
   endtask
 
-  // The first run pulses mbist_start for one cycle in the first cycle after
-  // the release, the fault run holds it for three cycles later on.
-  task automatic run_mbist(input logic [9:0] expected_fail, input logic late_start);
-    int waited;
+  // ---------------------------------------------------------------------------
+  // Memory BIST expectations
+  // ---------------------------------------------------------------------------
+  // Flag bit of each macro, its path below the bench and its size
+  function automatic string macro_path(input int flag);
+    if (flag == 8)
+      return "vac_tb.dut.u_staging.u_bank0";
+    if (flag == 9)
+      return "vac_tb.dut.u_staging.u_bank1";
+    if (flag % 2 == 0)
+      return $sformatf("vac_tb.dut.u_lane%0d.u_history", flag / 2);
+    return $sformatf("vac_tb.dut.u_lane%0d.u_head", flag / 2);
+  endfunction
+
+  function automatic int macro_depth(input int flag);
+    return (flag >= 8) ? 64 : 256;
+  endfunction
+
+  function automatic int macro_width(input int flag);
+    if (flag >= 8)
+      return 256;
+    return (flag % 2 == 0) ? 128 : 32;
+  endfunction
+
+  // Separators are compared as the SRAM models compare them.
+  function automatic string clean_path(input string text);
+    string clean;
+    byte   character;
+    clean = "";
+    for (int i = 0; i < text.len(); i++) begin
+      character = text.getc(i);
+      if (character == "/")
+        character = ".";
+      if (character != "\\" && character != " ")
+        clean = {clean, string'(character)};
+    end
+    return clean;
+  endfunction
+
+  function automatic logic pieces_in_order(input string pattern, input string path);
+    int    position;
+    int    piece_start;
+    int    piece_end;
+    logic  found;
+    string piece;
+    position    = 0;
+    piece_start = 0;
+    while (piece_start < pattern.len()) begin
+      piece_end = piece_start;
+      while (piece_end < pattern.len() && pattern.getc(piece_end) != ".")
+        piece_end = piece_end + 1;
+      piece = (piece_end > piece_start) ? pattern.substr(piece_start, piece_end - 1) : "";
+      found = 1'b0;
+      for (int start = position; !found && start + piece.len() <= path.len(); start++)
+        if (piece.len() == 0 || path.substr(start, start + piece.len() - 1) == piece) begin
+          found    = 1'b1;
+          position = start + piece.len();
+        end
+      if (!found)
+        return 1'b0;
+      piece_start = piece_end + 1;
+    end
+    return 1'b1;
+  endfunction
+
+  // An entry hits a macro when its pieces lie in order in the macro's path,
+  // or the other way round for a longer path into the wrapper.
+  function automatic logic entry_hits(input string entry_path, input int flag);
+    string pattern;
+    string path;
+    pattern = clean_path(entry_path);
+    path    = macro_path(flag);
+    return pattern.len() > 0 && (pieces_in_order(pattern, path) || pieces_in_order(path, pattern));
+  endfunction
+
+  function automatic logic decimal_field(input string text, input int default_value, output int value);
+    value = default_value;
+    if (text.len() == 0)
+      return 1'b1;
+    for (int i = 0; i < text.len(); i++)
+      if (text.getc(i) < "0" || text.getc(i) > "9" || i >= 6)
+        return 1'b0;
+    value = text.atoi();
+    return 1'b1;
+  endfunction
+
+  // March C- reads the stuck word first in element 1 (r0) for a bit stuck
+  // at 1 and in element 2 (r1) for a bit stuck at 0, both ascending, and
+  // each macro keeps the earliest of its faults.
+  task automatic plan_faults(input string text);
+    string fields [$];
+    string entry;
+    int    entry_start;
+    int    field_start;
+    int    word;
+    int    bit_index;
+    int    value;
+    int    operation;
+    logic  readable;
+    logic  hit;
+
+    for (int flag = 0; flag < 10; flag++)
+      first_faulty_read[flag] = -1;
+
+    entry_start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text.getc(i) != ",")
+        continue;
+      entry = (i > entry_start) ? text.substr(entry_start, i - 1) : "";
+      entry_start = i + 1;
+      if (entry.len() == 0)
+        continue;
+
+      fields.delete();
+      field_start = 0;
+      for (int j = 0; j <= entry.len(); j++)
+        if (j == entry.len() || entry.getc(j) == ":") begin
+          fields.push_back((j > field_start) ? entry.substr(field_start, j - 1) : "");
+          field_start = j + 1;
+        end
+      while (fields.size() < 4)
+        fields.push_back("");
+      readable = fields.size() == 4 && fields[0].len() > 0 &&
+                 decimal_field(fields[1], 5, word) && decimal_field(fields[2], 0, bit_index) &&
+                 decimal_field(fields[3], 1, value) && value <= 1;
+      if (!readable) begin
+        report_error($sformatf("cannot read +sram_fault entry %s", entry));
+        continue;
+      end
+
+      hit = 1'b0;
+      for (int flag = 0; flag < 10; flag++) begin
+        if (!entry_hits(fields[0], flag))
+          continue;
+        hit = 1'b1;
+        if (word >= macro_depth(flag) || bit_index >= macro_width(flag)) begin
+          report_error($sformatf("+sram_fault entry %s lies outside %s", entry, macro_path(flag)));
+          continue;
+        end
+        operation = (value == 1) ? macro_depth(flag) + 2 * word : 3 * macro_depth(flag) + 2 * word;
+        if (first_faulty_read[flag] < 0 || operation < first_faulty_read[flag])
+          first_faulty_read[flag] = operation;
+      end
+      if (!hit)
+        report_error($sformatf("+sram_fault entry %s hits no macro", entry));
+    end
+  endtask
+
+  // A flag must be low up to the edge of its first faulty read, counted from
+  // the edge that takes mbist_start, and high from the allowance of
+  // mbist_done after it. A clean macro's flag stays low, also before the start.
+  task automatic check_fail_flags(input int sample_edge);
+    int   since_start;
+    logic expect_low;
+    logic expect_high;
+    since_start = (mbist_start_edge < 0) ? -1 : sample_edge - mbist_start_edge;
+    for (int flag = 0; flag < 10; flag++) begin
+      if (mbist_fail[flag] === 1'b1 && flag_rise[flag] < 0)
+        flag_rise[flag] = since_start;
+      expect_low  = first_faulty_read[flag] < 0 || since_start <= first_faulty_read[flag];
+      expect_high = first_faulty_read[flag] >= 0 && since_start >= first_faulty_read[flag] + FLAG_ALLOWANCE;
+      if (!flag_reported[flag] && ((expect_low && mbist_fail[flag] !== 1'b0) ||
+                                   (expect_high && mbist_fail[flag] !== 1'b1))) begin
+        flag_reported[flag] = 1'b1;
+        report_error($sformatf("mbist_fail[%0d] (%s) is %b %0d edges after mbist_start, first faulty read %0d",
+                               flag, macro_path(flag), mbist_fail[flag], since_start, first_faulty_read[flag]));
+      end
+    end
+  endtask
+
+  // The clean run pulses mbist_start for one cycle in the first cycle after
+  // the release. A fault run holds it for three cycles after a wait, so an
+  // engine that starts by itself raises its flag early.
+  task automatic run_mbist(input logic planted);
+    int         waited;
+    logic [9:0] expected_fail;
     start_run();
 
     // memory BIST owns every SRAM port, the mode changes inside the reset
     reset_request = 1'b1;
     wait_edges(2);
     mbist_mode_request = 1'b1;
-    if (late_start) begin
+    if (planted) begin
       apply_reset(RESET_CYCLES);
-      wait_edges(16);
+      flag_watch = 1'b1;
+      wait_edges(START_WAIT);
       if (mbist_done_seen !== 1'b0)
         report_error("mbist_done high before mbist_start");
       mbist_start_request = 1'b1;
@@ -1212,6 +1465,7 @@ module vac_tb;
       wait_edges(RESET_CYCLES - 1);
       mbist_start_request = 1'b1;
       reset_request = 1'b0;
+      flag_watch = 1'b1;
       wait_edges(1);
     end
     mbist_start_request = 1'b0;
@@ -1228,6 +1482,15 @@ module vac_tb;
       report_error($sformatf("mbist_done rose %0d edges after mbist_start, expected %0d to %0d",
                              mbist_done_edge - mbist_start_edge, MBIST_MIN_CYCLES, MBIST_CYCLES));
     wait_edges(8);
+    flag_watch = 1'b0;
+
+    // final flags, each against its own plan
+    for (int flag = 0; flag < 10; flag++) begin
+      expected_fail[flag] = first_faulty_read[flag] >= 0;
+      if (expected_fail[flag])
+        $display("mbist_fail[%0d] %s: first faulty read %0d, high %0d edges after mbist_start", flag,
+                 macro_path(flag), first_faulty_read[flag], flag_rise[flag]);
+    end
     $display("mbist_done %0d edges after mbist_start, mbist_fail %b",
              mbist_done_edge - mbist_start_edge, mbist_fail_seen);
     if (mbist_fail_seen !== expected_fail)
@@ -1235,7 +1498,7 @@ module vac_tb;
 
     // A planted fault stays in the functional path, so only a clean run
     // goes back to traffic.
-    if (expected_fail != 10'd0)
+    if (planted)
       return;
 
     // back to function
@@ -1253,36 +1516,6 @@ module vac_tb;
       send_spread(b, -1, -1, 0);
     drain(4000);
   endtask
-
-  // A planted fault hits every macro whose path contains the text, so a
-  // flag is expected where the text and the macro's own path fragment
-  // overlap in either direction. +fail_flags=HEX overrides this.
-  function automatic logic contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic logic [9:0] fault_flags(input string text);
-    logic [9:0] flags;
-    string      fragment;
-    string      clean;
-    clean = "";
-    for (int i = 0; i < text.len(); i++)
-      clean = {clean, (text.getc(i) == 8'h2f) ? "." : string'(text.getc(i))};
-    flags = '0;
-    for (int bit_index = 0; bit_index < 10; bit_index++) begin
-      case (bit_index)
-        8:       fragment = "u_staging.u_bank0";
-        9:       fragment = "u_staging.u_bank1";
-        default: fragment = $sformatf("u_lane%0d.%s", bit_index / 2, (bit_index % 2 == 0) ? "u_history" : "u_head");
-      endcase
-      if (clean.len() > 0 && (contains(fragment, clean) || contains(clean, fragment)))
-        flags[bit_index] = 1'b1;
-    end
-    return flags;
-  endfunction
 
   task automatic run_literals();
     start_run();
@@ -1420,12 +1653,12 @@ module vac_tb;
   // Main sequence
   // ---------------------------------------------------------------------------
   initial begin : main
-    string      fault_text;
-    logic [9:0] fault_expected;
+    string fault_text;
+    logic  planted;
 
     for (int e = 0; e < MAX_EDGES; e++) begin
-      out_fired[e]  = 1'b0;
-      records_at[e] = 8'sd0;
+      oldest_entry_at[e] = ENTRY_NONE;
+      records_at[e]      = 8'sd0;
     end
     for (int lane = 0; lane < 4; lane++) begin
       last_record[lane] = '0;
@@ -1434,12 +1667,18 @@ module vac_tb;
       for (int i = 0; i < WINDOW_DEPTH; i++)
         window[lane][i] = '0;
     end
+    for (int flag = 0; flag < 10; flag++) begin
+      first_faulty_read[flag] = -1;
+      flag_rise[flag]         = -1;
+    end
     model_reset();
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if ($value$plusargs("late_record=%d", late_entry))
+      $display("entry %0d is counted %0d edges late", late_entry, LATE_EDGES);
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     foreach (test_name[i])
       random_state = random_state ^ (64'(test_name[i]) << (8 * (i % 8)));
@@ -1455,18 +1694,20 @@ module vac_tb;
       "lane_burst":   run_lane_burst();
       "config_order": run_config_order();
       "stalls":       run_stalls();
-      "credits":      run_credits();
       "reset":        run_reset();
-      "mbist":        run_mbist(10'd0, 1'b0);
+      "mbist":        run_mbist(1'b0);
       "mbist_fault": begin
         fault_text = "";
         if (!$value$plusargs("sram_fault=%s", fault_text))
-          report_error("mbist_fault needs +sram_fault=TEXT");
-        if (!$value$plusargs("fail_flags=%h", fault_expected))
-          fault_expected = fault_flags(fault_text);
-        if (fault_expected == 10'd0)
-          report_error($sformatf("no fail flag follows from +sram_fault=%s", fault_text));
-        run_mbist(fault_expected, 1'b1);
+          report_error("mbist_fault needs +sram_fault=LIST");
+        plan_faults(fault_text);
+        planted = 1'b0;
+        for (int flag = 0; flag < 10; flag++)
+          if (first_faulty_read[flag] >= 0)
+            planted = 1'b1;
+        if (!planted)
+          report_error($sformatf("no macro is hit by +sram_fault=%s", fault_text));
+        run_mbist(1'b1);
       end
       "literals":     run_literals();
       "random":       run_random();
@@ -1474,9 +1715,13 @@ module vac_tb;
     endcase
 
     // results
+    if (measure_latency)
+      judge_latency();
     $display("records %0d, tokens %0d, beats %0d, edges %0d, latency counted on %0d records",
              records_accepted, tokens_checked, beats_checked, edge_count, latency_records);
     if (measure_latency) begin
+      $display("latency: %0d records held to %0d cycles, %0d output-limited, %0d of these also waiting on the lane's previous entry",
+               latency_records, LATENCY_LIMIT, output_limited, limited_by_lane);
       $display("FIGURE latency_max_cycles %0d", latency_max);
       $display("FIGURE output_limited_records %0d", output_limited);
     end
