@@ -45,23 +45,27 @@ Taps and end caps                  230 um2           as above, 7,892 cells
 Clock tree and hold repair         100 um2           allowance
 Top cells, routed (estimate)       3,264 um2         sum of the four rows above
 Core of the L, required            72,297 um2        (4 x 7,805 + 2 x 1,556 + 3,264) / 0.52
-Core of the L, as built            73,485 um2        derived below
+Core of the L, as built            73,738 um2        derived below
 Utilization, placed                51.2%             ``make top-check``
-Utilization, routed                see section 9     ``make check-targets``
+Utilization, routed                50.99%            ``make check-targets``, run 10
 =================================  ================  ==================================
 
 The core of an L with a bounding box of side :math:`S` and a core margin
 :math:`m` is :math:`(S/2 - 2m)(3S/2 - 2m)`. With :math:`m` = 1.08 um (four
 rows) the required core gives :math:`S` = 313.36 um, and the first outline
-used 313.74 um. The routed top then read 52.6% over the L, because repair
-added about 4,200 buffers on the nets into and over the lanes, far more
-than the allowance. The side was therefore raised to 315.90 um, a multiple
-of 0.54 um, so that both arms of the L hold a whole number of rows and sites.
-That gives a core of 73,485 um2. The die is the polygon (0, 0), (315.90, 0),
-(315.90, 157.95), (157.95, 157.95), (157.95, 315.90), (0, 315.90), and the
-core lies 1.08 um inside it on every edge, the notch edges included. The
-lane origins stay on their 8.64 um grid, so lanes 0 and 1 stand 5.9 um below
-the north core edge, and that strip holds rows of the top.
+used 313.74 um. The routed top then read 52.6% over the L, and the side was
+raised to 315.90 um for the first full pass, which read 52.03% (run 06b).
+Both misses came from about 4,900 buffers that the router's repair put on
+the nets into and over the lanes against crosstalk, which no limit asks for.
+At RTL freeze the outline was fixed at a side of 316.44 um (run 07), a
+multiple of 0.54 um, so that both arms of the L hold a whole number of rows
+and sites, and the crosstalk cures were turned off (run 09). That gives a
+core of 73,738 um2 and 50.99% over the L after routing (run 10). The die is
+the polygon (0, 0), (316.44, 0), (316.44, 158.22), (158.22, 158.22),
+(158.22, 316.44), (0, 316.44), and the core lies 1.08 um inside it on every
+edge, the notch edges included. The lane origins stay on their 8.64 um
+grid, so lanes 0 and 1 stand below the north core edge, and that strip
+holds rows of the top.
 
 2. Placement of lanes and units
 ===============================

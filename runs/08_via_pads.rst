@@ -46,3 +46,14 @@ pads) became edges of 72 nm, and the lane's timing was unchanged (setup
 +192.4 ps and hold +8.3 ps in the flow's final report, both runs). The
 ``tool:`` row was removed from the pending list, and the whole sign-off of
 the top judges the rule again (run 10).
+
+A trial of ``make signoff`` at commit ``1025e31``, with the trimmed pads and
+the top on the 316.44 um outline, gave SIGNOFF PASS at the lane and passed
+drc at the top with no marker of any rule beyond those of stock blocks. The
+top failed only its record check, because its figures had moved by more than
+2% from those of run 06b (cell area 3,692.7 to 3,055.1 um2, setup slack
+118.6 to 92.1 ps, wire 324,690 to 318,189 um) and the trial did not record
+them. The own checks, run on the trial's databases, all passed
+(``check-targets`` and ``check-ir`` from the trial's own checkout, because
+they match the sign-off reports to their DEF by path). The figures
+of the trial are those of run 10, which repeats it from a clean checkout.

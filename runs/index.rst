@@ -24,6 +24,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 05   both   flat timing, FAIL   -171.9  -11,088  +7.4   -         -    L core 72,474 um2
 06a  lane   sign-off, PASS      +202.6  0        +7.5   0         0    die 7,805 um2
 06b  top    sign-off, OPEN      +118.6  0        +9.8   0         604  L core 73,485 um2
+08   both   sign-off, FAIL      +92.1   0        +7.5   0         0    L core 73,738 um2
+09   top    detailed route      +76.0   0        +9.2   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -37,3 +39,7 @@ The records are:
 * ``06_top_signoff.rst``: the routed top's sign-off and its open items
 * ``07_rtl_freeze.rst``: RTL freeze, routed areas and the outline for the
   next pass
+* ``08_via_pads.rst``: the M4.W.3 markers on the lane's via pads, and the
+  trial sign-off of both levels on the new outline
+* ``09_top_buffers.rst``: the top's cells by origin, and the crosstalk cures
+  that put buffers on the lane nets

@@ -66,7 +66,26 @@ section 10 of the [Floorplan](doc/floorplan.rst), and the
 
 ## Known limits
 
-KNOWN_LIMITS
+These are not misses of a target, and each is written up where it is named.
+
+- The SRAMs of the kit have only typical timing views and no layout. Their paths are timed under
+  the derates that the [Constraints](doc/constraints.rst) derive, their power is the
+  specification's figure, and their layout is a black box in every GDS, so SRAM timing, the power
+  and the IR drop are estimates.
+- The kit has one set of extraction rules, so the SPEF of every corner is the same extraction,
+  and the top's Liberty models the functional mode only
+  ([Integration Notes](doc/integration.rst), section 5).
+- Mutants that survive the testbench, and the one pair of BIST flags (the two staging banks)
+  whose OR no run tells apart, are listed in the [Verification](doc/verification.rst) document
+  with their reasons. Records delayed by output saturation have no latency bound; the rule that
+  decides them is given there.
+- The top carries 4,190 hold buffers, most of them on scan paths between slot registers of the
+  packer under different clock gates. Ordering the chains by clock gate is not done
+  ([run 09](runs/09_top_buffers.rst)).
+- The skew (58.8 ps) and insertion-delay (400 ps) limits of the own checks are the project's
+  choice; the specification gives none.
+- The DRC deck of the sign-off runs on the windows that the command draws (205 of the top's
+  1,024, 36 of the lane's 96), not on the whole die.
 
 ## Building and testing
 
