@@ -185,31 +185,32 @@ document, which ``make bist-doc`` generates.
 8. Results
 ==========
 
-The results of the first routed build are kept below as run 05 of the runs
-table records them. The results on the current build (the lane and the top of
-run 06, both with their sign-off runs under ``build/signoff``) are given in
-the following table.
+The results on the current build (run 10, one clean ``make signoff``, with
+both sign-off runs under ``build/signoff``) are given in the following
+table.
 
 =======================  =======  ==============================================================
-Check                    Result   Figures (run 06)
+Check                    Result   Figures (run 10)
 =======================  =======  ==============================================================
-``check-scan-lane``      PASS     two chains, each shifted after exactly its length
+``check-scan-lane``      PASS     two chains of 1,940 flops, each shifted after exactly its length
 ``check-scan-top``       PASS     all ten chains, 8 and 9 with 2,311 and 2,312 flops
 ``check-known-rtl``      PASS     no unknown control output after reset
 ``check-known-netlist``  PASS     no unknown control output on the routed netlists
-``check-targets``        FAIL     top utilization 52.03% over 52%; lane 53.80%; channels
-                                  10.368 um; SLVT 0.81% (lane), 5.16% (top), 2.38% (block);
-                                  skew 14.3 ps (lane), 28.9 ps (top); insertion 189.4 ps
-                                  (lane), 337.7 ps (top)
-``check-ir``             PASS     worst 12.28 mV at 1.25 times peak at ``u_lane1`` (VDD),
+``check-targets``        PASS     utilization 53.80% (lane), 50.99% (top); channels 10.368 um;
+                                  SLVT 0.81% (lane), 0.21% (top), 0.63% (block); skew 14.3 ps
+                                  (lane), 22.5 ps (top); insertion 189.4 ps (lane), 348.4 ps (top)
+``check-ir``             PASS     worst 13.17 mV at 1.25 times peak at ``u_lane3`` (VDD),
                                   against 21.0 mV; the top's macros draw 75.86 mW, four
                                   lanes of 15.24 mW and the banks
-``check-flat``           PASS     setup func SS +101.2 ps, hold FF +8.3 ps, every mode met
+``check-flat``           PASS     setup func SS +76.0 ps, hold FF +8.3 ps, every mode met
+``bist-gate``            PASS     16 runs, every engine passes and every planted fault raises
+                                  its own flag only
 =======================  =======  ==============================================================
 
-The results on the first routed top (run 05) were as follows: top
-utilization 52.62%, flat setup func SS -171.9 ps (TNS -11,087.6 ps) and
-mbist SS -171.4 ps, every other check as above.
+Run 06 failed ``check-targets`` with a top utilization of 52.03% over the L
+on the 315.90 um outline. The results on the first routed top (run 05) were
+a top utilization of 52.62%, flat setup func SS -171.9 ps (TNS
+-11,087.6 ps) and mbist SS -171.4 ps.
 
 The flat setup miss of run 05 was a path from the top's ``mbist_mode`` register
 (``u_test_access``) through 16 buffers and an inverter across the top to

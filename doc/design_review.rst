@@ -93,8 +93,8 @@ following table.
      - Medium
      - Utilization is measured on the routed design, and the outline is
        derived from the first full pass and fixed at RTL freeze.
-     - ``make check-targets`` on the routed design (lane 53.8%, top 52.03%,
-       open, run 06)
+     - ``make check-targets`` on the routed design (lane 53.80%, top 50.99%
+       on the outline fixed at RTL freeze, run 10)
    * - R10
      - ``in_ready`` must be a register, but the stream IDs that decide
        whether a beat can be taken arrive late in the cycle.
@@ -116,7 +116,7 @@ following table.
      - High
      - The top grid is loaded with each lane's power from the lane's own
        workload run, and the project's IR check fails if a lane draws zero.
-     - Top sign-off ir (each lane at 15.24 mW) and ``make check-ir``, run 06
+     - Top sign-off ir (each lane at 15.24 mW) and ``make check-ir``, run 10
    * - R13
      - A stream of 5-word literals on four lanes brings two tokens per cycle
        that cannot share a beat, so tokens queue in the packer and latency

@@ -46,7 +46,7 @@ Clock tree and hold repair         100 um2           allowance
 Top cells, routed (estimate)       3,264 um2         sum of the four rows above
 Core of the L, required            72,297 um2        (4 x 7,805 + 2 x 1,556 + 3,264) / 0.52
 Core of the L, as built            73,738 um2        derived below
-Utilization, placed                51.2%             ``make top-check``
+Utilization, placed                50.44%            ``make top-check``, run 10
 Utilization, routed                50.99%            ``make check-targets``, run 10
 =================================  ================  ==================================
 
@@ -207,19 +207,19 @@ M8 and M9 straps                           VDD drop   VSS drop
 
 The top is placed by ``make top-placed`` against the routed lane's views and
 timed at SS in the func mode with ideal clocks and estimated wires. The
-figures are given in the following table. They rest on the lane's timing
+figures of run 10 are given in the following table. They rest on the lane's timing
 view and on the staging banks' typical-only view, so they are estimates, and
 the clock tree, routing and hold repair are not yet run.
 
 ==============================  ================================
 Figure                          Value
 ==============================  ================================
-Setup slack, worst              76.9 ps (out_ready to a bank address)
+Setup slack, worst              99.6 ps
 Setup slack, total negative     0
-Hold slack, worst               22.9 ps
-Utilization                     51.7%
-Scan chains 8 and 9             2,183 and 2,183 flip-flops
-Cells, without taps             18,036
+Hold slack, worst               22.0 ps
+Utilization over the L          50.44%
+Scan chains 8 and 9             2,311 and 2,312 flip-flops
+Cells, without taps             15,215
 ==============================  ================================
 
 8. Clock tree
@@ -236,16 +236,16 @@ net before the tree is built. Each bank then gets a leaf buffer of its own
 beside the leaf buffer of the nearest register, so that it is clocked at the
 depth of the registers around it and not on a macro tree ahead of them.
 
-The arrivals after the tree, on estimated wires in the func mode, are given
-in the following table (``build/vac_top/reports/clock.txt``). A lane's
+The arrivals after the tree in run 10, on estimated wires in the func mode,
+are given in the following table (``build/vac_top/reports/clock.txt``). A lane's
 registers are reached at the pin arrival plus the insertion delay of its
 view.
 
 =================================  ==============  ==============
 Arrival                            SS              FF
 =================================  ==============  ==============
-Top registers, mean                381 ps          229 ps
-Lane clock pins                    187 to 218 ps   122 to 143 ps
+Top registers, mean                363 ps          215 ps
+Lane clock pins                    169 to 200 ps   109 to 130 ps
 Lane insertion delay, from views   151 to 228 ps   87 to 148 ps
 =================================  ==============  ==============
 
@@ -259,8 +259,9 @@ derates of the fast corner, with a hold margin of 10 ps.
 Signals are routed on M2 to M7 and the clock on M4 to M7. The lanes'
 abstracts close M1 to M6 over each lane, so the distributor and the token
 buses cross a lane on M7 alone. Global routing holds back 25% of every layer.
-It ends with 68 tracks over that reduced capacity on 66 gcell edges, all of
-which have free tracks, the tightest at the south-west corner of ``u_lane2``.
+In run 10 it ends with 52 tracks over that reduced capacity on 48 gcell
+edges, all of which have free tracks, the tightest at the south-west corner
+of ``u_lane2``.
 The staging banks must stand on a multiple of 0.048 um in y, the M4 track
 pitch, because their pins are M4 rectangles on that pitch and the router
 finds no access to them off it.
@@ -273,20 +274,19 @@ by their typical view under derates, so the slacks are estimates.
 ===========================  ==================  ==================  ==============
 Stage                        Setup, SS           Hold, FF            Other
 ===========================  ==================  ==================  ==============
-Clock tree                   74.7 ps             10.0 ps             1,550 hold buffers
-Global route, repaired       75.2 ps             11.2 ps             1,350 hold buffers
-Final, extracted             80.4 ps             10.4 ps             0 router violations
-Sign-off, func               96.1 ps             9.7 ps              TNS 0
+Clock tree                   26.2 ps             10.0 ps             2,190 hold buffers
+Global route, repaired       46.3 ps             11.6 ps             2,000 hold buffers
+Final, extracted             76.0 ps             9.2 ps              0 router violations
+Sign-off, func               92.1 ps             9.9 ps              TNS 0
 ===========================  ==================  ==================  ==============
 
-Sign-off reads a clock latency of 362 ps, a skew of 56 ps, 31 ps between
-port registers and the mean arrival, and a largest clock-pin slew of 27 ps.
-The static drop is 0.98% at 85.1 mW, against the top's share of 1.9%.
-The top holds 26,225 placed cells, of which about 4,200 are buffers that
-repair adds on global routes to nets into or over the lanes. Sign-off counts
-utilization over the rectangular core of 97,082 um2, which takes in the
-notch, and reads 39.3%. Over the L's own core of 72,474 um2 the same cells
-and macros give 52.3%.
+In run 10, sign-off reads a clock latency of 348 ps, a skew of 23 ps, 13 ps
+between port registers and the mean arrival, and a largest clock-pin slew
+of 25 ps. The static drop is 1.10% at 84.3 mW, against the top's share of
+1.9%. The top holds 19,760 placed cells, which ``make top-cells`` counts by
+origin (run 09). Sign-off counts utilization over the rectangular core of
+98,772 um2, which takes in the notch, and reads 38.1%. Over the L's own core
+of 73,738 um2 the same cells and macros give 50.99%.
 
 10. Power grid as built
 =======================

@@ -13,6 +13,31 @@ parameter-buffer writer from its south edge. The chip places one block per
 geometry front end. The behaviour at the ports is given in the Port and
 Register Interface, and the function in the Specification.
 
+The ports are listed in the following table. Every port of the block is a
+pin of the top's abstract, on the edge given.
+
+================================  =====  =====  ======  ==========================================
+Port                              Dir    Width  Edge    Use
+================================  =====  =====  ======  ==========================================
+``clk``                           in     1      west    Core clock
+``rst_n``                         in     1      west    Synchronous reset, active low
+``in_valid``                      in     1      west    Record beat offered
+``in_ready``                      out    1      west    Record beat taken
+``in_data``                       in     256    west    Two 128-bit record slots
+``in_keep``                       in     2      west    Slot holds a record
+``in_sid``                        in     8      west    Stream ID of each slot
+``in_cfg``                        in     1      west    Configuration packet marker
+``out_valid``                     out    1      south   Token beat offered
+``out_ready``                     in     1      south   Token beat taken
+``out_data``                      out    256    south   Eight 32-bit token words
+``test_mode``, ``scan_en``        in     1, 1   west    Static scan test, shift enable
+``scan_in``                       in     10     west    Ten scan chains
+``scan_out``                      out    10     west    Ten scan chains
+``mbist_mode``, ``mbist_start``   in     1, 1   west    Static BIST mode, start of every engine
+``mbist_done``                    out    1      west    Every engine has finished
+``mbist_fail``                    out    10     west    One sticky flag for each SRAM
+================================  =====  =====  ======  ==========================================
+
 1. Boundary timing
 ==================
 
@@ -44,8 +69,8 @@ for the chip's timing. It is written from the functional mode, and its
 clock edge stands at the ``clk`` pin. The figures below hold no clock
 uncertainty, which the chip's constraints add. They are taken at 20 ps of
 transition on ``clk`` and on the inputs and at 10 fF on every output, and
-come from the trial hand-off run on the routed databases of runs 06a and
-06b. ``make handoff`` writes them again into
+come from ``make handoff`` on the routed databases of run 10, which writes
+them into
 ``build/handoff/vac_top_boundary.txt``.
 
 The clock arrival inside the block at each corner is given in the following
@@ -56,9 +81,9 @@ and the latest register.
 ======  =============  ===================  ===================
 Corner  Mean arrival   Clock tree path min  Clock tree path max
 ======  =============  ===================  ===================
-SS      326.9          306.3                371.8
-TT      242.1          231.3                289.2
-FF      194.6          186.8                241.9
+SS      341.3          320.6                389.5
+TT      251.5          240.3                301.6
+FF      201.2          191.7                251.8
 ======  =============  ===================  ===================
 
 The setup and hold requirements of the inputs at the ``clk`` pin are given
@@ -69,12 +94,12 @@ the functional mode, so the model has no check on them.
 =================================================  ========  ========  ========  =======  =======  =======
 Port group                                         Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =================================================  ========  ========  ========  =======  =======  =======
-``in_data``                                        -110.7    -98.3     -85.8     233.3    181.7    150.8
-``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  49.7      13.4      -0.8      253.5    189.7    153.6
-``out_ready``                                      140.9     79.7      50.7      221.1    168.0    138.0
-``rst_n``                                          43.5      3.8       -14.8     232.5    182.1    151.8
-``scan_in``                                        48.3      10.5      -10.8     221.9    179.0    155.1
-``mbist_start``                                    -108.3    -97.4     -85.1     203.3    163.4    138.1
+``in_data``                                        -124.3    -106.9    -90.0     246.8    189.9    156.6
+``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  132.5     60.1      23.9      248.1    186.5    153.9
+``out_ready``                                      84.8      35.0      12.2      231.8    176.4    145.6
+``rst_n``                                          -25.6     -35.9     -40.2     234.1    181.2    151.3
+``scan_in``                                        28.6      4.2       -15.6     267.9    203.1    169.5
+``mbist_start``                                    -128.5    -108.7    -95.4     228.7    178.4    147.1
 =================================================  ========  ========  ========  =======  =======  =======
 
 The delays of the outputs from the ``clk`` pin are given in the following
@@ -83,11 +108,11 @@ table, in ps, as the largest and the smallest over the bits of each group.
 ==============================  ======  ======  ======  ======  ======  ======
 Port group                      Max SS  Max TT  Max FF  Min SS  Min TT  Min FF
 ==============================  ======  ======  ======  ======  ======  ======
-``out_data``                    554.6   391.9   300.0   480.0   345.2   268.3
-``out_valid``                   617.6   441.4   341.4   588.0   421.9   326.9
-``in_ready``                    657.2   462.1   351.8   628.2   445.1   340.8
-``scan_out``                    731.2   541.7   433.1   578.2   424.3   336.2
-``mbist_done``, ``mbist_fail``  663.5   470.8   361.4   574.2   419.2   323.5
+``out_data``                    560.5   393.8   300.3   484.1   349.6   272.5
+``out_valid``                   610.2   434.3   332.6   581.2   413.4   317.2
+``in_ready``                    650.6   454.4   344.3   608.8   433.5   332.9
+``scan_out``                    757.4   554.3   437.2   572.5   413.9   322.5
+``mbist_done``, ``mbist_fail``  668.9   469.6   356.4   533.2   382.0   295.5
 ==============================  ======  ======  ======  ======  ======  ======
 
 Measured from the mean arrival, an input meets its late budget when the
@@ -102,17 +127,15 @@ following table, in ps, for the worst group of each kind.
 ======  ==========  ===========  ===========  ============
 Corner  Input late  Input early  Output late  Output early
 ======  ==========  ===========  ===========  ============
-SS      178.2       73.5         255.7        153.1
-TT      324.2       52.4         366.0        103.1
-FF      400.8       41.0         428.7        73.8
+SS      172.2       93.2         276.7        142.9
+TT      334.5       61.6         383.1        98.1
+FF      420.9       44.6         442.9        71.3
 ======  ==========  ===========  ===========  ============
 
 The model meets every budget at every corner. The block's own timing reads
 less than these margins, because it adds the clock uncertainty and the 5%
 derate on the reference register's clock arrival, and drives the inputs
-through ``BUFx4_ASAP7_75t_R``. For ``out_ready`` at SS, for example, the
-routed netlist with its SDC gives 118.6 ps of setup slack against the margin
-of 178.2 ps.
+through ``BUFx4_ASAP7_75t_R``.
 
 2. Clock, reset and modes
 =========================
@@ -189,7 +212,7 @@ against (``build/vac_lane/views``). Both abstracts close
 every layer in use over the block, so the chip reaches a block only at its
 pins. The top's abstract gives its M9 straps as the ``VDD`` and ``VSS`` pins,
 since the supply enters there from the bumps, and its obstructions cover the
-L alone. Its ``SIZE`` is the bounding box (315.90 um square), because LEF
+L alone. Its ``SIZE`` is the bounding box (316.44 um square), because LEF
 has no other outline, so the chip's floorplan must let the neighbouring
 block into the notch.
 
@@ -247,8 +270,8 @@ closing line, and a log older than the views it read. The summary stands in
 ``build/handoff/readback.txt``. Drivers whose nets have no load, such as
 unused adder outputs, have nothing to annotate and are not counted.
 
-On the routed databases of runs 06a and 06b every check passed, in 18 timing
-sessions with no unannotated driver. A truncated timing model stopped the
+On the routed databases of run 10 every check passed, in 18 timing sessions
+with no unannotated driver (4 min of wall time at ``-j3``). A truncated timing model stopped the
 router's session with a syntax error, and a missing SPEF stopped the three
 timing sessions of its corner, so both failed the target.
 

@@ -13,7 +13,8 @@ purpose, and the buffers of timing-driven placement, which carry the same
 names as those of setup repair, are told apart by the globally placed
 database. The counts of run 06b and of the top rebuilt on the 316.44 um
 outline (trial B of this run, on the lane of commit ``efa9759``) are given in
-the following table.
+the following table. Run 10 rebuilt both levels from a clean checkout and
+gave the counts of trial B cell for cell.
 
 ================================  ========  ========
 Origin                            Run 06b   Trial B

@@ -26,6 +26,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 06b  top    sign-off, OPEN      +118.6  0        +9.8   0         604  L core 73,485 um2
 08   both   sign-off, FAIL      +92.1   0        +7.5   0         0    L core 73,738 um2
 09   top    detailed route      +76.0   0        +9.2   0         0    L core 73,738 um2
+10a  lane   sign-off, PASS      +202.6  0        +7.5   0         0    die 7,805 um2
+10b  top    sign-off, PASS      +92.1   0        +9.9   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -43,3 +45,5 @@ The records are:
   trial sign-off of both levels on the new outline
 * ``09_top_buffers.rst``: the top's cells by origin, and the crosstalk cures
   that put buffers on the lane nets
+* ``10_clean_signoff.rst``: one clean ``make signoff`` of both levels, the
+  own checks and the hand-off views

@@ -23,15 +23,15 @@ vac_top,bench_output_limited_records,0
 vac_top,bench_records_per_cycle,2
 vac_top,bench_window_end_ns,3261
 vac_top,bench_window_start_ns,438.6
-vac_top,cell_area_um2,3692.73
-vac_top,core_area_um2,98432.8
-vac_top,die_area_um2,99792.8
+vac_top,cell_area_um2,3055.11
+vac_top,core_area_um2,98771.9
+vac_top,die_area_um2,100134
 vac_top,excepted_endpoints,0
 vac_top,exceptions,9
-vac_top,hold_slack_ns,0.009799
+vac_top,hold_slack_ns,0.009874
 vac_top,period_ns,1.176
-vac_top,power_mw,85.5977
-vac_top,setup_slack_ns,0.118589
+vac_top,power_mw,84.2589
+vac_top,setup_slack_ns,0.092081
 vac_top,synth_cells,11556
 vac_top,timed_endpoints,31803
-vac_top,wire_length_um,324689
+vac_top,wire_length_um,318189

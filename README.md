@@ -16,9 +16,7 @@ neighbouring block in the north-east quarter.
 
 ## Status
 
-RELEASE_LINE
-
-The figures below come from run 10, one clean `make signoff` at commit `RUN10_COMMIT`, recorded
+The figures below come from run 10, one clean `make signoff` at commit `aa69cf1`, recorded
 in [runs/](runs/index.rst) with its report lines.
 
 - **Signed off:** `vac_lane` and `vac_top` each give **SIGNOFF PASS** in every mode (`func`,
@@ -44,7 +42,7 @@ Every figure is from run 10 unless another source is named.
 | SLVT share | at most 28% | lane 0.81%, top 0.21%, block 0.63% |
 | Static IR drop at 1.25 x peak | 3% per rail | both levels added: 13.17 mV worst (1.88% of 0.70 V), an estimate |
 | Power at the peak workload (TT) | - | 84.3 mW for the block, of which 15.24 mW per lane, an estimate |
-| Latency without backpressure | at most 15 cycles | LATENCY_FIGURE |
+| Latency without backpressure | at most 15 cycles | 14, the largest over the bench runs; records that output saturation delayed are decided per record ([Verification](doc/verification.rst)) |
 | Throughput, peak workload | at least 1.99 records per cycle | 2.00 |
 | Synthesized cells | lane 18,400, top 24,000 | lane 9,205, top 11,556 |
 | Memory BIST on the final netlists | every macro passes, every fault found | ten macros pass; each planted fault raises its own flag only ([results](doc/bist_results.rst)) |
