@@ -34,5 +34,6 @@ bist-gate:
 # ------------------------------------------------------------------------------
 # Results document
 # ------------------------------------------------------------------------------
+# BIST_RUN names the run of runs/ that the results belong to.
 bist-doc:
-	$(PYTHON) scripts/bist_doc.py --results $(BIST_DIR) --out $(BIST_DOC)
+	$(PYTHON) scripts/bist_doc.py --results $(BIST_DIR) --out $(BIST_DOC) $(if $(BIST_RUN),--run $(BIST_RUN))

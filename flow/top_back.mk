@@ -130,5 +130,5 @@ $(TOP)/%.cells: $(TOP)/%.odb flow/dump_cells.tcl
 
 $(TOP_REPORTS)/cell_origins.txt: $(TOP)/global.cells $(TOP)/placed.cells $(TOP)/final.cells scripts/cell_origins.py
 	$(PYTHON) scripts/cell_origins.py placed=$(TOP)/placed.cells routed=$(TOP)/final.cells \
-	  --global-placement $(TOP)/global.cells > $@
+	  --global-placement $(TOP)/global.cells --net-table $(TOP_REPORTS)/lane_nets.txt > $@
 	cat $@

@@ -36,8 +36,10 @@ Taps and end caps                 7,203     7,216
 1. Buffers on the lane nets
 ===========================
 
-In run 06b, 4,933 repair buffers stood on the nets of the lanes' pins. They
-are given by pin group in the following table, with the wire of each net and
+In run 06b, 4,933 repair buffers stood on the nets of the lanes' pins.
+``make top-cells`` names each lane pin's net with its buffers, its wire and
+the reason for each buffer in ``reports/lane_nets.txt``. They are given by
+pin group in the following table, with the wire of each net and
 its buffers (the mean and the largest over the group).
 
 ===============  ====  =======  =======  ======  =============================================

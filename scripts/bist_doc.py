@@ -93,7 +93,7 @@ def raised(row):
     return ", ".join(code(f"mbist_fail[{flag}]") for flag in seen) or "none"
 
 
-def document(summary, macros, runs, results):
+def document(summary, macros, runs, results, run_name=None):
     top = [row for row in macros if row["level"] == "top"]
     lane = [row for row in macros if row["level"] == "lane"]
     netlists = summary["netlists"]
@@ -195,7 +195,8 @@ def document(summary, macros, runs, results):
     else:
         outcome = f"Of the {total} runs, {summary['passed']} passed and {summary['failed']} failed."
     text += [paragraph(
-        f"{outcome} The results come from make bist-gate, finished {summary['finished']} at commit "
+        f"{outcome} The results come from make bist-gate"
+        f"{f' in run {run_name}' if run_name else ''}, finished {summary['finished']} at commit "
         f"{summary['commit']}. In the clean run of the top, ``mbist_done`` rose after "
         f"{count(top_clean['done_cycles'])} cycles at the top ports."), ""]
     text += [title("3.1 Whole top", "-"), ""]
@@ -250,12 +251,13 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the BIST results document from a bist_gate.py run.")
     parser.add_argument("--results", required=True, help="output folder of bist_gate.py")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--run", help="run of runs/ that the results belong to")
     arguments = parser.parse_args()
 
     results = Path(arguments.results)
     try:
         summary, macros, runs = read_results(results)
-        text = document(summary, macros, runs, arguments.results)
+        text = document(summary, macros, runs, arguments.results, arguments.run)
     except (DocumentError, KeyError, StopIteration) as error:
         print(f"bist_doc: ERROR {error}")
         return 2

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("tables", nargs="+", help="STAGE=TABLE from dump_cells.tcl")
     parser.add_argument("--lane-master", default="vac_lane")
     parser.add_argument("--nets", type=int, default=25, help="bus groups to list")
+    parser.add_argument("--net-table", help="file for one line per lane pin: buffers, wire and reasons")
     parser.add_argument("--global-placement", action="append", default=[],
                         help="table of the globally placed database: its buffers are counted as placement's")
     args = parser.parse_args()
@@ -163,6 +164,13 @@ def main():
 
     # Lane nets of the last table
     rows = lane_trees(insts, nets, args.lane_master)
+    if args.net_table:
+        with open(args.net_table, "w") as table:
+            table.write(f"{'lane pin':28s}{'buffers':>8s}{'wire um':>9s}  reasons\n")
+            for lane, pin, names, length in rows:
+                reasons = collections.Counter(origin(name, insts[name]) for name in names)
+                text = ", ".join(f"{label} {count}" for label, count in reasons.most_common())
+                table.write(f"{lane + '/' + pin:28s}{len(names):8d}{length:9.1f}  {text}\n")
     seen, groups = set(), collections.OrderedDict()
     for lane, pin, names, length in rows:
         key = bus_name(pin)
