@@ -26,14 +26,14 @@ centre. A few of them, with the shape beneath, are given in the following
 table (top coordinates from the marker list, lane coordinates from the
 lane's origin).
 
-==================================  ==============  ======================  =======================================
-Marker line                         Lane            Lane frame (um)         Shape beneath
-==================================  ==============  ======================  =======================================
-149.184 305.952 149.184 306.048     ``u_lane1``     66.240, 107.232-107.328 east edge of VSS pad at (66.180, 107.280)
-149.256 306.336 149.256 306.432     ``u_lane1``     66.312, 107.616-107.712 west edge of VDD pad at (66.372, 107.664)
-149.376 306.336 149.376 306.432     ``u_lane1``     66.432, 107.616-107.712 east edge of VDD pad at (66.372, 107.664)
-149.064 306.720 149.064 306.816     ``u_lane1``     66.120, 108.000-108.096 west edge of VSS pad at (66.180, 108.048)
-==================================  ==============  ======================  =======================================
+===============================  ===========  =======================  =========================================
+Marker line                      Lane         Lane frame (um)          Shape beneath
+===============================  ===========  =======================  =========================================
+149.184 305.952 149.184 306.048  ``u_lane1``  66.240, 107.232-107.328  east edge of VSS pad at (66.180, 107.280)
+149.256 306.336 149.256 306.432  ``u_lane1``  66.312, 107.616-107.712  west edge of VDD pad at (66.372, 107.664)
+149.376 306.336 149.376 306.432  ``u_lane1``  66.432, 107.616-107.712  east edge of VDD pad at (66.372, 107.664)
+149.064 306.720 149.064 306.816  ``u_lane1``  66.120, 108.000-108.096  west edge of VSS pad at (66.180, 108.048)
+===============================  ===========  =======================  =========================================
 
 The pads are the lane's own metal, so the item was not a fault of the
 command. The lane's grid script (``flow/lane_grid.tcl``) now replaces each

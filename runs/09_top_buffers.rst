@@ -16,22 +16,22 @@ outline (trial B of this run, on the lane of commit ``efa9759``) are given in
 the following table. Run 10 rebuilt both levels from a clean checkout and
 gave the counts of trial B cell for cell.
 
-================================  ========  ========
-Origin                            Run 06b   Trial B
-================================  ========  ========
-Synthesized logic                 6,961     6,863
-Scan flip-flops                   4,623     4,623
-Clock tree                        491       487
-Timing-driven placement           4,393     2,309
-Setup repair                      281       312
-Hold repair                       4,806     4,190
-Design repair, slew and load      4,953     195
-Design repair, wire length        87        0
-Design repair, fanout             20        222
-Port buffers                      541       559
-Placed cells, without taps        27,156    19,760
-Taps and end caps                 7,203     7,216
-================================  ========  ========
+============================  =======  =======
+Origin                        Run 06b  Trial B
+============================  =======  =======
+Synthesized logic             6,961    6,863
+Scan flip-flops               4,623    4,623
+Clock tree                    491      487
+Timing-driven placement       4,393    2,309
+Setup repair                  281      312
+Hold repair                   4,806    4,190
+Design repair, slew and load  4,953    195
+Design repair, wire length    87       0
+Design repair, fanout         20       222
+Port buffers                  541      559
+Placed cells, without taps    27,156   19,760
+Taps and end caps             7,203    7,216
+============================  =======  =======
 
 1. Buffers on the lane nets
 ===========================
@@ -42,14 +42,14 @@ the reason for each buffer in ``reports/lane_nets.txt``. They are given by
 pin group in the following table, with the wire of each net and
 its buffers (the mean and the largest over the group).
 
-===============  ====  =======  =======  ======  =============================================
-Pins             Nets  Buffers  Mean um  Max um  Reason
-===============  ====  =======  =======  ======  =============================================
-``tok_data``     640   2,616    137      247     slew and load 1,318, placement 1,204, other 94
-``rec_data``     512   1,424    92       248     slew and load 859, placement 467, other 98
-``scan_en``      4     517      6,008    6,008   placement 332, slew and load 174, other 11
-Other pins       96    376      -        -       mostly placement
-===============  ====  =======  =======  ======  =============================================
+============  ====  =======  =======  ======  ==============================================
+Pins          Nets  Buffers  Mean um  Max um  Reason
+============  ====  =======  =======  ======  ==============================================
+``tok_data``  640   2,616    137      247     slew and load 1,318, placement 1,204, other 94
+``rec_data``  512   1,424    92       248     slew and load 859, placement 467, other 98
+``scan_en``   4     517      6,008    6,008   placement 332, slew and load 174, other 11
+Other pins    96    376      -        -       mostly placement
+============  ====  =======  =======  ======  ==============================================
 
 The log of the route stage of run 06b gave the cause of the first column:
 
@@ -67,15 +67,15 @@ sign-off's timing has no crosstalk term). The top now turns these cures off
 B did not. The figures of both are given in the following table, from the
 flow's final report in functional mode.
 
-==================================  ==========  ==========
-Figure                              Trial A     Trial B
-==================================  ==========  ==========
-Buffers of the route stage's repair 4,690       9
-Placed cells, without taps          25,915      19,760
-Setup slack, SS                     +52.9 ps    +76.0 ps
-Hold slack, FF                      +10.4 ps    +9.2 ps
-Utilization over the L              51.71%      50.99%
-==================================  ==========  ==========
+===================================  ========  ========
+Figure                               Trial A   Trial B
+===================================  ========  ========
+Buffers of the route stage's repair  4,690     9
+Placed cells, without taps           25,915    19,760
+Setup slack, SS                      +52.9 ps  +76.0 ps
+Hold slack, FF                       +10.4 ps  +9.2 ps
+Utilization over the L               51.71%    50.99%
+===================================  ========  ========
 
 In trial B, 1,913 repair buffers remain on the lane nets, 1,008 of them on
 ``tok_data``. Those nets have 490 to 630 ps of setup slack, so the buffers do

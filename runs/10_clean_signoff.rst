@@ -35,12 +35,12 @@ again by the release runs (run 11). The kit has no antenna rules, and no
 view is frozen or rebuilt. The main figures of both runs are given in the
 following table.
 
-================================  ==============  ==============
+================================  ==============  ===============
 Figure                            ``vac_lane``    ``vac_top``
-================================  ==============  ==============
+================================  ==============  ===============
 Setup slack, worst mode, SS       +202.6 ps       +92.1 ps
-Hold slack, worst mode, FF        +7.5 ps        +9.9 ps
-Clock latency / skew              189.4 / 14.3    348.4 / 22.5 ps
+Hold slack, worst mode, FF        +7.5 ps         +9.9 ps
+Clock latency / skew, ps          189.4 / 14.3    348.4 / 22.5
 Port registers from mean arrival  7.8 ps          13.3 ps
 Clock-pin slew at TT              22.3 ps         25.4 ps
 Synthesized / placed cells        9,205 / 12,016  11,556 / 19,760
@@ -49,7 +49,7 @@ Die area (goal)                   7,804.6 um2     100,134.3 um2
 Power at the workload, TT         15.24 mW        84.26 mW
 Static drop at the peak workload  0.45%           1.10%
 DRC markers judged                0               0
-================================  ==============  ==============
+================================  ==============  ===============
 
 The power and drop rest on the specification's typical SRAM power, and the
 SRAM paths on the kit's typical views under derates, so they are
@@ -62,22 +62,22 @@ top's 1,024, as the command draws them.
 ``make own-checks`` passed on the same databases. The results are given in
 the following table.
 
-=======================  =======  ==============================================================
-Check                    Result   Figures
-=======================  =======  ==============================================================
-``check-scan-lane``      PASS     2 chains of 1,940 flops each, shifted after exactly their length
-``check-scan-top``       PASS     all 10 chains, through the lanes and the top
-``check-known-rtl``      PASS     no unknown control output after reset
-``check-known-netlist``  PASS     no unknown control output on the routed netlists
-``check-targets``        PASS     utilization 53.80% (lane), 50.99% (top); channels 10.368 um;
-                                  SLVT 0.81%, 0.21%, 0.63% (block); skew 14.3 and 22.5 ps;
-                                  insertion 189.4 and 348.4 ps
-``check-ir``             PASS     worst 13.17 mV at 1.25 times peak (VDD at ``u_lane3``),
-                                  against 21.00 mV
-``check-flat``           PASS     setup func SS +76.0 ps, hold FF +8.3 ps, every mode met
-``bist-gate``            PASS     16 runs in 20.6 s, every macro passes, every planted fault
-                                  raises its own flag only
-=======================  =======  ==============================================================
+=======================  ======  ================================================================
+Check                    Result  Figures
+=======================  ======  ================================================================
+``check-scan-lane``      PASS    2 chains of 1,940 flops each, shifted after exactly their length
+``check-scan-top``       PASS    all 10 chains, through the lanes and the top
+``check-known-rtl``      PASS    no unknown control output after reset
+``check-known-netlist``  PASS    no unknown control output on the routed netlists
+``check-targets``        PASS    utilization 53.80% (lane), 50.99% (top); channels 10.368 um;
+                                 SLVT 0.81%, 0.21%, 0.63% (block); skew 14.3 and 22.5 ps;
+                                 insertion 189.4 and 348.4 ps
+``check-ir``             PASS    worst 13.17 mV at 1.25 times peak (VDD at ``u_lane3``),
+                                 against 21.00 mV
+``check-flat``           PASS    setup func SS +76.0 ps, hold FF +8.3 ps, every mode met
+``bist-gate``            PASS    16 runs in 20.6 s, every macro passes, every planted fault
+                                 raises its own flag only
+=======================  ======  ================================================================
 
 3. Deliverables from the same databases
 =======================================

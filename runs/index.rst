@@ -28,6 +28,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 09   top    detailed route      +76.0   0        +9.2   0         0    L core 73,738 um2
 10a  lane   sign-off, PASS      +202.6  0        +7.5   0         0    die 7,805 um2
 10b  top    sign-off, PASS      +92.1   0        +9.9   0         0    L core 73,738 um2
+11a  lane   release, PASS       +202.6  0        +7.5   0         0    die 7,805 um2
+11b  top    release, PASS       +92.1   0        +9.9   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -47,3 +49,4 @@ The records are:
   that put buffers on the lane nets
 * ``10_clean_signoff.rst``: one clean ``make signoff`` of both levels, the
   own checks and the hand-off views
+* ``11_release.rst``: the release runs and the contents of release 1.0

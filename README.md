@@ -16,6 +16,9 @@ neighbouring block in the north-east quarter.
 
 ## Status
 
+**Release 1.0 is commit `fd613b7`** ([release record](runs/11_release.rst)). `signoff run
+--release` gives SIGNOFF PASS at both levels on it, with no open line.
+
 The figures below come from run 10, one clean `make signoff` at commit `aa69cf1`, recorded
 in [runs/](runs/index.rst) with its report lines.
 
