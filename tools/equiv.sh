@@ -54,10 +54,19 @@ fi
 # -----------------------------------------------------------------------------
 # Netlist copy without the removed outputs
 # -----------------------------------------------------------------------------
+# eqcheck rejects a latch with no partner in the reference (control hazard).
+# Scan lockup latches feed scan inputs alone, which scan_en held at 0 leaves
+# unread, so the copy takes each as a wire from D to Q.
 python3 - "$netlist" "$work/in/net.v" $removed <<'PY'
 import re, sys
 source, target, removed = sys.argv[1], sys.argv[2], sys.argv[3:]
 text = open(source).read()
+lockup = re.compile(r'^\s*DLL\w+\s+(scan_lockup_\d+)\s*\((.*?)\);', re.S | re.M)
+def as_wire(match):
+    pins = dict(re.findall(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)', match.group(2)))
+    return f' assign {pins["Q"]} = {pins["D"]};'
+text, lockups = lockup.subn(as_wire, text)
+print(f'scan lockup latches taken as wires: {lockups}')
 for port in removed:
     header = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
     ports = [p.strip() for p in header.group(1).split(',') if p.strip() != port]
