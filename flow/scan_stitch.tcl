@@ -1,11 +1,14 @@
 # =============================================================================
-# scan_stitch.tcl : scan chains by location
+# scan_stitch.tcl : scan chains by clock branch and location
 # =============================================================================
 
-# The scan flops are shared out in equal numbers over stripes of the core,
-# one stripe a chain, west to east. In each stripe the chain climbs the west
-# half in bands and comes down the east half, so both of its ends lie near
-# the south edge where the scan pins are. A reset register never ends a
+# Flops that share a clock net (one clock gate, or the ungated tree) form a
+# branch. Branches are taken west to east by their centre, and each chain
+# takes an equal share of that order, so a chain passes from one branch to the
+# next only where it must. Inside a branch the chain runs in bands, up in one
+# branch and down in the next. Where it changes branch, a lockup latch clocked
+# by the launching branch holds the bit for half a cycle, which covers the
+# skew between branches without hold buffers. A reset register never ends a
 # chain, since the scan output would then carry the reset.
 
 source flow/load.tcl
@@ -18,20 +21,30 @@ set band  [expr {round(2.16 * $dbu)}]
 # scan_in and scan_out ports, in pairs
 set chains    [stage_setting SCAN_CHAINS {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}]
 set not_last  [stage_setting SCAN_NOT_LAST {*reset*}]
+set lockup    [[ord::get_db] findMaster [stage_setting SCAN_LOCKUP_CELL DLLx1_ASAP7_75t_R]]
 set reports   [stage_setting REPORTS]
 file mkdir $reports
 
 # -----------------------------------------------------------------------------
-# Scan flops, by location
+# Scan flops by clock branch
 # -----------------------------------------------------------------------------
-set flops {}
+set branches [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
-  }
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  lassign [$inst getLocation] x y
+  dict lappend branches [$clock getName] [list $inst $x $y]
 }
-set flops [lsort -integer -index 1 $flops]
+
+set centres {}
+dict for {clock flops} $branches {
+  set sum_x 0
+  foreach flop $flops {
+    incr sum_x [lindex $flop 1]
+  }
+  lappend centres [list $clock [expr {$sum_x / [llength $flops]}]]
+}
+set branch_order [lmap entry [lsort -integer -index 1 $centres] { lindex $entry 0 }]
 
 proc serpentine {flops band upward} {
   set keyed {}
@@ -44,18 +57,27 @@ proc serpentine {flops band upward} {
   lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }
 }
 
+set flops {}
+set upward 1
+foreach clock $branch_order {
+  lappend flops {*}[serpentine [dict get $branches $clock] $band $upward]
+  set upward [expr {!$upward}]
+}
+
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
 set chain_count [expr {[llength $chains] / 2}]
 set flop_count  [llength $flops]
+set latches     0
 set report [open $reports/scan_chains.txt w]
 puts $report [format "%-6s %-14s %-14s %8s  %s" chain in out flops last]
+set crossings {}
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first  [expr {$chain * $flop_count / $chain_count}]
-  set last   [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set stripe [lrange $flops $first $last]
-  set half   [expr {[llength $stripe] / 2}]
-  set order  [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
-                     [serpentine [lrange $stripe $half end] $band 0]]
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set order [lrange $flops $first $last]
 
   set tail [expr {[llength $order] - 1}]
   while {$tail > 0 && [string match $not_last [[lindex $order end] getName]]} {
@@ -64,15 +86,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # ---------------------------------------------------------------------------
-  # Wiring
+  # Wiring, with a lockup latch at each change of branch
   # ---------------------------------------------------------------------------
   lassign [lrange $chains [expr {2 * $chain}] [expr {2 * $chain + 1}]] in_port out_port
   set net [[$block findBTerm $in_port] getNet]
+  set previous ""
   foreach inst $order {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $clock ne [[$previous findITerm CLK] getNet]} {
+      set name scan_lockup_$latches
+      set latch [odb::dbInst_create $block $lockup $name]
+      $latch setLocation {*}[$previous getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $net
+      lappend crossings [list $chain [$previous getName] [$inst getName] \
+        [[[$previous findITerm CLK] getNet] getName] [$clock getName]]
+      incr latches
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
     set net [[$inst findITerm QN] getNet]
+    set previous $inst
   }
 
   # The RTL ties the scan output low: the tie cell gives way to the chain.
@@ -99,5 +137,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 puts [exec cat $reports/scan_chains.txt]
+
+# -----------------------------------------------------------------------------
+# Branch changes
+# -----------------------------------------------------------------------------
+set report [open $reports/scan_lockups.txt w]
+puts $report [format "%-6s %-28s %-28s %s" chain launch_clock capture_clock launch_flop]
+foreach crossing $crossings {
+  lassign $crossing chain from to from_clock to_clock
+  puts $report [format "%-6d %-28s %-28s %s" $chain $from_clock $to_clock $from]
+}
+close $report
+puts "scan branches: [llength $branch_order], lockup latches: $latches"
 
 save_stage

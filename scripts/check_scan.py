@@ -27,6 +27,7 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+LOCKUP = re.compile(r"^DLL")
 
 
 class CheckError(Exception):
@@ -118,7 +119,7 @@ def pin_net(netlist, instance, pin, bit):
 
 def trace(netlist, loads, start, is_end, inner=None):
     # Follows one chain from a net to the end that is_end accepts, through
-    # scan flops (SI to QN), buffers and inverters, and through lane
+    # scan flops (SI to QN), buffers, inverters and lockup latches, and through lane
     # instances by the chain traced inside the lane. Returns flops and
     # inverters on the way.
     flops = inverters = 0
@@ -140,6 +141,10 @@ def trace(netlist, loads, start, is_end, inner=None):
                         found = ("lane", (name, bit), inverted)
                     elif master == "assign":
                         ahead.append((name, inverted))
+                    elif LOCKUP.match(master) and pin == "D":
+                        output = pin_net(netlist, name, "Q", None)
+                        if output:
+                            ahead.append((output, inverted))
                     elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                         output = pin_net(netlist, name, "Y", None)
                         if output:

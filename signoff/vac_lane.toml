@@ -69,6 +69,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock-gate branch to another; they feed scan inputs alone"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------

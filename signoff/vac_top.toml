@@ -60,6 +60,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and the top's chains 8 and 9 are added by the placement flow"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock-gate branch to another; they feed scan inputs alone"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
