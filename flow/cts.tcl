@@ -130,6 +130,58 @@ set register_clock_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
   set iterm
 }]
 
+# Rows stop up to 4 um short of a macro, and their ends are fed from the last
+# strap before that, up to one strap pitch (5.4 um) further in. A strong buffer
+# at such a rail end dropped 8.5 mV in the lane, so the leaf buffer chosen lies
+# two pitches clear of every macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_clearance [expr {round([stage_setting CTS_MACRO_CLEARANCE_UM 10.8] * [$block getDbUnitsPerMicron])}]
+
+proc clear_of_macros {inst boxes clearance} {
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    set dx [expr {max($x_min - $x, 0, $x - $x_max)}]
+    set dy [expr {max($y_min - $y, 0, $y - $y_max)}]
+    if {max($dx, $dy) < $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The buffer is centred under the nearest vertical supply strap, because one
+# between straps draws its current along the rails and read 4.3 mV of drop.
+set strap_layer [stage_setting CTS_STRAP_LAYER M5]
+set strap_centres {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer} continue
+    if {[$sbox getDY] > [$sbox getDX]} {
+      lappend strap_centres [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    }
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc nearest_strap {x} {
+  set best $x
+  set best_distance inf
+  foreach centre $::strap_centres {
+    if {abs($centre - $x) < $best_distance} {
+      set best $centre
+      set best_distance [expr {abs($centre - $x)}]
+    }
+  }
+  return $best
+}
+
 foreach sram_pin $sram_clock_pins {
   lassign [$sram_pin getAvgXY] found x y
   set best ""
@@ -137,7 +189,8 @@ foreach sram_pin $sram_clock_pins {
   foreach register_pin $register_clock_pins {
     lassign [$register_pin getAvgXY] found register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance && [ungated_leaf [$register_pin getNet] $clock_net]} {
+    if {$distance < $best_distance && [ungated_leaf [$register_pin getNet] $clock_net]
+        && [clear_of_macros [net_driver [$register_pin getNet]] $macro_boxes $macro_clearance]} {
       set best $register_pin
       set best_distance $distance
     }
@@ -157,7 +210,9 @@ foreach sram_pin $sram_clock_pins {
     }
   }
   $sram_pin connect $net
-  $buffer setLocation {*}[$leaf_buffer getLocation]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  set buffer_x [expr {[nearest_strap $leaf_x] - [[$buffer getMaster] getWidth] / 2}]
+  $buffer setLocation [expr {$buffer_x - $buffer_x % $site_width}] $leaf_y
   $buffer setPlacementStatus PLACED
   puts [format "SRAM clock pin %s/%s behind %s, beside %s" \
     [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] \
