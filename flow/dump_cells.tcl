@@ -33,7 +33,7 @@ foreach net [$block getNets] {
   set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
   set ports {}
   foreach bterm [$net getBTerms] {
-    lappend ports [$bterm getName]
+    lappend ports "[$bterm getName]:[$bterm getIoType]"
   }
   puts $out [join [list N [$net getName] $length [$net getSigType] {*}$ports] "\t"]
 }

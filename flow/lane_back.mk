@@ -124,3 +124,42 @@ $(LANE)/final.png: $(LANE)/final.def flow/save_image.tcl
 # runs alone.
 lane-signoff: $(LANE)/final.def $(LANE)/final.gds
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vac_lane.toml --out build/signoff/vac_lane
+
+# ------------------------------------------------------------------------------
+# Cells by origin
+# ------------------------------------------------------------------------------
+# As at the top, the globally placed database tells the buffers of
+# timing-driven placement from those of setup repair. CELLS_BUILD names
+# another build folder to count, such as a released run. Its tables, logs and
+# reports then go under CELLS_OUT, and that folder is only read, because its
+# databases have no rule here.
+CELLS_OUT ?= build/baseline
+
+ifdef CELLS_BUILD
+LANE_CELL_DB      = $(CELLS_BUILD)/vac_lane
+LANE_CELL_DIR     = $(CELLS_OUT)/vac_lane
+LANE_CELL_REPORTS = $(LANE_CELL_DIR)/reports
+LANE_CELL_LOGS    = $(LANE_CELL_DIR)/logs
+else
+LANE_CELL_DB      = $(LANE)
+LANE_CELL_DIR     = $(LANE)
+LANE_CELL_REPORTS = $(LANE_REPORTS)
+LANE_CELL_LOGS    = $(LANE_LOGS)
+endif
+
+.PHONY: lane-cells
+
+lane-cells: $(LANE_CELL_REPORTS)/cell_origins.txt
+
+$(LANE_CELL_DIR)/%.cells: $(LANE_CELL_DB)/%.odb flow/dump_cells.tcl
+	@mkdir -p $(LANE_CELL_LOGS)
+	$(LANE_STAGE_ENV) IN_DB=$< OUT_TABLE=$@ \
+	  $(LAYOUT) flow/dump_cells.tcl > $(LANE_CELL_LOGS)/cells_$*.log 2>&1 || { tail $(LANE_CELL_LOGS)/cells_$*.log; exit 1; }
+
+$(LANE_CELL_REPORTS)/cell_origins.txt: $(LANE_CELL_DIR)/global.cells $(LANE_CELL_DIR)/placed.cells \
+                                       $(LANE_CELL_DIR)/final.cells scripts/cell_origins.py
+	@mkdir -p $(LANE_CELL_REPORTS)
+	$(PYTHON) scripts/cell_origins.py placed=$(LANE_CELL_DIR)/placed.cells routed=$(LANE_CELL_DIR)/final.cells \
+	  --global-placement $(LANE_CELL_DIR)/global.cells > $@.tmp
+	mv $@.tmp $@
+	cat $@

@@ -121,14 +121,34 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 # ------------------------------------------------------------------------------
 # The buffers that timing-driven placement adds carry the same names as those
 # of setup repair, so the globally placed database tells them apart.
+# CELLS_BUILD and CELLS_OUT count another build, as for the lane.
+CELLS_OUT ?= build/baseline
+
+ifdef CELLS_BUILD
+TOP_CELL_DB      = $(CELLS_BUILD)/vac_top
+TOP_CELL_DIR     = $(CELLS_OUT)/vac_top
+TOP_CELL_REPORTS = $(TOP_CELL_DIR)/reports
+TOP_CELL_LOGS    = $(TOP_CELL_DIR)/logs
+else
+TOP_CELL_DB      = $(TOP)
+TOP_CELL_DIR     = $(TOP)
+TOP_CELL_REPORTS = $(TOP_REPORTS)
+TOP_CELL_LOGS    = $(TOP_LOGS)
+endif
+
 .PHONY: top-cells
 
-top-cells: $(TOP_REPORTS)/cell_origins.txt
+top-cells: $(TOP_CELL_REPORTS)/cell_origins.txt
 
-$(TOP)/%.cells: $(TOP)/%.odb flow/dump_cells.tcl
-	$(TOP_STAGE_ENV) IN_DB=$< OUT_TABLE=$@ $(LAYOUT) flow/dump_cells.tcl > $(TOP_LOGS)/cells_$*.log 2>&1
+$(TOP_CELL_DIR)/%.cells: $(TOP_CELL_DB)/%.odb flow/dump_cells.tcl
+	@mkdir -p $(TOP_CELL_LOGS)
+	$(TOP_STAGE_ENV) IN_DB=$< OUT_TABLE=$@ \
+	  $(LAYOUT) flow/dump_cells.tcl > $(TOP_CELL_LOGS)/cells_$*.log 2>&1 || { tail $(TOP_CELL_LOGS)/cells_$*.log; exit 1; }
 
-$(TOP_REPORTS)/cell_origins.txt: $(TOP)/global.cells $(TOP)/placed.cells $(TOP)/final.cells scripts/cell_origins.py
-	$(PYTHON) scripts/cell_origins.py placed=$(TOP)/placed.cells routed=$(TOP)/final.cells \
-	  --global-placement $(TOP)/global.cells --net-table $(TOP_REPORTS)/lane_nets.txt > $@
+$(TOP_CELL_REPORTS)/cell_origins.txt: $(TOP_CELL_DIR)/global.cells $(TOP_CELL_DIR)/placed.cells \
+                                      $(TOP_CELL_DIR)/final.cells scripts/cell_origins.py
+	@mkdir -p $(TOP_CELL_REPORTS)
+	$(PYTHON) scripts/cell_origins.py placed=$(TOP_CELL_DIR)/placed.cells routed=$(TOP_CELL_DIR)/final.cells \
+	  --global-placement $(TOP_CELL_DIR)/global.cells --net-table $(TOP_CELL_REPORTS)/lane_nets.txt > $@.tmp
+	mv $@.tmp $@
 	cat $@

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -22,7 +23,7 @@ REPAIR = {"timing-driven placement", "hold repair", "setup repair", "design repa
 
 
 def fail(message):
-    print(f"cell_origins: FAIL {message}")
+    print(f"{os.path.basename(sys.argv[0])}: FAIL {message}")
     sys.exit(1)
 
 
@@ -48,7 +49,13 @@ def read_table(path):
                 insts[fields[1]] = {"master": fields[2], "type": fields[3],
                                     "x": int(fields[4]), "y": int(fields[5]), "pins": pins}
             elif fields[0] == "N" and len(fields) >= 4:
-                nets[fields[1]] = {"length": int(fields[2]), "ports": fields[4:]}
+                ports = {}
+                for item in fields[4:]:
+                    match = re.fullmatch(r"(.+):(INPUT|OUTPUT|INOUT)", item)
+                    if not match:
+                        fail(f"{path}:{number}: unparsed port {item}")
+                    ports[match.group(1)] = match.group(2)
+                nets[fields[1]] = {"length": int(fields[2]), "ports": ports}
             else:
                 fail(f"{path}:{number}: unparsed line")
     if not insts or not nets:
@@ -164,6 +171,8 @@ def main():
 
     # Lane nets of the last table
     rows = lane_trees(insts, nets, args.lane_master)
+    if not rows:
+        return
     if args.net_table:
         with open(args.net_table, "w") as table:
             table.write(f"{'lane pin':28s}{'buffers':>8s}{'wire um':>9s}  reasons\n")
