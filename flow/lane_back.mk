@@ -126,7 +126,7 @@ lane-signoff: $(LANE)/final.def $(LANE)/final.gds
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vac_lane.toml --out build/signoff/vac_lane
 
 # ------------------------------------------------------------------------------
-# Cells by origin
+# Cells by origin and hold buffers by class
 # ------------------------------------------------------------------------------
 # As at the top, the globally placed database tells the buffers of
 # timing-driven placement from those of setup repair. CELLS_BUILD names
@@ -149,7 +149,7 @@ endif
 
 .PHONY: lane-cells
 
-lane-cells: $(LANE_CELL_REPORTS)/cell_origins.txt
+lane-cells: $(LANE_CELL_REPORTS)/cell_origins.txt $(LANE_CELL_REPORTS)/hold_classes.txt
 
 $(LANE_CELL_DIR)/%.cells: $(LANE_CELL_DB)/%.odb flow/dump_cells.tcl
 	@mkdir -p $(LANE_CELL_LOGS)
@@ -161,5 +161,11 @@ $(LANE_CELL_REPORTS)/cell_origins.txt: $(LANE_CELL_DIR)/global.cells $(LANE_CELL
 	@mkdir -p $(LANE_CELL_REPORTS)
 	$(PYTHON) scripts/cell_origins.py placed=$(LANE_CELL_DIR)/placed.cells routed=$(LANE_CELL_DIR)/final.cells \
 	  --global-placement $(LANE_CELL_DIR)/global.cells > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+$(LANE_CELL_REPORTS)/hold_classes.txt: $(LANE_CELL_DIR)/final.cells scripts/hold_classes.py scripts/cell_origins.py
+	@mkdir -p $(LANE_CELL_REPORTS)
+	$(PYTHON) scripts/hold_classes.py $< --buffers $(LANE_CELL_DIR)/hold_buffers.tsv > $@.tmp
 	mv $@.tmp $@
 	cat $@

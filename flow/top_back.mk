@@ -117,7 +117,7 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vac_top.toml -D lane_views=$(LANE_VIEWS) --out build/signoff/vac_top
 
 # ------------------------------------------------------------------------------
-# Cells by origin
+# Cells by origin and hold buffers by class
 # ------------------------------------------------------------------------------
 # The buffers that timing-driven placement adds carry the same names as those
 # of setup repair, so the globally placed database tells them apart.
@@ -138,7 +138,7 @@ endif
 
 .PHONY: top-cells
 
-top-cells: $(TOP_CELL_REPORTS)/cell_origins.txt
+top-cells: $(TOP_CELL_REPORTS)/cell_origins.txt $(TOP_CELL_REPORTS)/hold_classes.txt
 
 $(TOP_CELL_DIR)/%.cells: $(TOP_CELL_DB)/%.odb flow/dump_cells.tcl
 	@mkdir -p $(TOP_CELL_LOGS)
@@ -150,5 +150,11 @@ $(TOP_CELL_REPORTS)/cell_origins.txt: $(TOP_CELL_DIR)/global.cells $(TOP_CELL_DI
 	@mkdir -p $(TOP_CELL_REPORTS)
 	$(PYTHON) scripts/cell_origins.py placed=$(TOP_CELL_DIR)/placed.cells routed=$(TOP_CELL_DIR)/final.cells \
 	  --global-placement $(TOP_CELL_DIR)/global.cells --net-table $(TOP_CELL_REPORTS)/lane_nets.txt > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+$(TOP_CELL_REPORTS)/hold_classes.txt: $(TOP_CELL_DIR)/final.cells scripts/hold_classes.py scripts/cell_origins.py
+	@mkdir -p $(TOP_CELL_REPORTS)
+	$(PYTHON) scripts/hold_classes.py $< --buffers $(TOP_CELL_DIR)/hold_buffers.tsv > $@.tmp
 	mv $@.tmp $@
 	cat $@
