@@ -173,3 +173,21 @@ $(HANDOFF)/vac_top_boundary.txt: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDO
 	    --views-log $(corner)=$(HANDOFF_LOGS)/views_vac_top_$(corner).log) > $@.part
 	mv $@.part $@
 	cat $@
+
+# ------------------------------------------------------------------------------
+# Abstracts against a baseline
+# ------------------------------------------------------------------------------
+# BASELINE_VIEWS is a hand-off folder of an earlier build, with vac_lane/ and
+# vac_top/ in it. The abstracts are compared as they stand, so make handoff
+# runs first. Both levels are compared before the target fails.
+ABSTRACTS ?= $(HANDOFF)
+
+.PHONY: compare-abstracts
+
+compare-abstracts:
+	@test -n "$(BASELINE_VIEWS)" || { echo "compare-abstracts: set BASELINE_VIEWS to a hand-off folder"; exit 1; }
+	@status=0; \
+	for design in vac_lane vac_top; do \
+	  $(PYTHON) scripts/compare_lef.py $(ABSTRACTS)/$$design/$$design.lef $(BASELINE_VIEWS)/$$design/$$design.lef || status=1; \
+	done; \
+	exit $$status
