@@ -30,6 +30,7 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 10b  top    sign-off, PASS      +92.1   0        +9.9   0         0    L core 73,738 um2
 11a  lane   release, PASS       +202.6  0        +7.5   0         0    die 7,805 um2
 11b  top    release, PASS       +92.1   0        +9.9   0         0    L core 73,738 um2
+12   both   count of release    +92.1   0        +7.5   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -50,3 +51,6 @@ The records are:
 * ``10_clean_signoff.rst``: one clean ``make signoff`` of both levels, the
   own checks and the hand-off views
 * ``11_release.rst``: the release runs and the contents of release 1.0
+* ``12_baseline_1_0.rst``: release 1.0's cells by origin, hold buffers by
+  class and clock-gate branch, area, power and slack, as the baseline for
+  later builds

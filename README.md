@@ -82,7 +82,7 @@ These are not misses of a target, and each is written up where it is named.
   decides them is given there.
 - The top carries 4,190 hold buffers, most of them on scan paths between slot registers of the
   packer under different clock gates. Ordering the chains by clock gate is not done
-  ([run 09](runs/09_top_buffers.rst)).
+  ([run 09](runs/09_top_buffers.rst), classes in [run 12](runs/12_baseline_1_0.rst)).
 - The skew (58.8 ps) and insertion-delay (400 ps) limits of the own checks are the project's
   choice; the specification gives none.
 - The DRC deck of the sign-off runs on the windows that the command draws (205 of the top's
@@ -105,6 +105,13 @@ its figures in `runs/signoff.csv`) and then the project's own checks (`make own-
 the [Own Checks](doc/checks.rst) document describes. `make handoff` then builds the hand-off
 views, `make power-maps POWER_RUN=NN` the bump and IR maps and grid tables, and `make bist-doc`
 the BIST results document. A whole run of `make signoff` takes about an hour on 8 threads.
+
+`make lane-cells` and `make top-cells` count each level's placed cells by origin and class its
+hold buffers by the pin their chain ends on and by clock-gate branch, in `reports/` of the level.
+With `CELLS_BUILD=DIR` they count another build's databases without writing into it, and put
+their tables under `CELLS_OUT` (`build/baseline` by default). `make compare-abstracts
+BASELINE_VIEWS=DIR` compares the abstracts of both levels with those of an earlier hand-off
+folder. The figures of release 1.0 to compare against are in [run 12](runs/12_baseline_1_0.rst).
 
 The tools are named in one place, [tools/](tools/README.rst): synthesis, the router, the
 simulator and the equivalence checker, with their versions and the steps each runs. The project
