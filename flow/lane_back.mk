@@ -51,6 +51,15 @@ LANE_REPAIR_ENV = \
   HOLD_BUFFER_PERCENT=30
 
 # ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+# LVT and SLVT cells go to RVT while setup in the flow mode keeps this margin.
+# It stands well above the sign-off floor of 59 ps, because sign-off reads the
+# slack a few ps differently and the lane's views carry it into the top.
+LANE_RECOVER_ENV = \
+  RECOVER_SETUP_MARGIN=75
+
+# ------------------------------------------------------------------------------
 # Routing and fill
 # ------------------------------------------------------------------------------
 LANE_ROUTE_ENV = \
@@ -70,15 +79,16 @@ LANE_GDS  = $(foreach flavour,$(LANE_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_2
 # ------------------------------------------------------------------------------
 # Rules
 # ------------------------------------------------------------------------------
-.PHONY: lane-cts lane-route lane-final lane-gds lane-views lane-image lane-signoff
+.PHONY: lane-cts lane-route lane-recover lane-final lane-gds lane-views lane-image lane-signoff
 
-lane-cts:   $(LANE)/cts.odb
-lane-route: $(LANE)/routed.odb
-lane-final: $(LANE)/final.odb
-lane-gds:   $(LANE)/final.gds
-lane-views: $(LANE_VIEW_DIR)/vac_lane.lef $(LANE_VIEW_DIR)/vac_lane.gds \
-            $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/vac_lane_$(corner).lib)
-lane-image: $(LANE)/final.png
+lane-cts:     $(LANE)/cts.odb
+lane-route:   $(LANE)/routed.odb
+lane-recover: $(LANE)/recovered.odb
+lane-final:   $(LANE)/final.odb
+lane-gds:     $(LANE)/final.gds
+lane-views:   $(LANE_VIEW_DIR)/vac_lane.lef $(LANE_VIEW_DIR)/vac_lane.gds \
+              $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/vac_lane_$(corner).lib)
+lane-image:   $(LANE)/final.png
 
 $(LANE)/cts.odb: $(LANE)/placed.odb flow/cts.tcl flow/lane_back.mk $(LANE_SDC)
 	@mkdir -p $(LANE_LOGS)
@@ -90,7 +100,11 @@ $(LANE)/routed.odb: $(LANE)/cts.odb flow/route.tcl
 	  GLOBAL_ROUTE_DB=$(LANE)/global_route.odb GUIDE=$(LANE)/global_route.guide \
 	  $(LAYOUT) flow/route.tcl > $(LANE_LOGS)/route.log 2>&1
 
-$(LANE)/final.odb: $(LANE)/routed.odb flow/finish.tcl
+$(LANE)/recovered.odb: $(LANE)/routed.odb flow/power_recover.tcl flow/lane_back.mk
+	$(LANE_STAGE_ENV) $(LANE_RECOVER_ENV) THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  $(LAYOUT) flow/power_recover.tcl > $(LANE_LOGS)/recover.log 2>&1
+
+$(LANE)/final.odb: $(LANE)/recovered.odb flow/finish.tcl
 	$(LANE_STAGE_ENV) $(LANE_ROUTE_ENV) IN_DB=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/finish.tcl > $(LANE_LOGS)/final.log 2>&1
 

@@ -45,6 +45,15 @@ TOP_REPAIR_ENV = \
   HOLD_BUFFER_PERCENT=30
 
 # ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+# The same margin as the lane's, timed in the flow mode with the lane's views.
+# The top has the least setup slack of the two levels, so fewer of its cells
+# move.
+TOP_RECOVER_ENV = \
+  RECOVER_SETUP_MARGIN=75
+
+# ------------------------------------------------------------------------------
 # Routing and fill
 # ------------------------------------------------------------------------------
 TOP_ROUTE_ENV = \
@@ -67,13 +76,14 @@ TOP_GDS  = $(TOP_LANE_GDS) \
 # ------------------------------------------------------------------------------
 # Rules
 # ------------------------------------------------------------------------------
-.PHONY: top-cts top-route top-final top-gds top-image top-signoff
+.PHONY: top-cts top-route top-recover top-final top-gds top-image top-signoff
 
-top-cts:   $(TOP)/cts.odb $(TOP_REPORTS)/clock.txt
-top-route: $(TOP)/routed.odb
-top-final: $(TOP)/final.odb
-top-gds:   $(TOP)/final.gds
-top-image: $(TOP)/final.png
+top-cts:     $(TOP)/cts.odb $(TOP_REPORTS)/clock.txt
+top-route:   $(TOP)/routed.odb
+top-recover: $(TOP)/recovered.odb
+top-final:   $(TOP)/final.odb
+top-gds:     $(TOP)/final.gds
+top-image:   $(TOP)/final.png
 
 $(TOP)/cts.odb: $(TOP)/placed.odb flow/cts.tcl flow/top_back.mk $(TOP_SDC) $(TOP_CTS_OPTIONS) $(TOP_LANE_VIEWS)
 	@mkdir -p $(TOP_LOGS)
@@ -90,8 +100,12 @@ $(TOP)/routed.odb: $(TOP)/cts.odb flow/route.tcl
 	  GLOBAL_ROUTE_DB=$(TOP)/global_route.odb GUIDE=$(TOP)/global_route.guide \
 	  $(LAYOUT) flow/route.tcl > $(TOP_LOGS)/route.log 2>&1
 
+$(TOP)/recovered.odb: $(TOP)/routed.odb flow/power_recover.tcl flow/top_back.mk $(TOP_LANE_VIEWS)
+	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_RECOVER_ENV) THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  $(LAYOUT) flow/power_recover.tcl > $(TOP_LOGS)/recover.log 2>&1
+
 # The final reports time the functional mode.
-$(TOP)/final.odb: $(TOP)/routed.odb flow/finish.tcl $(TOP_LANE_VIEWS)
+$(TOP)/final.odb: $(TOP)/recovered.odb flow/finish.tcl $(TOP_LANE_VIEWS)
 	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_ROUTE_ENV) SDC="$(TOP_REPORT_SDC)" IN_DB=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/finish.tcl > $(TOP_LOGS)/final.log 2>&1
 
