@@ -280,6 +280,13 @@ Final, extracted             76.0 ps             9.2 ps              0 router vi
 Sign-off, func               92.1 ps             9.9 ps              TNS 0
 ===========================  ==================  ==================  ==============
 
+After detailed routing, LVT and SLVT cells outside the clock tree are changed
+to their RVT twins at both levels (``make lane-recover``, ``make top-recover``),
+which keep footprint and pins, so no wire moves. The cells are taken in order
+of setup slack, and a change is taken back when setup at SS in the flow mode
+falls under 75 ps or hold at FF falls under its value before the changes. The
+stage came after run 10, so the figures of this section are those without it.
+
 In run 10, sign-off reads a clock latency of 348 ps, a skew of 23 ps, 13 ps
 between port registers and the mean arrival, and a largest clock-pin slew
 of 25 ps. The static drop is 1.10% at 84.3 mW, against the top's share of

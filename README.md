@@ -121,7 +121,7 @@ and KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scri
 | `tb/`, `tests/` | testbench and port monitors, gate-level BIST bench, unit benches, model test and cases |
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC of each level for `func`, `scan_shift` and `mbist`, and the port drivers |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing, view and hand-off scripts |
+| `flow/` | floorplan, grid, placement, scan, clock tree, routing, power recovery, view and hand-off scripts |
 | `scripts/` | bench runners, own checks, bump and IR maps, cell accounting, GDS merge |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review, constraints, floorplan, verification, checks, integration, BIST results |
