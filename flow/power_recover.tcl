@@ -63,8 +63,9 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------------
 # The clock tree keeps its LVT buffers and clock gates. A cell's slack is the
 # worst setup slack at its outputs, and a tie cell or an untimed one has none.
-set margin     [stage_setting RECOVER_SETUP_MARGIN 75]
-set hold_floor [worst_slack -min]
+set margin      [stage_setting RECOVER_SETUP_MARGIN 75]
+set setup_floor [expr {min($margin, [worst_slack -max])}]
+set hold_floor  [worst_slack -min]
 set db         [ord::get_db]
 
 set candidates {}
@@ -79,24 +80,25 @@ foreach inst [$block getInsts] {
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
     set slack [expr {min($slack, [get_property $pin slack_max])}]
   }
-  if {$slack >= $margin} {
+  if {$slack >= $setup_floor} {
     lappend candidates [list $inst $master ${stem}R $slack]
   }
 }
 set candidates [lsort -real -decreasing -index 3 $candidates]
-puts "swap candidates: [llength $candidates] with at least $margin ps"
+puts "swap candidates: [llength $candidates] with at least $setup_floor ps"
 
 # ------------------------------------------------------------------------------
 # Swaps
 # ------------------------------------------------------------------------------
 # Each swap is timed at once and taken back if setup at SS falls under the
-# margin or hold at FF under its value before the swaps.
+# margin, or under the worst slack before the swaps where that is lower, or
+# hold at FF under its value before the swaps.
 set swapped 0
 set undone  0
 foreach candidate $candidates {
   lassign $candidate inst master rvt slack
   $inst swapMaster [$db findMaster $rvt]
-  if {[worst_slack -max] < $margin || [worst_slack -min] < $hold_floor} {
+  if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
     $inst swapMaster [$db findMaster $master]
     incr undone
   } else {
