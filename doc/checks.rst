@@ -50,7 +50,7 @@ Every flip-flop is an SDFH cell, whose only output is QN, so each flop
 inverts the chain. The lane has chains 0 and 1, and the top chains 8 and 9 of
 its own, while chains 2L and 2L+1 at the top pass through lane L. The check
 traces each chain in the netlist from ``scan_in[k]`` to ``scan_out[k]``
-through SI and QN, buffers and inverters, and across the lane instances by
+through SI and QN, buffers, inverters and lockup latches (D to Q), and across the lane instances by
 the chain traced inside the lane. The flop count must equal the stitching
 report (``reports/scan_chains.txt`` of each level), and the count of flops
 and inverters gives the polarity that the simulation must show.

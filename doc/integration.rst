@@ -162,7 +162,8 @@ Mode            Clock period  test_mode    scan_en     mbist_mode
 The block has ten scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains
 ``2L`` and ``2L+1`` run through lane L and chains 8 and 9 through the top.
 The chains use the kit's scan flops, which have an inverting output, so a
-chain inverts once for each flop. Memory BIST starts when ``mbist_start`` is
+chain inverts once for each flop. Lockup latches where a chain changes
+clock-gate branch add no shift stage (23 in each lane, 25 at the top). Memory BIST starts when ``mbist_start`` is
 high for one cycle in ``mbist`` mode, and ``mbist_done`` rises about 2,570
 cycles later. ``mbist_fail`` holds one flag for each SRAM: bit ``2L`` for the
 history window of lane L, bit ``2L+1`` for its hash-head table, and bits 8

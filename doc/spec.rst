@@ -562,6 +562,12 @@ both levels, where ``scan_out`` is tied low, and the chains are inserted and
 stitched by the flow after global placement. Chains in one level are balanced
 in length.
 
+A chain is ordered by clock-gate branch first and by placement within a
+branch, so it passes from the registers of one clock gate to those of another
+only between branches. At each such change a lockup latch (DLLx1, open while
+the clock is low) is clocked by the launching branch, so the next flop sees
+the bit half a cycle after the launching edge. The latch adds no shift stage.
+
 Wide data registers with an enable are clock gated through ``vac_clock_gate``
 around the kit's ICG cell. Its test enable is ``test_mode``, so every gate is
 open in ``scan_shift``. Gated registers include the ingress register, the lane
