@@ -194,8 +194,7 @@ repair_timing -setup -skip_pin_swap -setup_margin [stage_setting SETUP_MARGIN]
 constrain_for fast
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-repair_timing -hold -hold_margin [stage_setting HOLD_MARGIN] \
-  -max_buffer_percent [stage_setting HOLD_BUFFER_PERCENT]
+repair_hold
 detailed_placement
 check_placement -verbose
 

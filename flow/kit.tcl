@@ -54,6 +54,10 @@ set dont_use_cells {
   SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL* ICG*
 }
 
+# The delay cells fall under the bar above. Hold repair alone may take them,
+# when HOLD_DELAY_CELLS is 1.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 set site          asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_R
 set tie_low_cell  TIELOx1_ASAP7_75t_R

@@ -41,6 +41,12 @@ LANE_CTS_ENV = \
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which
+# save a tenth of the hold cells and a quarter of their area in the lane, at
+# some 65 ps of setup slack on SRAM address paths. HOLD_DELAY_CELLS=0 keeps
+# hold repair to buffers.
+HOLD_DELAY_CELLS ?= 1
+
 # The hold margin covers the 4 to 6 ps by which hold inside the lane reads worse
 # in flat timing of the top than in the lane alone, and little more, because
 # most scan shift paths sit just above it. At 15 ps they took 2,467 hold
@@ -48,7 +54,8 @@ LANE_CTS_ENV = \
 LANE_REPAIR_ENV = \
   SETUP_MARGIN=10 \
   HOLD_MARGIN=8 \
-  HOLD_BUFFER_PERCENT=30
+  HOLD_BUFFER_PERCENT=30 \
+  HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS)
 
 # ------------------------------------------------------------------------------
 # Routing and fill

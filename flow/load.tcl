@@ -45,6 +45,21 @@ proc open_stage {} {
   read_constraints
 }
 
+# The delay cells are barred again after the repair, so that setup repair and
+# sizing never choose them.
+proc repair_hold {} {
+  global hold_delay_cells
+  set delay_cells [stage_setting HOLD_DELAY_CELLS 0]
+  if {$delay_cells} {
+    unset_dont_use $hold_delay_cells
+  }
+  repair_timing -hold -hold_margin [stage_setting HOLD_MARGIN] \
+    -max_buffer_percent [stage_setting HOLD_BUFFER_PERCENT]
+  if {$delay_cells} {
+    set_dont_use $hold_delay_cells
+  }
+}
+
 proc save_stage {} {
   set out [stage_setting OUT_DB]
   file mkdir [file dirname $out]

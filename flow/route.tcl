@@ -58,8 +58,7 @@ constrain_for slow
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin [stage_setting SETUP_MARGIN]
 constrain_for fast
-repair_timing -hold -hold_margin [stage_setting HOLD_MARGIN] \
-  -max_buffer_percent [stage_setting HOLD_BUFFER_PERCENT]
+repair_hold
 detailed_placement
 global_route -end_incremental -guide_file $guide \
   -congestion_report_file $reports/congestion.rpt

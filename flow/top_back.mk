@@ -37,12 +37,17 @@ TOP_CTS_ENV = \
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Hold repair may take the kit's delay cells, as in the lane.
+# HOLD_DELAY_CELLS=0 keeps it to buffers.
+HOLD_DELAY_CELLS ?= 1
+
 # The hold margin covers the few picoseconds by which flat timing reads hold
 # worse than the lane's views do.
 TOP_REPAIR_ENV = \
   SETUP_MARGIN=10 \
   HOLD_MARGIN=10 \
-  HOLD_BUFFER_PERCENT=30
+  HOLD_BUFFER_PERCENT=30 \
+  HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS)
 
 # ------------------------------------------------------------------------------
 # Routing and fill
