@@ -30,6 +30,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 10b  top    sign-off, PASS      +92.1   0        +9.9   0         0    L core 73,738 um2
 11a  lane   release, PASS       +202.6  0        +7.5   0         0    die 7,805 um2
 11b  top    release, PASS       +92.1   0        +9.9   0         0    L core 73,738 um2
+12a  lane   detailed route      +126.8  0        +8.1   0         0    die 7,805 um2
+12b  top    detailed route      +85.6   0        +2.1   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -50,3 +52,5 @@ The records are:
 * ``10_clean_signoff.rst``: one clean ``make signoff`` of both levels, the
   own checks and the hand-off views
 * ``11_release.rst``: the release runs and the contents of release 1.0
+* ``12_delay_cells.rst``: the kit's delay cells in hold repair, against
+  buffers alone
