@@ -31,6 +31,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 11a  lane   release, PASS       +202.6  0        +7.5   0         0    die 7,805 um2
 11b  top    release, PASS       +92.1   0        +9.9   0         0    L core 73,738 um2
 12   both   count of release    +92.1   0        +7.5   0         0    L core 73,738 um2
+13a  lane   detailed route      +126.8  0        +8.1   0         0    die 7,805 um2
+13b  top    detailed route      +85.6   0        +2.1   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -54,3 +56,5 @@ The records are:
 * ``12_baseline_1_0.rst``: release 1.0's cells by origin, hold buffers by
   class and clock-gate branch, area, power and slack, as the baseline for
   later builds
+* ``13_delay_cells.rst``: the kit's delay cells in hold repair, against
+  buffers alone
