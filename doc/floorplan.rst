@@ -233,8 +233,10 @@ to its registers as the clock tree path of ``clk`` (about 180 ps at SS and
 lane's pin is clocked earlier than the top's registers and its registers see
 the clock together with theirs. The staging banks are taken off the clock
 net before the tree is built. Each bank then gets a leaf buffer of its own
-beside the leaf buffer of the nearest register, so that it is clocked at the
-depth of the registers around it and not on a macro tree ahead of them.
+beside the leaf buffer of the nearest register, fed from the net one level
+above that leaf buffer, so that it is not on a macro tree ahead of the
+registers and the wire to its clock pin does not put it behind them. The
+lane's SRAMs are clocked the same way.
 
 The arrivals after the tree in run 10, on estimated wires in the func mode,
 are given in the following table (``build/vac_top/reports/clock.txt``). A lane's

@@ -82,13 +82,17 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each SRAM gets a leaf buffer of its own, on the parent net of the leaf buffer
-# of the nearest register whose clock passes tree buffers alone. The SRAM is
-# then clocked at the depth of the registers around it, never behind a clock
-# gate, and adds no load to a leaf net. The buffer stands beside that leaf
-# buffer, because the short rows at the SRAM's pin edge are fed by the grid from
-# afar (a clock buffer there dropped 5.3 mV), and it is a strong one, because it
-# drives the SRAM's 25 fF clock pin over 15 to 25 um.
+# Each SRAM gets a leaf buffer of its own beside the leaf buffer of the nearest
+# register whose clock passes tree buffers alone, so that it is never behind a
+# clock gate and adds no load to a leaf net. The buffer stands there because
+# the short rows at the SRAM's pin edge are fed by the grid from afar (a clock
+# buffer there dropped 5.3 mV), and it is a strong one, because it drives the
+# SRAM's 25 fF clock pin over 12 to 55 um.
+# The buffer is fed from the net one level above that leaf buffer's input,
+# because the long wire to the SRAM costs about a level of the tree. Fed at the
+# leaf buffer's own level in release 1.0, the SRAMs were clocked 3 to 17 ps
+# after the mean of the registers at FF, and their inputs, which need about
+# 50 ps of hold, took 471 hold buffers in the lane and 627 at the top.
 proc ungated_leaf {net clock_net} {
   while {$net ne $clock_net} {
     set driver [net_driver $net]
@@ -149,9 +153,14 @@ foreach sram_pin $sram_clock_pins {
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
+  set tap_net [buffer_input_net $leaf_buffer]
+  set upper_buffer [net_driver $tap_net]
+  if {$upper_buffer ne ""} {
+    set tap_net [buffer_input_net $upper_buffer]
+  }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect [buffer_input_net $leaf_buffer]
+      $iterm connect $tap_net
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $net
     }
@@ -159,9 +168,9 @@ foreach sram_pin $sram_clock_pins {
   $sram_pin connect $net
   $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock pin %s/%s behind %s, beside %s" \
+  puts [format "SRAM clock pin %s/%s behind %s, beside %s, fed from %s" \
     [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] \
-    [$buffer getName] [$leaf_buffer getName]]
+    [$buffer getName] [$leaf_buffer getName] [$tap_net getName]]
 }
 global_connect
 detailed_placement
