@@ -238,6 +238,14 @@ above that leaf buffer, so that it is not on a macro tree ahead of the
 registers and the wire to its clock pin does not put it behind them. The
 lane's SRAMs are clocked the same way.
 
+The clock gate of the ingress beat registers is fed one level early, from the
+input net of the tree buffer that drove it. The hold of these 265 registers
+from the record inputs counts from the early arrival at the reference register
+against their own late arrival, with the derates on both paths and no common
+path credited, which costs them 40 to 60 ps at SS. Fed one level early, they
+are clocked 20 to 35 ps (SS) ahead of the mean arrival, within the 58.8 ps
+that sign-off allows port registers.
+
 The arrivals after the tree in run 10, on estimated wires in the func mode,
 are given in the following table (``build/vac_top/reports/clock.txt``). A lane's
 registers are reached at the pin arrival plus the insertion delay of its

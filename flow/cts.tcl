@@ -172,6 +172,32 @@ foreach sram_pin $sram_clock_pins {
     [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] \
     [$buffer getName] [$leaf_buffer getName] [$tap_net getName]]
 }
+
+# ------------------------------------------------------------------------------
+# Early clock gates
+# ------------------------------------------------------------------------------
+# Each gate that CTS_EARLY_GATES names moves to the input net of the tree
+# buffer that drives it, and that buffer goes once nothing else hangs on it.
+foreach name [stage_setting CTS_EARLY_GATES] {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "CTS_EARLY_GATES names $name, which is not in the design"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set gate_net [$gate_clock getNet]
+  set driver [net_driver $gate_net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "$name is not driven by a tree buffer"
+  }
+  set upper_net [buffer_input_net $driver]
+  $gate_clock connect $upper_net
+  puts "Clock gate $name moved from [$gate_net getName] to [$upper_net getName]"
+  if {[llength [$gate_net getITerms]] == 1} {
+    puts "Tree buffer [$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $gate_net
+  }
+}
 global_connect
 detailed_placement
 

@@ -22,6 +22,10 @@ TOP_FLAVOURS   = R L SL
 # The staging banks join the register tree. The lanes stay sinks of the tree,
 # which clocks each lane's pin earlier than the top's registers by the lane's
 # own insertion delay, as its timing views give it.
+#
+# The gate of the ingress beat registers is fed one level early, because their
+# hold from the record inputs counts from the early arrival at the reference
+# register against their own late arrival (Floorplan, section 8).
 TOP_CTS_OPTIONS ?= $(wildcard tools/top_cts.tcl)
 
 TOP_CTS_ENV = \
@@ -32,7 +36,8 @@ TOP_CTS_ENV = \
   CTS_SRAM_BUFFER=BUFx12f_ASAP7_75t_L \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   CTS_CLUSTER_SIZE=12 \
-  CTS_CLUSTER_DIAMETER=20
+  CTS_CLUSTER_DIAMETER=20 \
+  CTS_EARLY_GATES=u_ingress.u_beat_gate.u_cell
 
 # ------------------------------------------------------------------------------
 # Repair
