@@ -82,13 +82,17 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each SRAM gets a leaf buffer of its own, on the parent net of the leaf buffer
-# of the nearest register whose clock passes tree buffers alone. The SRAM is
-# then clocked at the depth of the registers around it, never behind a clock
-# gate, and adds no load to a leaf net. The buffer stands beside that leaf
-# buffer, because the short rows at the SRAM's pin edge are fed by the grid from
-# afar (a clock buffer there dropped 5.3 mV), and it is a strong one, because it
-# drives the SRAM's 25 fF clock pin over 15 to 25 um.
+# Each SRAM gets a leaf buffer of its own beside the leaf buffer of the nearest
+# register whose clock passes tree buffers alone, so that it is never behind a
+# clock gate and adds no load to a leaf net. The buffer stands there because
+# the short rows at the SRAM's pin edge are fed by the grid from afar (a clock
+# buffer there dropped 5.3 mV), and it is a strong one, because it drives the
+# SRAM's 25 fF clock pin over 12 to 55 um.
+# The buffer is fed from the net one level above that leaf buffer's input,
+# because the long wire to the SRAM costs about a level of the tree. Fed at the
+# leaf buffer's own level in release 1.0, the SRAMs were clocked 3 to 17 ps
+# after the mean of the registers at FF, and their inputs, which need about
+# 50 ps of hold, took 471 hold buffers in the lane and 627 at the top.
 proc ungated_leaf {net clock_net} {
   while {$net ne $clock_net} {
     set driver [net_driver $net]
@@ -202,9 +206,14 @@ foreach sram_pin $sram_clock_pins {
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
+  set tap_net [buffer_input_net $leaf_buffer]
+  set upper_buffer [net_driver $tap_net]
+  if {$upper_buffer ne ""} {
+    set tap_net [buffer_input_net $upper_buffer]
+  }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect [buffer_input_net $leaf_buffer]
+      $iterm connect $tap_net
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $net
     }
@@ -214,9 +223,35 @@ foreach sram_pin $sram_clock_pins {
   set buffer_x [expr {[nearest_strap $leaf_x] - [[$buffer getMaster] getWidth] / 2}]
   $buffer setLocation [expr {$buffer_x - $buffer_x % $site_width}] $leaf_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock pin %s/%s behind %s, beside %s" \
+  puts [format "SRAM clock pin %s/%s behind %s, beside %s, fed from %s" \
     [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] \
-    [$buffer getName] [$leaf_buffer getName]]
+    [$buffer getName] [$leaf_buffer getName] [$tap_net getName]]
+}
+
+# ------------------------------------------------------------------------------
+# Early clock gates
+# ------------------------------------------------------------------------------
+# Each gate that CTS_EARLY_GATES names moves to the input net of the tree
+# buffer that drives it, and that buffer goes once nothing else hangs on it.
+foreach name [stage_setting CTS_EARLY_GATES] {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "CTS_EARLY_GATES names $name, which is not in the design"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set gate_net [$gate_clock getNet]
+  set driver [net_driver $gate_net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "$name is not driven by a tree buffer"
+  }
+  set upper_net [buffer_input_net $driver]
+  $gate_clock connect $upper_net
+  puts "Clock gate $name moved from [$gate_net getName] to [$upper_net getName]"
+  if {[llength [$gate_net getITerms]] == 1} {
+    puts "Tree buffer [$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $gate_net
+  }
 }
 global_connect
 detailed_placement
