@@ -47,15 +47,20 @@ LANE_CTS_ENV = \
 # hold repair to buffers.
 HOLD_DELAY_CELLS ?= 1
 
+# LANE_HOLD_OPTIONS names a script in tools/ with the hold repair settings of
+# the layout tool.
+LANE_HOLD_OPTIONS ?= $(wildcard tools/hold_repair.tcl)
+
 # The hold margin covers the 4 to 6 ps by which hold inside the lane reads worse
 # in flat timing of the top than in the lane alone, and little more, because
 # most scan shift paths sit just above it. At 15 ps they took 2,467 hold
 # buffers after the tree, at 8 ps 714.
 LANE_REPAIR_ENV = \
   SETUP_MARGIN=10 \
-  HOLD_MARGIN=8 \
+  HOLD_MARGIN=12 \
   HOLD_BUFFER_PERCENT=30 \
-  HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS)
+  HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) \
+  HOLD_OPTIONS=$(LANE_HOLD_OPTIONS)
 
 # ------------------------------------------------------------------------------
 # Power recovery
@@ -97,12 +102,12 @@ lane-views:   $(LANE_VIEW_DIR)/vac_lane.lef $(LANE_VIEW_DIR)/vac_lane.gds \
               $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/vac_lane_$(corner).lib)
 lane-image:   $(LANE)/final.png
 
-$(LANE)/cts.odb: $(LANE)/placed.odb flow/cts.tcl flow/lane_back.mk $(LANE_SDC)
+$(LANE)/cts.odb: $(LANE)/placed.odb flow/cts.tcl flow/load.tcl flow/lane_back.mk $(LANE_SDC) $(LANE_HOLD_OPTIONS)
 	@mkdir -p $(LANE_LOGS)
 	$(LANE_STAGE_ENV) $(LANE_CTS_ENV) $(LANE_REPAIR_ENV) IN_DB=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/cts.tcl > $(LANE_LOGS)/cts.log 2>&1
 
-$(LANE)/routed.odb: $(LANE)/cts.odb flow/route.tcl
+$(LANE)/routed.odb: $(LANE)/cts.odb flow/route.tcl $(LANE_HOLD_OPTIONS)
 	$(LANE_STAGE_ENV) $(LANE_REPAIR_ENV) $(LANE_ROUTE_ENV) IN_DB=$< OUT_DB=$@ \
 	  GLOBAL_ROUTE_DB=$(LANE)/global_route.odb GUIDE=$(LANE)/global_route.guide \
 	  $(LAYOUT) flow/route.tcl > $(LANE_LOGS)/route.log 2>&1

@@ -53,8 +53,12 @@ proc repair_hold {} {
   if {$delay_cells} {
     unset_dont_use $hold_delay_cells
   }
+  set hold_options {}
+  if {[stage_setting HOLD_OPTIONS] ne ""} {
+    source [stage_setting HOLD_OPTIONS]
+  }
   repair_timing -hold -hold_margin [stage_setting HOLD_MARGIN] \
-    -max_buffer_percent [stage_setting HOLD_BUFFER_PERCENT]
+    -max_buffer_percent [stage_setting HOLD_BUFFER_PERCENT] {*}$hold_options
   if {$delay_cells} {
     set_dont_use $hold_delay_cells
   }

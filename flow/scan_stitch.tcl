@@ -3,13 +3,14 @@
 # =============================================================================
 
 # Flops that share a clock net (one clock gate, or the ungated tree) form a
-# branch. Branches are taken west to east by their centre, and each chain
-# takes an equal share of that order, so a chain passes from one branch to the
-# next only where it must. Inside a branch the chain runs in bands, up in one
-# branch and down in the next. Where it changes branch, a lockup latch clocked
-# by the launching branch holds the bit for half a cycle, which covers the
-# skew between branches without hold buffers. A reset register never ends a
-# chain, since the scan output would then carry the reset.
+# branch. Branches are shared out west to east by their centre, in equal
+# numbers of flops a chain, and a branch that straddles two chains is split by
+# x. Each chain climbs through its western branches and comes down through its
+# eastern ones, in bands inside each branch, so both of its ends lie near the
+# south edge where the scan pins are. Where a chain changes branch, a lockup
+# latch clocked by the launching branch holds the bit for half a cycle, which
+# covers the skew between branches without hold buffers. A reset register
+# never ends a chain, since the scan output would then carry the reset.
 
 source flow/load.tcl
 open_stage
@@ -36,15 +37,13 @@ foreach inst [$block getInsts] {
   dict lappend branches [$clock getName] [list $inst $x $y]
 }
 
-set centres {}
-dict for {clock flops} $branches {
-  set sum_x 0
+proc centre {flops index} {
+  set sum 0
   foreach flop $flops {
-    incr sum_x [lindex $flop 1]
+    incr sum [lindex $flop $index]
   }
-  lappend centres [list $clock [expr {$sum_x / [llength $flops]}]]
+  expr {$sum / [llength $flops]}
 }
-set branch_order [lmap entry [lsort -integer -index 1 $centres] { lindex $entry 0 }]
 
 proc serpentine {flops band upward} {
   set keyed {}
@@ -57,27 +56,66 @@ proc serpentine {flops band upward} {
   lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }
 }
 
-set flops {}
-set upward 1
-foreach clock $branch_order {
-  lappend flops {*}[serpentine [dict get $branches $clock] $band $upward]
-  set upward [expr {!$upward}]
+set branch_order [lsort -integer -index 1 [lmap {clock flops} $branches {
+  list $clock [centre $flops 1]
+}]]
+
+# -----------------------------------------------------------------------------
+# Branches of each chain
+# -----------------------------------------------------------------------------
+set chain_count [expr {[llength $chains] / 2}]
+set flop_count  0
+dict for {clock flops} $branches {
+  incr flop_count [llength $flops]
+}
+set chain_parts [lrepeat $chain_count {}]
+set chain 0
+set filled 0
+foreach entry $branch_order {
+  set flops [lsort -integer -index 1 [dict get $branches [lindex $entry 0]]]
+  while {[llength $flops]} {
+    set room [expr {($chain + 1) * $flop_count / $chain_count - $filled}]
+    if {$room <= 0} {
+      incr chain
+      continue
+    }
+    set part [lrange $flops 0 [expr {$room - 1}]]
+    set flops [lrange $flops $room end]
+    lset chain_parts $chain [concat [lindex $chain_parts $chain] [list $part]]
+    incr filled [llength $part]
+    if {[llength $flops]} {
+      incr chain
+    }
+  }
 }
 
 # -----------------------------------------------------------------------------
 # Chains
 # -----------------------------------------------------------------------------
-set chain_count [expr {[llength $chains] / 2}]
-set flop_count  [llength $flops]
 set latches     0
 set report [open $reports/scan_chains.txt w]
 puts $report [format "%-6s %-14s %-14s %8s  %s" chain in out flops last]
 set crossings {}
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set order [lrange $flops $first $last]
+  set parts [lindex $chain_parts $chain]
+  set middle [centre [concat {*}$parts] 1]
+  set climbing {}
+  set falling {}
+  foreach part $parts {
+    if {[centre $part 1] < $middle} {
+      lappend climbing [list $part [centre $part 2]]
+    } else {
+      lappend falling [list $part [centre $part 2]]
+    }
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 $climbing] {
+    lappend order {*}[serpentine [lindex $entry 0] $band 1]
+  }
+  foreach entry [lsort -integer -decreasing -index 1 $falling] {
+    lappend order {*}[serpentine [lindex $entry 0] $band 0]
+  }
 
   set tail [expr {[llength $order] - 1}]
   while {$tail > 0 && [string match $not_last [[lindex $order end] getName]]} {
@@ -148,6 +186,6 @@ foreach crossing $crossings {
   puts $report [format "%-6d %-28s %-28s %s" $chain $from_clock $to_clock $from]
 }
 close $report
-puts "scan branches: [llength $branch_order], lockup latches: $latches"
+puts "scan branches: [dict size $branches], lockup latches: $latches"
 
 save_stage

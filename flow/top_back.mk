@@ -46,13 +46,18 @@ TOP_CTS_ENV = \
 # HOLD_DELAY_CELLS=0 keeps it to buffers.
 HOLD_DELAY_CELLS ?= 1
 
+# TOP_HOLD_OPTIONS names a script in tools/ with the hold repair settings of
+# the layout tool.
+TOP_HOLD_OPTIONS ?= $(wildcard tools/hold_repair.tcl)
+
 # The hold margin covers the few picoseconds by which flat timing reads hold
 # worse than the lane's views do.
 TOP_REPAIR_ENV = \
   SETUP_MARGIN=10 \
-  HOLD_MARGIN=10 \
+  HOLD_MARGIN=16 \
   HOLD_BUFFER_PERCENT=30 \
-  HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS)
+  HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) \
+  HOLD_OPTIONS=$(TOP_HOLD_OPTIONS)
 
 # ------------------------------------------------------------------------------
 # Power recovery
@@ -95,7 +100,7 @@ top-final:   $(TOP)/final.odb
 top-gds:     $(TOP)/final.gds
 top-image:   $(TOP)/final.png
 
-$(TOP)/cts.odb: $(TOP)/placed.odb flow/cts.tcl flow/top_back.mk $(TOP_SDC) $(TOP_CTS_OPTIONS) $(TOP_LANE_VIEWS)
+$(TOP)/cts.odb: $(TOP)/placed.odb flow/cts.tcl flow/load.tcl flow/top_back.mk $(TOP_HOLD_OPTIONS) $(TOP_SDC) $(TOP_CTS_OPTIONS) $(TOP_LANE_VIEWS)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_CTS_ENV) $(TOP_REPAIR_ENV) IN_DB=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/cts.tcl > $(TOP_LOGS)/cts.log 2>&1
@@ -105,7 +110,7 @@ $(TOP_REPORTS)/clock.txt: $(TOP)/cts.odb flow/top_clock.tcl
 	  $(LAYOUT) flow/top_clock.tcl > $(TOP_LOGS)/clock.log 2>&1 || { cat $(TOP_LOGS)/clock.log; exit 1; }
 	grep -E '^(SS|FF) |latency|skew' $(TOP_LOGS)/clock.log > $@
 
-$(TOP)/routed.odb: $(TOP)/cts.odb flow/route.tcl
+$(TOP)/routed.odb: $(TOP)/cts.odb flow/route.tcl $(TOP_HOLD_OPTIONS)
 	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_REPAIR_ENV) $(TOP_ROUTE_ENV) IN_DB=$< OUT_DB=$@ \
 	  GLOBAL_ROUTE_DB=$(TOP)/global_route.odb GUIDE=$(TOP)/global_route.guide \
 	  $(LAYOUT) flow/route.tcl > $(TOP_LOGS)/route.log 2>&1
