@@ -236,7 +236,11 @@ net before the tree is built. Each bank then gets a leaf buffer of its own
 beside the leaf buffer of the nearest register, fed from the net one level
 above that leaf buffer, so that it is not on a macro tree ahead of the
 registers and the wire to its clock pin does not put it behind them. The
-lane's SRAMs are clocked the same way.
+lane's SRAMs are clocked the same way. The leaf buffer chosen lies at least
+10.8 um (two strap pitches) clear of every macro, and the new buffer is
+centred under the nearest M5 strap. Rows stop up to 4 um short of a macro and
+their ends are fed from the last strap before that, so a BUFx12f there
+dropped 8.5 mV (1.22%) in the lane, against 3.2 mV under a strap.
 
 The clock gate of the ingress beat registers is fed one level early, from the
 input net of the tree buffer that drove it. The hold of these 265 registers
@@ -294,8 +298,9 @@ After detailed routing, LVT and SLVT cells outside the clock tree are changed
 to their RVT twins at both levels (``make lane-recover``, ``make top-recover``),
 which keep footprint and pins, so no wire moves. The cells are taken in order
 of setup slack, and a change is taken back when setup at SS in the flow mode
-falls under 75 ps or hold at FF falls under its value before the changes. The
-stage came after run 10, so the figures of this section are those without it.
+falls under 75 ps (or under the worst slack before the changes, where that is
+lower) or hold at FF falls under its value before the changes. The stage came
+after run 10, so the figures of this section are those without it.
 
 In run 10, sign-off reads a clock latency of 348 ps, a skew of 23 ps, 13 ps
 between port registers and the mean arrival, and a largest clock-pin slew

@@ -41,20 +41,19 @@ LANE_CTS_ENV = \
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which
-# save a tenth of the hold cells and a quarter of their area in the lane, at
-# some 65 ps of setup slack on SRAM address paths. HOLD_DELAY_CELLS=0 keeps
-# hold repair to buffers.
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which give
+# more hold per area than buffers (run 13). HOLD_DELAY_CELLS=0 keeps hold
+# repair to buffers.
 HOLD_DELAY_CELLS ?= 1
 
 # LANE_HOLD_OPTIONS names a script in tools/ with the hold repair settings of
 # the layout tool.
 LANE_HOLD_OPTIONS ?= $(wildcard tools/hold_repair.tcl)
 
-# The hold margin covers the 4 to 6 ps by which hold inside the lane reads worse
-# in flat timing of the top than in the lane alone, and little more, because
-# most scan shift paths sit just above it. At 15 ps they took 2,467 hold
-# buffers after the tree, at 8 ps 714.
+# Hold repair mends only the ends under the margin, and those then sit just
+# above it on estimated wires and lose up to 4 ps once extracted. Flat timing
+# of the top reads hold inside the lane another 4 to 6 ps worse, so the margin
+# is 12 ps.
 LANE_REPAIR_ENV = \
   SETUP_MARGIN=10 \
   HOLD_MARGIN=12 \

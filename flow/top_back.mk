@@ -50,8 +50,10 @@ HOLD_DELAY_CELLS ?= 1
 # the layout tool.
 TOP_HOLD_OPTIONS ?= $(wildcard tools/hold_repair.tcl)
 
-# The hold margin covers the few picoseconds by which flat timing reads hold
-# worse than the lane's views do.
+# Hold repair mends only the ends under the margin. Input ports lost up to 8 ps
+# between global routes and extraction, partly because the flow's two corners
+# pick another reference register for the port delays than sign-off's one
+# corner does, so the margin is 16 ps.
 TOP_REPAIR_ENV = \
   SETUP_MARGIN=10 \
   HOLD_MARGIN=16 \
