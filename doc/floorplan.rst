@@ -242,13 +242,16 @@ centred under the nearest M5 strap. Rows stop up to 4 um short of a macro and
 their ends are fed from the last strap before that, so a BUFx12f there
 dropped 8.5 mV (1.22%) in the lane, against 3.2 mV under a strap.
 
-The clock gate of the ingress beat registers is fed one level early, from the
-input net of the tree buffer that drove it. The hold of these 265 registers
-from the record inputs counts from the early arrival at the reference register
-against their own late arrival, with the derates on both paths and no common
-path credited, which costs them 40 to 60 ps at SS. Fed one level early, they
-are clocked 20 to 35 ps (SS) ahead of the mean arrival, within the 58.8 ps
-that sign-off allows port registers.
+The hold of the 265 ingress beat registers from the record inputs counts from
+the early arrival at the reference register of the input delays against their
+own late arrival, with the derates on both clock paths and no common path
+credited, which costs them 40 to 60 ps at SS although they sit within 10 ps of
+the mean arrival. The flow can feed their clock gate one level early, from the
+input net of the tree buffer that drives it (``TOP_EARLY_GATES``). They are
+then clocked 20 to 35 ps (SS) ahead of the mean and take half the hold cells
+(270 against 533), but the spread of arrivals over all the top's registers
+rose to 62.8 ps in sign-off, over the 58.8 ps of the own checks, so the gate
+stays on its leaf.
 
 The arrivals after the tree in run 10, on estimated wires in the func mode,
 are given in the following table (``build/vac_top/reports/clock.txt``). A lane's

@@ -28,6 +28,13 @@ TOP_FLAVOURS   = R L SL
 # register against their own late arrival (Floorplan, section 8).
 TOP_CTS_OPTIONS ?= $(wildcard tools/top_cts.tcl)
 
+# TOP_EARLY_GATES names clock gates to feed one tree level early. Fed so, the
+# ingress beat gate (u_ingress.u_beat_gate.u_cell) halved the hold cells on
+# the beat registers, but the spread of clock arrivals over the top's
+# registers rose to 62.8 ps, over the 58.8 ps of the own checks, so none is
+# named by default.
+TOP_EARLY_GATES ?=
+
 TOP_CTS_ENV = \
   CLOCK_PORT=clk \
   CTS_OPTIONS=$(TOP_CTS_OPTIONS) \
@@ -37,7 +44,7 @@ TOP_CTS_ENV = \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   CTS_CLUSTER_SIZE=12 \
   CTS_CLUSTER_DIAMETER=20 \
-  CTS_EARLY_GATES=u_ingress.u_beat_gate.u_cell
+  CTS_EARLY_GATES="$(TOP_EARLY_GATES)"
 
 # ------------------------------------------------------------------------------
 # Repair
