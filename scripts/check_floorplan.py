@@ -29,7 +29,8 @@ WEST_PORTS = re.compile(r"^(in_|test_mode$|scan_en$|scan_in|scan_out|mbist_)")
 SOUTH_PORTS = re.compile(r"^out_")
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINVDC|HB)")
+LOCKUP = re.compile(r"^DLL")
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 
@@ -400,6 +401,10 @@ def next_link(design, by_term, net):
                     flops.append(inst)
                 elif inst in components and PASS_THROUGH.match(components[inst]["master"]) and pin == "A":
                     out = by_term.get((inst, "Y"))
+                    if out:
+                        behind.append(out)
+                elif inst in components and LOCKUP.match(components[inst]["master"]) and pin == "D":
+                    out = by_term.get((inst, "Q"))
                     if out:
                         behind.append(out)
         if len(flops) + len(ports) > 1:

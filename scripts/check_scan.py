@@ -26,7 +26,7 @@ FLAVOURS = ["RVT", "LVT", "SLVT"]
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 LOCKUP = re.compile(r"^DLL")
 
 
