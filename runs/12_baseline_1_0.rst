@@ -251,7 +251,7 @@ an input and the outline grown failed with:
 7. Not run
 ==========
 
-This branch has no build of its own, so ``make lane-cells`` and
-``make top-cells`` were run only on run 10's databases, and
-``make compare-abstracts`` only on copies of run 10's abstracts. The
-sign-off was not run again. Every sign-off figure here is run 10's.
+For this record ``make lane-cells`` and ``make top-cells`` were run only on
+run 10's databases, and ``make compare-abstracts`` only on copies of run
+10's abstracts. The sign-off was not run again, so every sign-off figure
+here is run 10's.
