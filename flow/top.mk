@@ -40,6 +40,7 @@ export TOP_BANK_GAP_UM            = 32.4
 export TOP_BANK_SOUTH_UM          = 11.88
 export TOP_BANK_EAST_UM           = 5.4
 export TOP_BANK_PIN_CLEARANCE_UM  = 3.24
+export TOP_PIN_PLACES             = flow/vac_top_pin_places.tcl
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -87,7 +88,7 @@ $(TOP)/lane_placed/vac_lane.lef: build/vac_lane/placed.odb flow/top_lane_abstrac
 # ------------------------------------------------------------------------------
 $(TOP)/floorplan.odb: $(TOP)/synth/synth.v $(LANE_LEF) $(TOP_SCRIPTS) $(TOP_CONSTRAINTS) \
                       flow/top_floorplan.tcl flow/top_macros.tcl flow/top_pins.tcl \
-                      flow/top_grid.tcl flow/scan_swap.tcl flow/top.mk
+                      flow/top_grid.tcl flow/scan_swap.tcl flow/top.mk $(TOP_PIN_PLACES)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_STAGE_ENV) NETLIST=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/top_floorplan.tcl > $(TOP_LOGS)/floorplan.log 2>&1

@@ -19,10 +19,16 @@ set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:$quarter_span
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# Pins stand at least four tracks apart to leave the router room at the edge.
-# The rest of the outline stays closed, the notch edges above all.
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
-  -exclude left:$closed_span \
-  -exclude bottom:$closed_span \
-  -exclude top:* \
-  -exclude right:*
+# Release 1.0 fixed the pinout for the chip, so TOP_PIN_PLACES keeps each pin
+# where that release put it. Without it, pins stand at least four tracks apart
+# to leave the router room at the edge, and the rest of the outline stays
+# closed, the notch edges above all.
+if {[stage_setting TOP_PIN_PLACES] ne ""} {
+  source [stage_setting TOP_PIN_PLACES]
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks \
+    -exclude left:$closed_span \
+    -exclude bottom:$closed_span \
+    -exclude top:* \
+    -exclude right:*
+}
