@@ -185,27 +185,32 @@ document, which ``make bist-doc`` generates.
 8. Results
 ==========
 
-The results on the current build (run 10, one clean ``make signoff``, with
+The results on the current build (run 15, one clean ``make signoff``, with
 both sign-off runs under ``build/signoff``) are given in the following
 table.
 
 =======================  =======  ==============================================================
-Check                    Result   Figures (run 10)
+Check                    Result   Figures (run 15)
 =======================  =======  ==============================================================
 ``check-scan-lane``      PASS     two chains of 1,940 flops, each shifted after exactly its length
 ``check-scan-top``       PASS     all ten chains, 8 and 9 with 2,311 and 2,312 flops
 ``check-known-rtl``      PASS     no unknown control output after reset
 ``check-known-netlist``  PASS     no unknown control output on the routed netlists
-``check-targets``        PASS     utilization 53.80% (lane), 50.99% (top); channels 10.368 um;
-                                  SLVT 0.81% (lane), 0.21% (top), 0.63% (block); skew 14.3 ps
-                                  (lane), 22.5 ps (top); insertion 189.4 ps (lane), 348.4 ps (top)
-``check-ir``             PASS     worst 13.17 mV at 1.25 times peak at ``u_lane3`` (VDD),
-                                  against 21.0 mV; the top's macros draw 75.86 mW, four
-                                  lanes of 15.24 mW and the banks
-``check-flat``           PASS     setup func SS +76.0 ps, hold FF +8.3 ps, every mode met
+``check-targets``        PASS     utilization 52.73% (lane), 50.59% (top); channels 10.368 um;
+                                  SLVT 0.66% (lane), 0.15% (top), 0.52% (block); skew 26.0 ps
+                                  (lane), 41.5 ps (top); insertion 188.9 ps (lane), 373.1 ps (top)
+``check-ir``             PASS     worst 13.61 mV at 1.25 times peak at ``u_lane3`` (VSS),
+                                  against 21.0 mV; the top's macros draw 75.68 mW, four
+                                  lanes of 15.19 mW and the banks
+``check-flat``           PASS     setup func SS +75.1 ps, hold FF +8.6 ps, every mode met
 ``bist-gate``            PASS     16 runs, every engine passes and every planted fault raises
                                   its own flag only
 =======================  =======  ==============================================================
+
+In run 14 ``check-scan-top`` stopped on a CKINVDCx20 inverter that setup
+repair had put on a path from ``scan_in[4]``, which the trace did not yet
+follow, and ``check-targets`` failed in a trial that clocked the ingress beat
+registers a tree level early (top skew 62.8 ps against 58.8 ps).
 
 Run 06 failed ``check-targets`` with a top utilization of 52.03% over the L
 on the 315.90 um outline. The results on the first routed top (run 05) were
@@ -232,6 +237,11 @@ Check                    Bad input                                        Output
 ``check-scan-lane``      Lane netlist with the ``scan_en`` input buffer   ``FAIL chain 0: no pattern arrives at scan_out[0]``
                          fed from ``mbist_mode``                          and the same for chain 1
 ``check-scan-lane``      A netlist path that does not exist               ``ERROR cannot read ...: No such file or directory``
+``check-scan-lane``      The lane with lockup latches, traced without     ``ERROR ...: chain from scan_in[0] stops at net
+                         passing them                                     _03272_ after 133 flops``
+``check-scan-top``       The top of run 14, whose chain from              ``ERROR ...: chain from scan_in[4] stops at net
+                         ``scan_in[4]`` passes a CKINVDCx20, traced       scan_in[4] after 0 flops``
+                         without it
 ``check-known-rtl``      ``vac_lane.sv`` without the reset of             ``UNKNOWN u_lane0.rec_credit = x in idle after
                          ``credit_backlog``                               reset, edge 4 after reset`` for all four lanes,
                                                                           then ``KNOWN FAIL in_ready stays 0 for 1000

@@ -313,6 +313,12 @@ origin (run 09). Sign-off counts utilization over the rectangular core of
 98,772 um2, which takes in the notch, and reads 38.1%. Over the L's own core
 of 73,738 um2 the same cells and macros give 50.99%.
 
+In run 15, with the chains ordered by clock-gate branch, hold repair on its
+new settings and the threshold changes, sign-off reads a clock latency of
+373 ps, a skew of 41.5 ps and 19.5 ps between port registers and the mean
+arrival. The top holds 16,072 placed cells, 438 of them hold cells, and
+reads 50.59% over the L.
+
 10. Power grid as built
 =======================
 

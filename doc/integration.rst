@@ -69,7 +69,7 @@ for the chip's timing. It is written from the functional mode, and its
 clock edge stands at the ``clk`` pin. The figures below hold no clock
 uncertainty, which the chip's constraints add. They are taken at 20 ps of
 transition on ``clk`` and on the inputs and at 10 fF on every output, and
-come from ``make handoff`` on the routed databases of run 10, which writes
+come from ``make handoff`` on the routed databases of run 15, which writes
 them into
 ``build/handoff/vac_top_boundary.txt``.
 
@@ -81,9 +81,9 @@ and the latest register.
 ======  =============  ===================  ===================
 Corner  Mean arrival   Clock tree path min  Clock tree path max
 ======  =============  ===================  ===================
-SS      341.3          320.6                389.5
-TT      251.5          240.3                301.6
-FF      201.2          191.7                251.8
+SS      364.8          320.2                407.6
+TT      269.9          245.2                305.7
+FF      216.6          199.4                249.3
 ======  =============  ===================  ===================
 
 The setup and hold requirements of the inputs at the ``clk`` pin are given
@@ -94,12 +94,12 @@ the functional mode, so the model has no check on them.
 =================================================  ========  ========  ========  =======  =======  =======
 Port group                                         Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =================================================  ========  ========  ========  =======  =======  =======
-``in_data``                                        -124.3    -106.9    -90.0     246.8    189.9    156.6
-``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  132.5     60.1      23.9      248.1    186.5    153.9
-``out_ready``                                      84.8      35.0      12.2      231.8    176.4    145.6
-``rst_n``                                          -25.6     -35.9     -40.2     234.1    181.2    151.3
-``scan_in``                                        28.6      4.2       -15.6     267.9    203.1    169.5
-``mbist_start``                                    -128.5    -108.7    -95.4     228.7    178.4    147.1
+``in_data``                                        -133.9    -116.2    -102.0    268.7    202.1    167.7
+``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  84.9      32.3      7.1       299.1    222.0    179.5
+``out_ready``                                      38.1      1.1       -15.1     272.7    211.8    176.3
+``rst_n``                                          -46.3     -45.3     -42.4     281.5    212.6    174.0
+``scan_in``                                        0.2       -18.4     -28.7     299.9    224.0    182.1
+``mbist_start``                                    -187.8    -150.4    -127.4    288.3    221.5    181.1
 =================================================  ========  ========  ========  =======  =======  =======
 
 The delays of the outputs from the ``clk`` pin are given in the following
@@ -108,11 +108,11 @@ table, in ps, as the largest and the smallest over the bits of each group.
 ==============================  ======  ======  ======  ======  ======  ======
 Port group                      Max SS  Max TT  Max FF  Min SS  Min TT  Min FF
 ==============================  ======  ======  ======  ======  ======  ======
-``out_data``                    560.5   393.8   300.3   484.1   349.6   272.5
-``out_valid``                   610.2   434.3   332.6   581.2   413.4   317.2
-``in_ready``                    650.6   454.4   344.3   608.8   433.5   332.9
-``scan_out``                    757.4   554.3   437.2   572.5   413.9   322.5
-``mbist_done``, ``mbist_fail``  668.9   469.6   356.4   533.2   382.0   295.5
+``out_data``                    603.2   428.1   328.2   511.0   369.9   288.9
+``out_valid``                   614.3   437.7   337.8   573.7   413.1   321.1
+``in_ready``                    621.0   438.4   335.6   588.6   419.5   323.9
+``scan_out``                    771.5   553.0   428.4   623.0   444.2   341.3
+``mbist_done``, ``mbist_fail``  661.3   467.6   357.6   549.7   394.1   305.8
 ==============================  ======  ======  ======  ======  ======  ======
 
 Measured from the mean arrival, an input meets its late budget when the
@@ -127,9 +127,9 @@ following table, in ps, for the worst group of each kind.
 ======  ==========  ===========  ===========  ============
 Corner  Input late  Input early  Output late  Output early
 ======  ==========  ===========  ===========  ============
-SS      172.2       93.2         276.7        142.9
-TT      334.5       61.6         383.1        98.1
-FF      420.9       44.6         442.9        71.3
+SS      196.3       65.7         329.8        146.3
+TT      343.7       47.9         417.6        100.0
+FF      422.4       37.1         464.7        72.4
 ======  ==========  ===========  ===========  ============
 
 The model meets every budget at every corner. The block's own timing reads
@@ -271,7 +271,7 @@ closing line, and a log older than the views it read. The summary stands in
 ``build/handoff/readback.txt``. Drivers whose nets have no load, such as
 unused adder outputs, have nothing to annotate and are not counted.
 
-On the routed databases of run 10 every check passed, in 18 timing sessions
+On the routed databases of run 15 every check passed, in 18 timing sessions
 with no unannotated driver (4 min of wall time at ``-j3``). A truncated timing model stopped the
 router's session with a syntax error, and a missing SPEF stopped the three
 timing sessions of its corner, so both failed the target.

@@ -33,6 +33,10 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 12   both   count of release    +92.1   0        +7.5   0         0    L core 73,738 um2
 13a  lane   detailed route      +126.8  0        +8.1   0         0    die 7,805 um2
 13b  top    detailed route      +85.6   0        +2.1   0         0    L core 73,738 um2
+14a  lane   sign-off, PASS      +88.3   0        +12.7  0         0    die 7,805 um2
+14b  top    sign-off, PASS      +88.3   0        +12.3  0         0    L core 73,738 um2
+15a  lane   sign-off, PASS      +88.3   0        +12.7  0         0    die 7,805 um2
+15b  top    sign-off, PASS      +86.6   0        +10.4  0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -58,3 +62,8 @@ The records are:
   later builds
 * ``13_delay_cells.rst``: the kit's delay cells in hold repair, against
   buffers alone
+* ``14_hold_at_cause.rst``: hold cells cut at their causes (chain order by
+  clock-gate branch, SRAM clocks, no padding), the threshold swap, and the
+  two faults of its clean sign-off
+* ``15_clean_signoff_1_1.rst``: one clean ``make signoff`` of release 1.1,
+  its cells, power, abstracts and boundary against release 1.0

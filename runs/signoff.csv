@@ -5,33 +5,33 @@ vac_lane,bench_output_limited_records,0
 vac_lane,bench_records_per_cycle,2
 vac_lane,bench_window_end_ns,3261
 vac_lane,bench_window_start_ns,438.6
-vac_lane,cell_area_um2,2204.67
+vac_lane,cell_area_um2,2125.44
 vac_lane,core_area_um2,7418.3
 vac_lane,die_area_um2,7804.62
 vac_lane,excepted_endpoints,0
 vac_lane,exceptions,9
-vac_lane,hold_slack_ns,0.007465
+vac_lane,hold_slack_ns,0.012654
 vac_lane,period_ns,1.176
-vac_lane,power_mw,15.2373
-vac_lane,setup_slack_ns,0.202615
+vac_lane,power_mw,15.1899
+vac_lane,setup_slack_ns,0.088298
 vac_lane,synth_cells,9205
-vac_lane,timed_endpoints,24036
-vac_lane,wire_length_um,80000
+vac_lane,timed_endpoints,24105
+vac_lane,wire_length_um,93219.9
 vac_top,bench_cycles,2919
 vac_top,bench_latency_max_cycles,12
 vac_top,bench_output_limited_records,0
 vac_top,bench_records_per_cycle,2
 vac_top,bench_window_end_ns,3261
 vac_top,bench_window_start_ns,438.6
-vac_top,cell_area_um2,3055.11
+vac_top,cell_area_um2,2759.53
 vac_top,core_area_um2,98771.9
 vac_top,die_area_um2,100134
 vac_top,excepted_endpoints,0
 vac_top,exceptions,9
-vac_top,hold_slack_ns,0.009874
+vac_top,hold_slack_ns,0.01039
 vac_top,period_ns,1.176
-vac_top,power_mw,84.2589
-vac_top,setup_slack_ns,0.092081
-vac_top,synth_cells,11556
-vac_top,timed_endpoints,31803
-vac_top,wire_length_um,318189
+vac_top,power_mw,83.6891
+vac_top,setup_slack_ns,0.086569
+vac_top,synth_cells,11567
+vac_top,timed_endpoints,31878
+vac_top,wire_length_um,319011

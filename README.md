@@ -11,16 +11,17 @@ L-shaped top (`vac_top`).
 
 ![Routed top: lanes 0 and 1 north-west, lanes 2 and 3 against the notch, staging banks south](doc/images/vac_top.png)
 
-The picture is the routed top of run 10 (`make doc/images/vac_top.png`), with the notch of the
+The picture is the routed top of run 15 (`make doc/images/vac_top.png`), with the notch of the
 neighbouring block in the north-east quarter.
 
 ## Status
 
-**Release 1.0 is commit `fd613b7`** ([release record](runs/11_release.rst)). `signoff run
---release` gives SIGNOFF PASS at both levels on it, with no open line.
+**Release 1.1 is built by run 15** ([record](runs/15_clean_signoff_1_1.rst)). It keeps the RTL,
+outline, pins, abstracts, limits and targets of release 1.0 (commit `fd613b7`), with a fraction
+of the hold cells and less logic power. Release 1.0 still builds from its own commit.
 
-The figures below come from run 10, one clean `make signoff` at commit `aa69cf1`, recorded
-in [runs/](runs/index.rst) with its report lines.
+The figures below come from run 15, one clean `make signoff` at commit `d15bc6a`, recorded in
+[runs/](runs/index.rst) with its report lines.
 
 - **Signed off:** `vac_lane` and `vac_top` each give **SIGNOFF PASS** in every mode (`func`,
   `scan_shift`, `mbist`) at SS, TT and FF, and every own check passes on the same databases:
@@ -30,25 +31,37 @@ in [runs/](runs/index.rst) with its report lines.
   [Known limits](#known-limits).
 
 The targets of the specification against the measured figures are given in the following table.
-Every figure is from run 10 unless another source is named.
+Every figure is from run 15 unless another source is named.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS | 1.176 ns | setup slack: lane +202.6 ps, top +92.1 ps, flat +76.0 ps |
-| Hold at FF | 8 ps uncertainty | slack after it: lane +7.5 ps, top +9.9 ps, flat +8.3 ps |
+| Core clock at SS | 1.176 ns | setup slack: lane +88.3 ps, top +86.6 ps, flat +75.1 ps |
+| Hold at FF | 8 ps uncertainty | slack after it: lane +12.7 ps, top +10.4 ps, flat +8.6 ps |
 | Scan shift | 10 ns | met at both levels; every chain shifts in simulation |
-| Port budgets at the top | input 530 ps, output 590 ps | met in the top's sign-off |
+| Port budgets at the top | input 530 ps, output 590 ps | met in the top's sign-off and in the hand-off model |
 | Die area (outline at RTL freeze) | lane 7,805 um2, top 100,135 um2 | lane 7,804.6 um2, top 100,134.3 um2 |
-| Utilization | lane 54%, top 52% | lane 53.80%, top 50.99% over the L |
+| Utilization | lane 54%, top 52% | lane 52.73%, top 50.59% over the L |
 | Channels between lanes | at most 12 um | 10.368 um |
 | Layers | lane M1-M6, top M1-M7, M8/M9 power | lane M2-M6, top M2-M7 signals, M7-M9 power at the top |
-| SLVT share | at most 28% | lane 0.81%, top 0.21%, block 0.63% |
-| Static IR drop at 1.25 x peak | 3% per rail | both levels added: 13.17 mV worst (1.88% of 0.70 V), an estimate |
-| Power at the peak workload (TT) | - | 84.3 mW for the block, of which 15.24 mW per lane, an estimate |
+| SLVT share | at most 28% | lane 0.66%, top 0.15%, block 0.52% |
+| Static IR drop at 1.25 x peak | 3% per rail | both levels added: 13.61 mV worst (1.94% of 0.70 V), an estimate |
+| Power at the peak workload (TT) | - | 83.7 mW for the block, of which 15.19 mW per lane, an estimate |
 | Latency without backpressure | at most 15 cycles | 14, the largest over the bench runs; records that output saturation delayed are decided per record ([Verification](doc/verification.rst)) |
 | Throughput, peak workload | at least 1.99 records per cycle | 2.00 |
-| Synthesized cells | lane 18,400, top 24,000 | lane 9,205, top 11,556 |
+| Synthesized cells | lane 18,400, top 24,000 | lane 9,205, top 11,567 |
 | Memory BIST on the final netlists | every macro passes, every fault found | ten macros pass; each planted fault raises its own flag only ([results](doc/bist_results.rst)) |
+
+The aims of release 1.1 against release 1.0 (run 10) are given in the following table
+([run 12](runs/12_baseline_1_0.rst) for 1.0, [run 15](runs/15_clean_signoff_1_1.rst) for 1.1).
+
+| Aim | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Hold cells of the block (4 lanes and the top), at most 4,549 | 9,098 | 1,038 |
+| Scan-input hold cells, cut by at least 80% | 5,734 | 34 (99.4% fewer) |
+| Logic power of the block at the peak workload, lower than 1.0 | 17.87 mW | 17.30 mW |
+| Setup at SS, at least 59 ps at every level and flat | 202.6 / 92.1 / 76.0 ps | 88.3 / 86.6 / 75.1 ps |
+| Hold at FF, no lower than 1.0 (lane / top / flat) | 7.5 / 9.9 / 8.3 ps | 12.7 / 10.4 / 8.6 ps |
+| Abstracts of both levels | - | same outline and pins as 1.0 |
 
 SRAM timing and power rest on the typical views and power figures of the specification, so the
 SRAM paths, the power and the IR drop are estimates.
@@ -80,9 +93,14 @@ These are not misses of a target, and each is written up where it is named.
   whose OR no run tells apart, are listed in the [Verification](doc/verification.rst) document
   with their reasons. Records delayed by output saturation have no latency bound; the rule that
   decides them is given there.
-- The top carries 4,190 hold buffers, most of them on scan paths between slot registers of the
-  packer under different clock gates. Ordering the chains by clock gate is not done
-  ([run 09](runs/09_top_buffers.rst), classes in [run 12](runs/12_baseline_1_0.rst)).
+- The top's 412 hold cells on the ingress beat registers are the largest class left. Their hold
+  from the input ports counts from the early clock of the reference register against their own
+  late clock, with no common path credited. Clocking them a tree level early halved these
+  cells but spread the clock arrivals to 62.8 ps, over the own checks' 58.8 ps, so it is not
+  done ([run 14](runs/14_hold_at_cause.rst)).
+- Flat hold (+8.6 ps) and the top's hold (+10.4 ps) lie close to release 1.0's +8.3 and +9.9 ps,
+  and the threshold swap after routing saves little power, because leakage is a small part of
+  logic power at TT.
 - The skew (58.8 ps) and insertion-delay (400 ps) limits of the own checks are the project's
   choice; the specification gives none.
 - The DRC deck of the sign-off runs on the windows that the command draws (205 of the top's
@@ -104,14 +122,15 @@ abstract of the placed lane with its floorplan check and early sign-off.
 its figures in `runs/signoff.csv`) and then the project's own checks (`make own-checks`), which
 the [Own Checks](doc/checks.rst) document describes. `make handoff` then builds the hand-off
 views, `make power-maps POWER_RUN=NN` the bump and IR maps and grid tables, and `make bist-doc`
-the BIST results document. A whole run of `make signoff` takes about an hour on 8 threads.
+the BIST results document. A whole run of `make signoff` takes about 35 minutes on 8 threads.
 
 `make lane-cells` and `make top-cells` count each level's placed cells by origin and class its
 hold buffers by the pin their chain ends on and by clock-gate branch, in `reports/` of the level.
 With `CELLS_BUILD=DIR` they count another build's databases without writing into it, and put
 their tables under `CELLS_OUT` (`build/baseline` by default). `make compare-abstracts
 BASELINE_VIEWS=DIR` compares the abstracts of both levels with those of an earlier hand-off
-folder. The figures of release 1.0 to compare against are in [run 12](runs/12_baseline_1_0.rst).
+folder. The figures of release 1.0 to compare against are in [run 12](runs/12_baseline_1_0.rst), and
+release 1.0's hand-off abstracts are compared with release 1.1's in [run 15](runs/15_clean_signoff_1_1.rst).
 
 The tools are named in one place, [tools/](tools/README.rst): synthesis, the router, the
 simulator and the equivalence checker, with their versions and the steps each runs. The project
