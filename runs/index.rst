@@ -37,6 +37,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 14b  top    sign-off, PASS      +88.3   0        +12.3  0         0    L core 73,738 um2
 15a  lane   sign-off, PASS      +88.3   0        +12.7  0         0    die 7,805 um2
 15b  top    sign-off, PASS      +86.6   0        +10.4  0         0    L core 73,738 um2
+16a  lane   release, PASS       +88.3   0        +12.7  0         0    die 7,805 um2
+16b  top    release, PASS       +86.6   0        +10.4  0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -67,3 +69,4 @@ The records are:
   two faults of its clean sign-off
 * ``15_clean_signoff_1_1.rst``: one clean ``make signoff`` of release 1.1,
   its cells, power, abstracts and boundary against release 1.0
+* ``16_release_1_1.rst``: the release runs and the contents of release 1.1

@@ -16,9 +16,11 @@ neighbouring block in the north-east quarter.
 
 ## Status
 
-**Release 1.1 is built by run 15** ([record](runs/15_clean_signoff_1_1.rst)). It keeps the RTL,
-outline, pins, abstracts, limits and targets of release 1.0 (commit `fd613b7`), with a fraction
-of the hold cells and less logic power. Release 1.0 still builds from its own commit.
+**Release 1.1 is commit `a7f0568`** ([release record](runs/16_release_1_1.rst)). It keeps the
+RTL, outline, pins, abstracts, limits and targets of release 1.0 (commit `fd613b7`), with a
+ninth of the hold cells and less logic power. `signoff run --release` gives SIGNOFF PASS at
+both levels on it, with no open line. The commits after it change documents only, and release
+1.0 stays at its own commit, unchanged.
 
 The figures below come from run 15, one clean `make signoff` at commit `d15bc6a`, recorded in
 [runs/](runs/index.rst) with its report lines.
