@@ -33,7 +33,7 @@ define run_check
 endef
 
 OWN_CHECKS = check-scan-lane check-scan-top check-known-rtl check-known-netlist \
-             check-targets check-ir check-flat bist-gate
+             check-targets check-ir check-flat bist-gate check-spares
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -90,6 +90,17 @@ check-flat:
 	  --top-netlist $(CHECK_TOP)/final.v --top-spef $(CHECK_TOP)/final.spef \
 	  --lane-netlist $(CHECK_LANE)/final.v --lane-spef $(CHECK_LANE)/final.spef \
 	  --work $(OWN_CHECKS_DIR)/flat,flat)
+
+# ------------------------------------------------------------------------------
+# Spare cells: table, share and reach of each level
+# ------------------------------------------------------------------------------
+# Every register lies within about 15 um of a spare group in the lane and
+# 25 um at the top. The tables go beside the level's other reports.
+check-spares:
+	$(call run_check,$(PYTHON) scripts/spare_table.py $(CHECK_LANE)/final.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --reach-um 15 --table $(CHECK_LANE)/reports/spare_cells.txt \
+	  && $(PYTHON) scripts/spare_table.py $(CHECK_TOP)/final.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --reach-um 25 --table $(CHECK_TOP)/reports/spare_cells.txt,spares)
 
 # ------------------------------------------------------------------------------
 # All of them

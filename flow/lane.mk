@@ -20,12 +20,13 @@ LANE_SCRIPTS  := flow/kit.tcl flow/load.tcl
 LANE_STAGE_ENV = DESIGN=vac_lane MACROS="$(LANE_MACROS)" SDC="$(LANE_SDC)" \
                  REPORTS=$(LANE_REPORTS) SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
 
-.PHONY: lane-synth lane-floorplan lane-place lane-stitch lane-placed lane-equiv lane-equiv-global \
+.PHONY: lane-synth lane-floorplan lane-place lane-spares lane-stitch lane-placed lane-equiv lane-equiv-global \
         lane-early lane-kit-delays
 
 lane-synth:     $(LANE)/synth/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-place:     $(LANE)/global.odb $(LANE)/global.def
+lane-spares:    $(LANE)/spared.odb
 lane-stitch:    $(LANE)/stitched.odb
 lane-placed:    $(LANE)/placed.odb $(LANE_REPORTS)/timing_summary.txt $(LANE)/placed.png
 
@@ -57,7 +58,14 @@ $(LANE)/global.odb: $(LANE)/floorplan.odb flow/place_global.tcl flow/check_stage
 
 $(LANE)/global.def $(LANE)/global.v: $(LANE)/global.odb
 
-$(LANE)/stitched.odb: $(LANE)/global.odb flow/scan_stitch.tcl $(LANE_SCRIPTS)
+# Every register of the lane lies within about 15 um of a spare group. The
+# grid reach is smaller, because a group's cells spread over a few um once
+# legalized.
+$(LANE)/spared.odb: $(LANE)/global.odb flow/spare_cells.tcl $(LANE_SCRIPTS)
+	$(LANE_STAGE_ENV) IN_DB=$< OUT_DB=$@ SPARE_REACH_UM=14.5 \
+	  $(LAYOUT) flow/spare_cells.tcl > $(LANE_LOGS)/spares.log 2>&1
+
+$(LANE)/stitched.odb: $(LANE)/spared.odb flow/scan_stitch.tcl $(LANE_SCRIPTS)
 	$(LANE_STAGE_ENV) IN_DB=$< OUT_DB=$@ \
 	  SCAN_CHAINS="scan_in[0] scan_out[0] scan_in[1] scan_out[1]" SCAN_NOT_LAST="u_reset.*" \
 	  $(LAYOUT) flow/scan_stitch.tcl > $(LANE_LOGS)/stitch.log 2>&1

@@ -52,11 +52,12 @@ TOP_STAGE_ENV = DESIGN=vac_top MACROS="$(TOP_MACROS)" SDC="$(TOP_SDC)" \
 # The top's own chains are 8 and 9. The lanes' chains reach their ports in the RTL.
 TOP_SCAN_CHAINS = scan_in[8] scan_out[8] scan_in[9] scan_out[9]
 
-.PHONY: top-synth top-floorplan top-place top-stitch top-placed top-bumps top-check top-early
+.PHONY: top-synth top-floorplan top-place top-spares top-stitch top-placed top-bumps top-check top-early
 
 top-synth:     $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place:     $(TOP)/global.odb
+top-spares:    $(TOP)/spared.odb
 top-stitch:    $(TOP)/stitched.odb
 top-placed:    $(TOP)/placed.odb $(TOP_REPORTS)/timing_summary.txt $(TOP)/placed.png
 top-bumps:     doc/bump_map.csv
@@ -103,7 +104,12 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb flow/place_global.tcl flow/check_stage.t
 	  $(LAYOUT) flow/place_global.tcl > $(TOP_LOGS)/global.log 2>&1
 	$(STAGE_LOG_CHECK) $(TOP_LOGS)/global.log || { rm -f $@; exit 1; }
 
-$(TOP)/stitched.odb: $(TOP)/global.odb flow/scan_stitch.tcl $(TOP_SCRIPTS)
+# Every register of the top lies within about 25 um of a spare group.
+$(TOP)/spared.odb: $(TOP)/global.odb flow/spare_cells.tcl $(TOP_SCRIPTS)
+	$(TOP_STAGE_ENV) IN_DB=$< OUT_DB=$@ SPARE_REACH_UM=22 \
+	  $(LAYOUT) flow/spare_cells.tcl > $(TOP_LOGS)/spares.log 2>&1
+
+$(TOP)/stitched.odb: $(TOP)/spared.odb flow/scan_stitch.tcl $(TOP_SCRIPTS)
 	$(TOP_STAGE_ENV) IN_DB=$< OUT_DB=$@ \
 	  SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_NOT_LAST="u_reset.*" \
 	  $(LAYOUT) flow/scan_stitch.tcl > $(TOP_LOGS)/stitch.log 2>&1

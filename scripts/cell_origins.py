@@ -18,6 +18,7 @@ ORIGINS = [
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|cts)|_clock_buffer$")),
     ("scan lockup latches", re.compile(r"^scan_lockup_\d")),
+    ("spare cells", re.compile(r"^spare_\d+_")),
 ]
 REPAIR = {"timing-driven placement", "hold repair", "setup repair", "design repair, slew and load",
           "design repair, wire length", "design repair, fanout"}
@@ -160,7 +161,7 @@ def main():
         tally = collections.Counter(origin(name, inst) for name, inst in insts.items())
         counts[stage] = tally
 
-    labels = ["synthesized logic", "scan flip-flops", "scan lockup latches", "clock tree", "timing-driven placement", "setup repair", "hold repair",
+    labels = ["synthesized logic", "scan flip-flops", "scan lockup latches", "spare cells", "clock tree", "timing-driven placement", "setup repair", "hold repair",
               "design repair, slew and load", "design repair, wire length", "design repair, fanout",
               "port buffers", "taps and end caps", "macros"]
     print(f"{'origin':32s}" + "".join(f"{stage:>10s}" for stage in counts))
