@@ -70,6 +70,12 @@ LANE_REPAIR_ENV = \
 LANE_RECOVER_ENV = \
   RECOVER_SETUP_MARGIN=75
 
+# From release 1.2 the stage is left out: in release 1.1 it took about 115 ps
+# of the lane's setup slack for 4.5 uW, and a metal-only change through spare
+# cells needs that slack more (runs/17). POWER_RECOVERY=1 brings it back.
+POWER_RECOVERY ?= 0
+LANE_ROUTED_STAGE = $(if $(filter 1,$(POWER_RECOVERY)),recovered,routed)
+
 # ------------------------------------------------------------------------------
 # Routing and fill
 # ------------------------------------------------------------------------------
@@ -115,7 +121,7 @@ $(LANE)/recovered.odb: $(LANE)/routed.odb flow/power_recover.tcl flow/lane_back.
 	$(LANE_STAGE_ENV) $(LANE_RECOVER_ENV) THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/power_recover.tcl > $(LANE_LOGS)/recover.log 2>&1
 
-$(LANE)/final.odb: $(LANE)/recovered.odb flow/finish.tcl
+$(LANE)/final.odb: $(LANE)/$(LANE_ROUTED_STAGE).odb flow/finish.tcl
 	$(LANE_STAGE_ENV) $(LANE_ROUTE_ENV) IN_DB=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/finish.tcl > $(LANE_LOGS)/final.log 2>&1
 

@@ -77,6 +77,10 @@ TOP_REPAIR_ENV = \
 TOP_RECOVER_ENV = \
   RECOVER_SETUP_MARGIN=75
 
+# Left out from release 1.2, as in the lane (flow/lane_back.mk).
+POWER_RECOVERY ?= 0
+TOP_ROUTED_STAGE = $(if $(filter 1,$(POWER_RECOVERY)),recovered,routed)
+
 # ------------------------------------------------------------------------------
 # Routing and fill
 # ------------------------------------------------------------------------------
@@ -129,7 +133,7 @@ $(TOP)/recovered.odb: $(TOP)/routed.odb flow/power_recover.tcl flow/top_back.mk 
 	  $(LAYOUT) flow/power_recover.tcl > $(TOP_LOGS)/recover.log 2>&1
 
 # The final reports time the functional mode.
-$(TOP)/final.odb: $(TOP)/recovered.odb flow/finish.tcl $(TOP_LANE_VIEWS)
+$(TOP)/final.odb: $(TOP)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl $(TOP_LANE_VIEWS)
 	$(TOP_STAGE_ENV) $(TOP_LANE_LIBS) $(TOP_ROUTE_ENV) SDC="$(TOP_REPORT_SDC)" IN_DB=$< OUT_DB=$@ \
 	  $(LAYOUT) flow/finish.tcl > $(TOP_LOGS)/final.log 2>&1
 
