@@ -11,6 +11,7 @@ include flow/checks.mk
 include flow/bist.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 SIGNOFF   ?= signoff
 # Sign-off runs of make signoff write their figures to runs/signoff.csv.
