@@ -41,7 +41,7 @@ ECO_ENV = $(ECO_LEVEL_ENV_$(ECO_LEVEL)) \
 # ------------------------------------------------------------------------------
 .PHONY: eco
 
-eco: $(ECO_REPORTS)/eco_compare.txt
+eco: $(ECO_OUT)/eco_report.txt
 
 $(ECO_OUT)/patched.def: $(ECO_IN) $(ECO_EDIT) flow/eco_edit.tcl
 	@test -n "$(ECO_EDIT)" || { echo "ECO_EDIT names no edit script"; exit 1; }
@@ -64,4 +64,7 @@ $(ECO_REPORTS)/eco_compare.txt: $(ECO_OUT)/final.def $(ECO_BASE_DEF) scripts/eco
 	$(PYTHON) scripts/eco_compare.py $(ECO_BASE_DEF) $< --nets $(ECO_REPORTS)/eco_nets.txt \
 	  --lef $(ECO_TECH_LEF) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
-	cat $(ECO_REPORTS)/eco.rpt $@
+
+$(ECO_OUT)/eco_report.txt: $(ECO_REPORTS)/eco_compare.txt
+	cat $(foreach stage,edit route finish,$(ECO_REPORTS)/$(stage).rpt) $< > $@
+	cat $@

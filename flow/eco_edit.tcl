@@ -94,7 +94,7 @@ close $list
 # ------------------------------------------------------------------------------
 write_def [stage_setting PATCHED_DEF]
 
-set report [open $reports/eco.rpt w]
+set report [open $reports/edit.rpt w]
 puts $report [format "%-28s %s" "edit script" [stage_setting EDIT]]
 puts $report [format "%-28s %d" "nets changed" [dict size $changed]]
 puts $report [format "%-28s %d s" "edit time" [expr {[clock seconds] - $start}]]

@@ -123,6 +123,11 @@ read_def $spliced
 set ::clock_tree_built 1
 read_constraints
 
+proc slack_through {nets property} {
+  set slacks [lmap pin [get_pins -quiet -of_objects $nets] { get_property $pin $property }]
+  expr {[llength $slacks] ? [format "%.1f ps" [tcl::mathfunc::min {*}$slacks]] : "none"}
+}
+
 proc constrain_for {role} {
   set ::env(SIGNOFF_ROLE) $role
   foreach sdc [stage_setting SDC] {
@@ -147,19 +152,37 @@ read_spef  $final.spef
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
+# The worst paths through the changed nets are reported beside the worst of
+# the design, because a change far from the critical paths leaves the latter.
+set rewired [get_nets -quiet [lmap {name pins} $changed { expr {$pins > 1 ? $name : [continue]} }]]
+
 constrain_for slow
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[llength $rewired]} {
+  report_checks -path_delay max -through $rewired -scenes SS -digits 1
+}
 set setup [sta::worst_slack -max]
+set setup_through [slack_through $rewired slack_max]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
 
 constrain_for fast
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+if {[llength $rewired]} {
+  report_checks -path_delay min -through $rewired -scenes FF -digits 1
+}
 set hold [sta::worst_slack -min]
+set hold_through [slack_through $rewired slack_min]
 
-set report [open $reports/eco.rpt a]
+set report [open $reports/finish.rpt w]
 puts $report [format "%-28s %.1f ps" "setup slack (SS)" $setup]
 puts $report [format "%-28s %.1f ps" "hold slack (FF)" $hold]
+puts $report [format "%-28s %s" "setup slack, changed nets" $setup_through]
+puts $report [format "%-28s %s" "hold slack, changed nets" $hold_through]
+puts $report [format "%-28s %d" "max slew violations" $slew_violations]
+puts $report [format "%-28s %d" "max capacitance violations" $capacitance_violations]
 puts $report [format "%-28s %d s" "finish time" [expr {[clock seconds] - $start}]]
 close $report

@@ -110,7 +110,7 @@ dict for {name pins} $changed {
   }
 }
 
-set report [open $reports/eco.rpt a]
+set report [open $reports/route.rpt w]
 puts $report [format "%-28s %s" "routing layers" $layers]
 puts $report [format "%-28s %d" "nets held" $held]
 puts $report [format "%-28s %d" "nets routed" $routed]
