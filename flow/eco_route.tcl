@@ -87,14 +87,19 @@ write_def [stage_setting ROUTED_DEF]
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
-# A report that the router did not write is a failure, as are remaining
-# violations and a changed net of two pins or more left without wires.
+# A report that the router did not write or that cannot be read is a
+# failure, as are remaining violations and a changed net of two pins or more
+# left without wires.
 if {![file exists $drc_report]} {
   error "the detailed router wrote no violation report"
 }
 set drc [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+set text [string trim [read $drc]]
 close $drc
+set violations [regexp -all -line {^\s*violation type:} $text]
+if {$violations == 0 && $text ne ""} {
+  error "the violation report holds lines that are not understood"
+}
 
 set routed 0
 set open {}
