@@ -18,6 +18,10 @@ CHECK_TOP         ?= build/vac_top
 CHECK_LANE_VIEWS  ?= $(CHECK_LANE)/views
 CHECK_TOP_NETLIST  = $(firstword $(wildcard $(CHECK_TOP)/final.v) $(CHECK_TOP)/placed.v)
 CHECK_SIGNOFF     ?= build/signoff
+CHECK_LANE_CHAINS ?= $(CHECK_LANE)/reports/scan_chains.txt
+CHECK_TOP_CHAINS  ?= $(CHECK_TOP)/reports/scan_chains.txt
+CHECK_LANE_REPORT ?= $(CHECK_SIGNOFF)/vac_lane/report.json
+CHECK_TOP_REPORT  ?= $(CHECK_SIGNOFF)/vac_top/report.json
 
 CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -42,13 +46,13 @@ OWN_CHECKS = check-scan-lane check-scan-top check-known-rtl check-known-netlist 
 # ------------------------------------------------------------------------------
 check-scan-lane:
 	$(call run_check,THREADS=$(THREADS) $(PYTHON) scripts/check_scan.py lane \
-	  --lane-netlist $(CHECK_LANE)/final.v --lane-chains $(CHECK_LANE)/reports/scan_chains.txt \
+	  --lane-netlist $(CHECK_LANE)/final.v --lane-chains $(CHECK_LANE_CHAINS) \
 	  --work $(OWN_CHECKS_DIR)/scan_lane,scan_lane)
 
 check-scan-top:
 	$(call run_check,THREADS=$(THREADS) $(PYTHON) scripts/check_scan.py top \
-	  --lane-netlist $(CHECK_LANE)/final.v --lane-chains $(CHECK_LANE)/reports/scan_chains.txt \
-	  --top-netlist $(CHECK_TOP_NETLIST) --top-chains $(CHECK_TOP)/reports/scan_chains.txt \
+	  --lane-netlist $(CHECK_LANE)/final.v --lane-chains $(CHECK_LANE_CHAINS) \
+	  --top-netlist $(CHECK_TOP_NETLIST) --top-chains $(CHECK_TOP_CHAINS) \
 	  --work $(OWN_CHECKS_DIR)/scan_top,scan_top)
 
 # ------------------------------------------------------------------------------
@@ -70,16 +74,16 @@ check-targets:
 	$(call run_check,$(PYTHON) scripts/check_targets.py \
 	  --lane-def $(CHECK_LANE)/final.def --top-def $(CHECK_TOP)/final.def \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
-	  --lane-report $(CHECK_SIGNOFF)/vac_lane/report.json \
-	  --top-report $(CHECK_SIGNOFF)/vac_top/report.json,targets)
+	  --lane-report $(CHECK_LANE_REPORT) \
+	  --top-report $(CHECK_TOP_REPORT),targets)
 
 # ------------------------------------------------------------------------------
 # Static drop of both levels at 1.25 times peak, and its map
 # ------------------------------------------------------------------------------
 check-ir:
 	$(call run_check,$(PYTHON) scripts/check_ir.py \
-	  --lane-report $(CHECK_SIGNOFF)/vac_lane/report.json --lane-def $(CHECK_LANE)/final.def \
-	  --top-report $(CHECK_SIGNOFF)/vac_top/report.json --top-def $(CHECK_TOP)/final.def \
+	  --lane-report $(CHECK_LANE_REPORT) --lane-def $(CHECK_LANE)/final.def \
+	  --top-report $(CHECK_TOP_REPORT) --top-def $(CHECK_TOP)/final.def \
 	  --out $(OWN_CHECKS_DIR)/ir,ir)
 
 # ------------------------------------------------------------------------------
