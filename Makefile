@@ -11,6 +11,7 @@ include flow/checks.mk
 include flow/bist.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/eco_source.mk
 
 SIGNOFF   ?= signoff
 # Sign-off runs of make signoff write their figures to runs/signoff.csv.
@@ -64,7 +65,7 @@ top-ci: lane-placed
 	  $(TOP_CI)/lane_placed/vac_lane.lef
 	$(MAKE) TOP=$(TOP_CI) LANE_VIEWS=$(TOP_CI)/lane_placed top-placed top-check top-early
 
-ci: model-test power-test unit bench bench-signoff lane-ci top-ci
+ci: model-test power-test unit bench bench-signoff eco-ci lane-ci top-ci
 
 test: ci
 
@@ -84,7 +85,7 @@ handoff: handoff-views handoff-readback handoff-figures
 
 clean:
 	rm -rf build/vac_lane build/vac_top build/vac_top_ci build/bench build/unit build/checks build/signoff \
-	  build/handoff build/bist_gate
+	  build/handoff build/bist_gate build/eco/src
 
 # -----------------------------------------------------------------------------
 # README picture
