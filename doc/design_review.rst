@@ -157,3 +157,57 @@ edge and on the top's west and south edges are wide against the M4 and M5
 tracks. The IR split adds up to the limit, and the first estimate of power
 density is about 1.1 W/mm2. The alternating bump pattern makes the bumps of
 each rail sparse, so the top needs a dense M8 and M9 mesh.
+
+3. Findings on the release 1.3 plan
+===================================
+
+The plan of releases 1.2 and 1.3 was reviewed in two rounds. The second round
+gave the findings R10 to R13 of the following table, which keep the IDs of
+that review and are separate from R10 to R13 of section 1. Runs 17 to 19 are
+the planned trial of the change on the candidate 1.2 databases, the release
+1.2 run and the release 1.3 run. None of them is recorded yet, and their
+numbers are to be confirmed when they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The testbench fills the ignored bits of its configuration packets with
+       random data, so about half of them set bit 9. On the hash-off RTL
+       these packets turn hash off on and set header bit 7, which the port
+       monitor rejects, while the bench's model still applies rules 1 and 3.
+       Five of the twelve 1.2 runs fail that way on the patched RTL.
+     - High
+     - The bench's noise leaves bit 9 clear, its model and port monitor know
+       the bit, and every 1.2 run stays and passes on the patched copy. A
+       producer must drive bit 9 to 0 unless it wants hash off.
+     - The 1.3 bench runs (``make eco-bench``, ``make eco-bench-signoff``)
+   * - R11
+     - Decap cells added after routing break spacing rules and crowd the
+       pins of the spare cells that the metal-only change needs.
+     - Medium
+     - Release 1.2 adds no decaps.
+     - The 1.2 sign-off DRC (run 18) and the 1.3 route (run 19)
+   * - R12
+     - The digest of the base layout rests on an exact rebuild that was never
+       shown. The result can depend on the thread count, and the top's build
+       takes the lane's Liberty by wildcard.
+     - Medium
+     - Release 1.2 records the DEF digests of two clean builds with their
+       thread count and tool versions. The views of the changed lane go to a
+       folder that the base build never reads.
+     - The 1.2 release record (run 18) and the 1.3 run (run 19)
+   * - R13
+     - A metal-only change leaves little room to repair timing, and a plain
+       incremental route moves neighbouring nets and clock trunks.
+     - Medium
+     - Only the changed nets are routed, with every other net held. The
+       change is tried once on the candidate 1.2 databases before 1.2 is
+       released.
+     - The trial (run 17) and the 1.3 sign-off (run 19)

@@ -283,3 +283,24 @@ The bump map is ``doc/bump_map.csv``, written by ``make top-bumps``. The SRAM
 macros of the kit have no GDS and only a typical timing view. Their layout
 is a black box in every GDS, and their timing carries a derate that the
 Timing Constraints document derives in section 2 (Derates).
+
+6. Configuration packets
+========================
+
+The producer on the west edge sets the lanes with configuration packets,
+whose fields are given in the Specification, section 3.1 (Configuration
+packet). Release 1.3 adds bit 9 of a packet, hash off, which makes every lane
+refer its exact and near tokens only to the previous record until a later
+packet clears it. Releases before 1.3 ignore bit 9.
+
+A producer must drive bit 9 of every configuration packet to 0 unless it
+wants hash off. A producer that leaves the ignored bits of a packet
+undefined, or fills them with other data, must be changed before it meets
+release 1.3, because about half of its packets would otherwise set hash off
+and mark their configuration tokens in header bit 7. The other ignored bits
+keep their meaning and may carry any value.
+
+The parameter-buffer reader must accept header bit 7 in configuration tokens
+from release 1.3 on. Hash off only ever makes tokens refer to the previous
+record, so a reader that decodes tokens by their position field needs no
+other change.

@@ -95,11 +95,16 @@ Bits          Field           Values
 [1:0]         Width code      0 near-match off, 1 4 bits, 2 8 bits, 3 16 bits
 [7:4]         Enables         Bit i enables near-match on attribute i
 [8]           Flush           Empties the history window
+[9]           Hash off        1 turns off the hash candidate (from release 1.3)
 ============  ==============  ===================================================
 
-After reset the width code is 0 and the enables are 4'b1111 in every lane.
-The delta width ``w`` is 0, 4, 8 or 16 for codes 0 to 3. A configuration
-entry carries the same fields in ``rec_data[8:0]``.
+After reset the width code is 0, the enables are 4'b1111 and hash off is 0
+in every lane. The delta width ``w`` is 0, 4, 8 or 16 for codes 0 to 3. A
+configuration entry carries the same fields in ``rec_data[9:0]``.
+
+From release 1.3, bit 9 is the hash-off field. Earlier releases ignore it like
+the other bits outside the fields, so a producer must drive bit 9 to 0 unless
+it wants hash off. The other ignored bits may still carry any value.
 
 3.2 Tokens
 ----------
@@ -117,8 +122,13 @@ Bits       Field
 [14:13]    Width code (near: the record's, configuration: the new code)
 [12:9]     Enables (configuration: the new enables)
 [8]        Flush (configuration)
-[7:0]      Zero
+[7]        Hash off (configuration, from release 1.3)
+[6:0]      Zero
 =========  ===========================================================
+
+From release 1.3 a configuration token echoes the hash-off field of its entry
+in bit 7. Bit 7 is zero in every other token, and with hash off clear every
+token is the same as in earlier releases.
 
 The token kinds and their lengths are given in the following table.
 
@@ -143,7 +153,8 @@ zero, and no header word is zero, because its kind is not 0.
 A lane takes the entries of its input queue in order, and the result is the
 same as if each entry were finished before the next one starts. An entry is a
 record or a configuration entry. The lane state is the write position
-``wp`` (8 bits), the fill count (0 to 256), the width code and the enables.
+``wp`` (8 bits), the fill count (0 to 256), the width code, the enables and,
+from release 1.3, the hash-off bit.
 The previous record is valid when the fill count is not zero, and it is the
 window entry at ``wp - 1``.
 
@@ -182,6 +193,12 @@ applies only when ``w`` is not 0. For every enabled attribute the wrapped
 32-bit difference ``d_i = a_i - r_i`` must lie in ``[-2^(w-1), 2^(w-1) - 1]``,
 and every disabled attribute must be equal.
 
+From release 1.3 a record also takes the hash-off bit of the lane when it
+starts. While that copy is set, rules 1 and 3 do not apply, so every exact or
+near token of the record refers to the previous record (``wp - 1``). The
+hash and the candidate lookup still take place, and the insert of section 4.3
+is unchanged.
+
 4.3 Insert
 ----------
 
@@ -199,6 +216,11 @@ accesses no SRAM. It emits a configuration token with the new fields. A
 record behind it takes the new configuration, and a record ahead of it
 keeps its own. A flush takes effect after the insert of the record ahead. If
 the two fall on one edge, the flush wins.
+
+From release 1.3 a configuration entry also loads the hash-off bit, and its
+token carries the bit in header bit 7. A change of the bit never reaches a
+record ahead of the entry. Records inserted while hash off is set still write
+their head entries, so the table is warm when the bit is cleared again.
 
 4.5 Head table initialization
 -----------------------------

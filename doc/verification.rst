@@ -453,3 +453,164 @@ address stuck at 1 (top, lane 0)             content from before the reset. A st
 The two BIST fold mutants of the lane's draw are caught, because the fault
 runs plant bits in their groups. A fold input elsewhere is checked only where
 a run plants its bit, so another draw can leave a fold survivor.
+
+8. Hash-off change (release 1.3)
+================================
+
+The hash-off change of release 1.3 is kept apart from the frozen design. Its
+RTL, model and bench changes are three patches in ``eco/``, and
+``make eco-source`` copies ``rtl/``, ``sram/``, ``tb/``, ``tests/``,
+``model/``, ``scripts/`` and ``design.json`` to ``build/eco/src`` and applies
+them there. A patch that needs fuzz or was already applied stops the build.
+The RTL and the bench of the tree stay those of release 1.2. The checks of
+the patched copy are run by ``make eco-ci``, which ``make ci`` includes.
+
+8.1 Bench changes
+-----------------
+
+The bench patch changes the bench only where the Specification changes, as
+given in the following table.
+
+==========================  ===================================================
+Part                        Change
+==========================  ===================================================
+Packet noise                Bit 9 of a configuration packet is 0 unless the
+                            stimulus asks for hash off. The other ignored bits
+                            keep their noise, with the same draws as before.
+Model                       Each lane holds a hash-off bit, loaded by a
+                            configuration entry and cleared by reset. While it
+                            is set the hash candidate is not valid.
+Configuration token         Header bit 7 is the entry's hash-off bit.
+Port monitor                Header bit 7 is allowed in configuration tokens
+                            only.
+Reference cases             Eight cases, the seven of release 1.2 and
+                            ``hash_off``, read from the folder that
+                            ``VAC_CASE_FOLDER`` names (``tests/cases/`` by
+                            default).
+==========================  ===================================================
+
+On the patched RTL with the bench of release 1.2, five of the twelve runs
+fail (``mixed_sizes``, ``config_order``, ``stalls``, ``mbist`` and
+``random``). The first error of each is a configuration token with header
+bit 7 set where the bench expects it clear, and the port monitor's
+``beat_well_formed`` rejects the beat. This is finding R10 of the Design
+Review, section 3.
+
+8.2 Hash-off runs
+-----------------
+
+The sign-off command takes at most twelve runs from a bench, and the list of
+release 1.2 already has twelve. The hash-off stimulus is therefore appended to
+two runs of that list, behind their 1.2 stimulus, which draws the same
+numbers as before. Every run of the list stays. The appended stimulus is
+given in the following table.
+
+================  ============================================================
+Run               Hash-off stimulus after the 1.2 part
+================  ============================================================
+``config_order``  Eight rounds over the lanes, each with a packet that sets
+                  hash off directly behind a record that finds its hash
+                  candidate, then repeats and near-matches of records that
+                  are in the table, a flush with hash off (no previous
+                  record), and hash on again with records that were inserted
+                  while it was off. Then the ``hash_off`` case, and a reset
+                  with hash off set followed by repeats that must find their
+                  candidates again.
+``random``        The ``hash_off`` case is compared with the bench model like
+                  the other cases. Then 600 beats of the random mix with
+                  gaps, stalls and bursts, where a packet sets hash off at
+                  random in half of its draws.
+================  ============================================================
+
+The ``hash_off`` case (428 beats, 882 tokens) is written by
+``model/gen_cases.py`` of the patched copy. It holds the same directed steps
+in lane 0, hash off with an empty window in lanes 1 to 3, and 400 beats of
+random traffic with hash off in about half of the packets. Its seed follows
+those of the seven earlier cases, so their files do not change.
+
+8.3 Results
+-----------
+
+``make eco-bench-signoff`` at commit ``eb9551f`` runs the sign-off command's
+``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks on
+``signoff/vac_lane_hash_off.toml`` and ``signoff/vac_top_hash_off.toml``. Its
+results are given in the following table.
+
+=========  ==============  ====================  ========================
+Level      Bench           Coverage              Mutants
+=========  ==============  ====================  ========================
+Lane       12 of 12 runs   333 of 333 lines,     28 of 30, control 18 of
+                           167 of 167 branches   20
+Top        12 of 12 runs   511 of 511 lines,     29 of 30, control 18 of
+                           235 of 235 branches   20
+=========  ==============  ====================  ========================
+
+The survivors are those of section 7, the same kinds at both levels. No
+mutant of the default draw lies in the logic of the change. Four further
+draws of the lane (``signoff run signoff/vac_lane_hash_off.toml --only
+mutants --seed N``, N from 1 to 4) are given in section 8.4.
+
+The lane's bench, coverage and mutants checks took 1.5 minutes and the top's
+3.5 minutes of wall time.
+
+The ``config_order``, ``random`` and ``mixed_sizes`` runs of the patched
+bench also pass with seeds 1 to 30 (``build/eco/src/scripts/run_bench.sh``
+with ``+test=NAME +seed=N``), with a largest latency of 14.
+
+8.4 Faults of the change
+------------------------
+
+Each fault of the following table was made by hand in a copy of the patched
+sources, and ``config_order``, ``random`` and ``reset`` were run on it.
+
+==================================================  ==================================
+Fault                                               Outcome
+==================================================  ==================================
+Compare stage ignores ``config_hash_off``           ``config_order`` and ``random`` fail
+Header bit 7 held at 0                              ``config_order`` and ``random`` fail
+Reset of ``config_hash_off`` removed                ``config_order`` fails after its
+                                                    reset with hash off set
+Configuration decoder masks bit 9                   ``config_order`` and ``random`` fail
+Lane may start entries on consecutive edges         ``starts_apart`` fails in ``random``
+                                                    and ``reset``
+==================================================  ==================================
+
+The four further draws of the lane's mutants, with the patched copy of
+commit ``eb9551f``, are given in the following table. Two of their mutants lie
+in the change and are caught: ``!config_hash_off`` stuck at 1 in the compare
+stage (seed 1, by ``config_order``) and ``config_hash_off`` stuck at 1
+(seed 2, by ``mbist``, whose traffic after the BIST finds hash candidates).
+
+====  ============  ============  ==================================================
+Seed  All           Control       Survivors, all in logic of release 1.2
+====  ============  ============  ==================================================
+1     27 of 30      19 of 20      ``!start`` stuck at 0 in the decrement of
+                                  ``credit_backlog``; two BIST write-data and
+                                  enable terms of elements 1 to 4; bit 0 of the
+                                  reset value of ``token_reserved`` inverted
+2     29 of 30      20 of 20      ``started`` inverted in the BIST start condition
+3     28 of 30      20 of 20      A hash input bit inverted; one BIST fold term
+                                  stuck at 0
+4     30 of 30      19 of 20      The BIST ``bist_ce`` term of the element case
+                                  inverted
+====  ============  ============  ==================================================
+
+These survivors are outside the change, and the bars of the sign-off command
+are met in every draw. They are listed here and were not answered with new
+tests in this change.
+
+The compare stage reads ``config_hash_off`` at E2 of a record instead of
+carrying it from E0. This holds because the lane starts an entry at most
+every second edge, so no configuration entry starts at E1. The assertion
+``starts_apart`` in ``vac_lane`` checks that spacing in every run, and the
+last fault of the table shows that it fires.
+
+8.5 Not covered
+---------------
+
+* The hash-off stimulus has no run of its own, because of the limit of twelve
+  runs. It is judged only as part of ``config_order`` and ``random``.
+* The gate-level runs and the four-state simulator were not run on the
+  patched copy, because the change has no netlist yet.
+* The default mutant draw holds no mutant of the change, so its faults rest
+  on section 8.4 and the further draws.
