@@ -116,7 +116,8 @@ The test command, which CI runs, is:
 
 It runs the model's own test, the power scripts' own test, the unit benches, the testbench in
 Verilator, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at
-both levels, the lane through placement with its stage checks, equivalence of its placed netlist
+both levels, the same tests on the patched copy of the hash-off change (`make eco-ci`), the lane
+through placement with its stage checks, equivalence of its placed netlist
 to the RTL, its floorplan check and early sign-off, and the top through placement against an
 abstract of the placed lane with its floorplan check and early sign-off.
 
@@ -125,6 +126,12 @@ its figures in `runs/signoff.csv`) and then the project's own checks (`make own-
 the [Own Checks](doc/checks.rst) document describes. `make handoff` then builds the hand-off
 views, `make power-maps POWER_RUN=NN` the bump and IR maps and grid tables, and `make bist-doc`
 the BIST results document. A whole run of `make signoff` takes about 35 minutes on 8 threads.
+
+The hash-off change of release 1.3 is kept as patches in `eco/`, so the tree still builds the
+frozen design. `make eco-source` applies them to a copy in `build/eco/src`, `make eco-bench`
+runs the patched testbench there, and `make eco-bench-signoff` runs the sign-off checks of the
+bench on `signoff/vac_lane_hash_off.toml` and `signoff/vac_top_hash_off.toml`
+([Verification](doc/verification.rst), section 8).
 
 `make lane-cells` and `make top-cells` count each level's placed cells by origin and class its
 hold buffers by the pin their chain ends on and by clock-gate branch, in `reports/` of the level.
