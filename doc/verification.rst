@@ -551,7 +551,9 @@ draws of the lane (``signoff run signoff/vac_lane_hash_off.toml --only
 mutants --seed N``, N from 1 to 4) are given in section 8.4.
 
 The lane's bench, coverage and mutants checks took 1.5 minutes and the top's
-3.5 minutes of wall time.
+3.5 minutes of wall time. The whole of ``.ci/run`` with these checks in it
+passed in 15 min 41 s on a fresh clone of commit ``400652e``, against about
+9 minutes before.
 
 The ``config_order``, ``random`` and ``mixed_sizes`` runs of the patched
 bench also pass with seeds 1 to 30 (``build/eco/src/scripts/run_bench.sh``
