@@ -4,38 +4,27 @@ and the top's configuration decoder.
 diff -ruN a/rtl/vac_lane.sv b/rtl/vac_lane.sv
 --- a/rtl/vac_lane.sv
 +++ b/rtl/vac_lane.sv
-@@ -155,6 +155,7 @@
-   // ===========================================================================
-   logic [1:0]           config_code;
-   logic [3:0]           config_enables;
-+  logic                 config_hash_off;
-   logic [7:0]           write_position;
-   logic [FILL_BITS-1:0] fill;
-   logic                 start_record;
-@@ -169,10 +170,12 @@
-       config_enables <= 4'b1111;
-       write_position <= '0;
-       fill           <= '0;
-+      config_hash_off <= 1'b0;
-     end else begin
-       if (start_config) begin
-         config_code    <= head_data[CFG_WIDTH_LSB +: 2];
-         config_enables <= head_data[CFG_ENABLE_LSB +: 4];
-+        config_hash_off <= head_data[CFG_HASH_OFF_BIT];
-       end
-       if (start_config && head_data[CFG_FLUSH_BIT]) begin
-         write_position <= '0;
-@@ -460,6 +463,9 @@
-     .gated_clk   (compare_clk)
-   );
+@@ -248,6 +248,19 @@
+     lookup_fill     <= fill;
+   end
  
-+  // config_hash_off is read at E2 instead of travelling with the record. No
-+  // entry starts at E1, so it still holds the setting of the record's own
-+  // start here, and starts_apart checks that spacing.
-   always_ff @(posedge compare_clk) begin
-     compare_record             <= fetch_record;
-     compare_sid                <= fetch_sid;
-@@ -469,7 +475,7 @@
++  // Hash off is taken from a configuration entry in the lookup stage, one
++  // edge after its start. Entries start at least two edges apart, so every
++  // record still reads, at E2, the setting of the entries that started ahead
++  // of it and of none behind it (starts_apart).
++  logic config_hash_off;
++
++  always_ff @(posedge clk) begin
++    if (!lane_rst_n)
++      config_hash_off <= 1'b0;
++    else if (lookup_valid && lookup_cfg)
++      config_hash_off <= lookup_record[CFG_HASH_OFF_BIT];
++  end
++
+   // ===========================================================================
+   // Hash-head table
+   // ===========================================================================
+@@ -469,7 +482,7 @@
      compare_flush              <= fetch_flush;
      compare_position           <= fetch_position;
      compare_previous_ok        <= fetch_previous_ok;
@@ -44,7 +33,7 @@ diff -ruN a/rtl/vac_lane.sv b/rtl/vac_lane.sv
      compare_candidate_position <= fetch_candidate_position;
    end
  
-@@ -614,6 +620,7 @@
+@@ -614,6 +627,7 @@
      .width_code (result_code),
      .enables    (result_enables),
      .flush      (result_flush),
@@ -52,7 +41,7 @@ diff -ruN a/rtl/vac_lane.sv b/rtl/vac_lane.sv
      .record     (result_record),
      .deltas     (result_deltas),
      .data       (token_data),
-@@ -687,4 +694,10 @@
+@@ -687,4 +701,10 @@
    always_ff @(posedge output_clk)
      tok_data <= token_next[TOKEN_BITS-1:0];
  
