@@ -74,20 +74,26 @@ test: ci
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
-# Every level from RTL to GDS, each level's whole sign-off, then the
-# project's own checks on the routed design. The top's make starts after the
-# lane's views exist, because it takes their Liberty by wildcard.
+# Every level from RTL to GDS (release 1.2), each level's whole sign-off, the
+# hash-off change of release 1.3 on both levels with its sign-off, then the
+# project's own checks on the routed design of each release. The top's make
+# starts after the lane's views exist, because it takes their Liberty by
+# wildcard.
 signoff:
 	$(MAKE) lane-signoff lane-views
 	$(MAKE) top-signoff
-	$(MAKE) own-checks
+	$(MAKE) hash-off-signoff
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) hash-off-checks || status=1; \
+	exit $$status
 
 # Views of both levels for integration, each read back by its consumer
 handoff: handoff-views handoff-readback handoff-figures
 
 clean:
 	rm -rf build/vac_lane build/vac_top build/vac_top_ci build/bench build/unit build/checks build/signoff \
-	  build/handoff build/bist_gate build/eco/src
+	  build/handoff build/bist_gate build/eco
 
 # -----------------------------------------------------------------------------
 # README picture

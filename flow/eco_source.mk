@@ -11,9 +11,12 @@ ECO_COPIED  := rtl sram tb tests model scripts design.json
 # -----------------------------------------------------------------------------
 # Patched copy
 # -----------------------------------------------------------------------------
-# The copy is made anew from the tree on every call. A patch that needs any
-# fuzz, or was already applied, stops the build.
-eco-source:
+# The copy is made anew from the tree whenever a patch or a copied file
+# changes. A patch that needs any fuzz, or was already applied, stops the
+# build.
+ECO_SRC_STAMP := $(ECO_SRC)/.patched
+
+$(ECO_SRC_STAMP): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -21,6 +24,9 @@ eco-source:
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet \
 	    -d $(ECO_SRC) -i $(CURDIR)/$$patch || { echo "$$patch does not apply cleanly"; exit 1; }; \
 	done
+	touch $@
+
+eco-source: $(ECO_SRC_STAMP)
 
 # -----------------------------------------------------------------------------
 # Functional checks of the copy

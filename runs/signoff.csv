@@ -5,18 +5,18 @@ vac_lane,bench_output_limited_records,0
 vac_lane,bench_records_per_cycle,2
 vac_lane,bench_window_end_ns,3261
 vac_lane,bench_window_start_ns,438.6
-vac_lane,cell_area_um2,2125.44
+vac_lane,cell_area_um2,2131.79
 vac_lane,core_area_um2,7418.3
 vac_lane,die_area_um2,7804.62
 vac_lane,excepted_endpoints,0
 vac_lane,exceptions,9
-vac_lane,hold_slack_ns,0.012654
+vac_lane,hold_slack_ns,0.013658
 vac_lane,period_ns,1.176
-vac_lane,power_mw,15.1899
-vac_lane,setup_slack_ns,0.088298
+vac_lane,power_mw,15.2597
+vac_lane,setup_slack_ns,0.14447
 vac_lane,synth_cells,9205
-vac_lane,timed_endpoints,24105
-vac_lane,wire_length_um,93219.9
+vac_lane,timed_endpoints,24150
+vac_lane,wire_length_um,94322
 vac_top,bench_cycles,2919
 vac_top,bench_latency_max_cycles,12
 vac_top,bench_output_limited_records,0

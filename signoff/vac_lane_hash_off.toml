@@ -6,15 +6,20 @@ include = "signoff/vac_lane.limits.toml"
 design  = "eco/vac_lane_hash_off.json"
 
 # -----------------------------------------------------------------------------
-# Layout of the change (placeholder)
+# Layout of the change, on the release 1.2 base
 # -----------------------------------------------------------------------------
-# The metal-only layout of the change is not built yet. These paths are where
-# it will be written, and the [frozen] table against the 1.2 databases is
-# added with it.
 [files]
 synth = "build/eco/vac_lane/synth/synth.v"
 def   = "build/eco/vac_lane/final.def"
 gds   = "build/eco/vac_lane/final.gds"
+
+# The change rewires spare cells and routes the changed nets on M2 to M4, so
+# every cell, the pins, the outline and the layers from V4 up stay as in 1.2.
+[frozen]
+start  = "build/vac_lane/final.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "hash off is a metal-only change on the spare cells of release 1.2"
 
 # -----------------------------------------------------------------------------
 # SRAMs, with the project's own models

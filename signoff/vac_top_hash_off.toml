@@ -6,11 +6,9 @@ include = "signoff/vac_top.limits.toml"
 design  = "eco/vac_top_hash_off.json"
 
 # ------------------------------------------------------------------------------
-# Layout of the change (placeholder)
+# Layout of the change, on the release 1.2 base
 # ------------------------------------------------------------------------------
-# The metal-only layout of the change is not built yet. These paths are where
-# it will be written, apart from every folder of the base build, and the
-# [frozen] table against the 1.2 databases is added with it.
+# The changed lane's views lie apart from every folder of the base build.
 [vars]
 lane_views = "build/eco/vac_lane/views"
 
@@ -18,6 +16,14 @@ lane_views = "build/eco/vac_lane/views"
 synth = "build/eco/vac_top/synth/synth.v"
 def   = "build/eco/vac_top/final.def"
 gds   = "build/eco/vac_top/final.gds"
+
+# The change moves four gate inputs and routes their nets on M2 to M4, so
+# every cell, the pins, the outline and the layers from V4 up stay as in 1.2.
+[frozen]
+start  = "build/vac_top/final.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "hash off is a metal-only change on release 1.2"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -40,6 +46,7 @@ name = "vac_lane"
 lef  = "$lane_views/vac_lane.lef"
 gds  = "$lane_views/vac_lane.gds"
 lib  = { SS = "$lane_views/vac_lane_SS.lib", TT = "$lane_views/vac_lane_TT.lib", FF = "$lane_views/vac_lane_FF.lib" }
+report = "build/signoff/vac_lane_hash_off/report.json"
 
 # ------------------------------------------------------------------------------
 # Modes
