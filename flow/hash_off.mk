@@ -130,3 +130,26 @@ hash-off-checks:
 	  CHECK_TOP_REPORT=build/signoff/vac_top_hash_off/report.json \
 	  BIST_LANE_NETLIST=$(HASH_OFF_LANE)/final.v BIST_TOP_NETLIST=$(HASH_OFF_TOP)/final.v \
 	  BIST_DIR=$(HASH_OFF)/bist_gate OWN_CHECKS_DIR=build/checks/hash_off
+
+# -----------------------------------------------------------------------------
+# Hand-off, drop maps and BIST results of the changed levels
+# -----------------------------------------------------------------------------
+# The base and the changed databases are only read here.
+HASH_OFF_KEEP_CHANGED = $(HASH_OFF_KEEP_BASE) \
+  $(foreach level,$(HASH_OFF_LANE) $(HASH_OFF_TOP),$(foreach file,final.odb final.def final.v final.spef final.gds,-o $(level)/$(file))) \
+  $(foreach view,vac_lane.lef vac_lane.gds vac_lane_SS.lib vac_lane_TT.lib vac_lane_FF.lib,-o $(HASH_OFF_LANE_VIEWS)/$(view))
+
+.PHONY: hash-off-handoff hash-off-power-maps hash-off-bist-doc
+
+hash-off-handoff:
+	$(MAKE) --no-print-directory $(HASH_OFF_KEEP_CHANGED) handoff HANDOFF=build/handoff_hash_off \
+	  LANE=$(HASH_OFF_LANE) TOP=$(HASH_OFF_TOP) LANE_VIEWS=$(HASH_OFF_LANE_VIEWS)
+
+hash-off-power-maps:
+	$(MAKE) --no-print-directory $(HASH_OFF_KEEP_CHANGED) power-maps POWER_LANE=$(HASH_OFF_LANE) POWER_TOP=$(HASH_OFF_TOP) \
+	  POWER_LANE_REPORT=build/signoff/vac_lane_hash_off/report.json \
+	  POWER_TOP_REPORT=build/signoff/vac_top_hash_off/report.json \
+	  POWER_BUMP_DEF=build/vac_top/floorplan.def
+
+hash-off-bist-doc:
+	$(MAKE) --no-print-directory bist-doc BIST_DIR=$(HASH_OFF)/bist_gate

@@ -17,12 +17,16 @@ POWER_RUN     ?=
 POWER_LANE    ?= build/vac_lane
 POWER_TOP     ?= build/vac_top
 POWER_SIGNOFF ?= build/signoff
+POWER_LANE_REPORT ?= $(POWER_SIGNOFF)/vac_lane/report.json
+POWER_TOP_REPORT  ?= $(POWER_SIGNOFF)/vac_top/report.json
+POWER_BUMP_DEF    ?= $(POWER_TOP)/floorplan.def
 
 POWER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
              $(POWER_LANE)/views/vac_lane.lef
 
-POWER_IMAGES = doc/images
+POWER_IMAGES ?= doc/images
+POWER_RST    ?= doc/floorplan_power.rst
 
 .PHONY: power-maps power-test
 
@@ -33,15 +37,15 @@ POWER_IMAGES = doc/images
 # configuration are not those of this floorplan.
 power-maps:
 	$(if $(POWER_RUN),,$(error POWER_RUN must name the run, as in make power-maps POWER_RUN=06))
-	$(PYTHON) scripts/bump_map.py $(POWER_TOP)/floorplan.def --csv doc/bump_map.csv \
+	$(PYTHON) scripts/bump_map.py $(POWER_BUMP_DEF) --csv doc/bump_map.csv \
 	  --picture $(POWER_IMAGES)/bump_map.png --against signoff/vac_top.toml
 	$(PYTHON) scripts/power_report.py --run $(POWER_RUN) \
-	  --lane-report $(POWER_SIGNOFF)/vac_lane/report.json --lane-def $(POWER_LANE)/final.def \
-	  --top-report $(POWER_SIGNOFF)/vac_top/report.json --top-def $(POWER_TOP)/final.def \
+	  --lane-report $(POWER_LANE_REPORT) --lane-def $(POWER_LANE)/final.def \
+	  --top-report $(POWER_TOP_REPORT) --top-def $(POWER_TOP)/final.def \
 	  --lane-grid flow/lane_grid.tcl --top-grid flow/top_grid.tcl \
 	  --lane-limits signoff/vac_lane.limits.toml --top-limits signoff/vac_top.limits.toml \
 	  $(foreach lef,$(POWER_LEFS),--lef $(lef)) \
-	  --rst doc/floorplan_power.rst \
+	  --rst $(POWER_RST) \
 	  --lane-map $(POWER_IMAGES)/ir_lane.png --top-map $(POWER_IMAGES)/ir_top.png
 
 # ------------------------------------------------------------------------------
