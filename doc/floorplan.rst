@@ -392,3 +392,46 @@ Checks, Static Drop at 1.25 Times Peak).
 .. include:: floorplan_power.rst
    :start-after: .. table: drop
    :end-before: .. table: end
+
+11. Spare cells
+===============
+
+From release 1.2 ``flow/spare_cells.tcl`` adds spare groups after global
+placement, before the scan chains are stitched (Abancay-VAC Specification,
+Floorplan). The centres lie on a hexagonal lattice over the registers, with
+columns sqrt(3) times the lattice reach apart and rows 1.5 times, and a
+centre is kept when it is the nearest one for at least one register. This
+covers the plane at the reach with about 23% fewer groups than a square grid.
+The detailed placement spreads a group's eleven cells over a few um, so the
+lattice reach is set under the limit of each level. A centre that falls on a
+macro gives way to the mean place of its registers.
+
+The settings and the routed results of run 18 are given in the following
+table. Placed cells exclude taps, fill and macros.
+
+==============================  ============  ============
+Figure                          Lane          Top
+==============================  ============  ============
+Reach limit (own check)         15 um         25 um
+Lattice reach                   14.5 um       22 um
+Groups                          15            23
+Spare gates (9 a group)         135           207
+Spare gates / placed cells      1.22%         1.26%
+Spare flip-flops                15            23
+Worst register distance         14.42 um      23.00 um
+==============================  ============  ============
+
+The gate inputs of a group share one TIELOx1, and the gates and the tie
+nets are marked do-not-touch, so that repair neither sizes nor removes them.
+The spare flip-flop hangs on the ungated clock net, so the tree builder takes
+it as a sink of an ungated leaf, and the stitcher takes it into the ungated
+branch of a chain, where it needs no lockup latch. ``make check-spares``
+writes the table of spare cells of each level (instance, group, cell, place)
+beside its reports and fails when a register lies beyond the reach limit.
+
+The spares moved the lane's placement enough that the root clock buffer and
+a third-level buffer sat side by side on one VSS rail between two M5 straps,
+which read 0.537% of drop against the lane's 0.5% share (run 17). The lane's
+tree now places every trunk buffer under the nearest M5 strap, one to a strap
+in each row (``CTS_TRUNK_UNDER_STRAPS``), as the SRAM clock buffers already
+were.

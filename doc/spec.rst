@@ -676,6 +676,31 @@ The block has one clock, ``clk``, at both levels, and no asynchronous
 crossing. The top's clock tree reaches each lane's clock pin on its south
 edge, and the lane builds its own tree from there.
 
+From release 1.2 both levels carry spare cells for later metal-only changes.
+Groups are placed after global placement where the logic lies, so that every
+register lies within 15 um of a group in a lane and within 25 um at the top.
+The contents of a group are given in the following table. All cells are RVT.
+
+===============  ======  ==================================================
+Cell             Count   Connection in the base layers
+===============  ======  ==================================================
+NAND2x1          2       Inputs on the group's tie-low cell, output open
+NOR2x1           2       Inputs on the group's tie-low cell, output open
+INVx1            2       Input on the group's tie-low cell, output open
+BUFx2            1       Input on the group's tie-low cell, output open
+AO22x1           1       Inputs on the group's tie-low cell, output open
+XOR2x1           1       Inputs on the group's tie-low cell, output open
+SDFHx1           1       Ungated clock, D tied low, in a scan chain
+TIELOx1          1       Drives the inputs above
+===============  ======  ==================================================
+
+The spare gates are kept from resizing and removal. The spare flip-flop is a
+sink of the ungated clock tree and a link of an existing scan chain, so the
+chain count and scan ports are unchanged and only the chain lengths grow.
+Spares add no function and change no port. No decap cells are placed, because
+the fill after detailed routing would need them to keep spacing to routed
+wires and their M1 shapes would crowd the pins of the spares.
+
 18. Power grid
 ==============
 
