@@ -41,7 +41,17 @@ Target                   Script                        Limit
 ``bist-gate``            ``scripts/bist_gate.py``      Every BIST engine passes on the routed netlists,
                                                        and a planted fault raises its own macro's flag
                                                        and no other
+``check-spares``         ``scripts/spare_table.py``    Every register within 15 um (lane) or 25 um (top)
+                                                       of a spare group, from release 1.2
 =======================  ============================  ====================================================
+
+From release 1.3, ``make hash-off-checks`` runs the same checks on the changed
+databases under ``build/eco``, with the changed lane's views and the sign-off
+reports of the changed configurations. The metal-only change itself is held
+to its base by ``scripts/eco_compare.py``, which the ECO route stage runs on
+every level it changes: no component, pin, supply net or via definition may
+differ from the base DEF, and no net outside the changed set may have other
+pins or wires.
 
 2. Scan Shift
 =============
@@ -265,6 +275,11 @@ Check                    Bad input                                        Output
                          ``mbist_fail[2]`` and ``[3]`` inputs swapped     runs pass, and make stops
 ``bist-gate``            No lane netlist                                  ``the lane netlist build/vac_lane/final.v is
                                                                           missing``
+``check-spares``         The routed lane of run 17 with a 10 um limit     ``FAIL: a register lies beyond the reach of every
+                                                                          spare group`` (worst 14.42 um)
+``eco_compare.py``       The changed lane's DEF with one flop moved one   ``components ... 1 differ``, ``nets ... 1 differ
+                         site and one held M2 segment lengthened by       outside the changed set``, two FAIL lines, exit 1
+                         18 nm
 =======================  ===============================================  ==================================================
 
 10. Not Checked
