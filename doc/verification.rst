@@ -531,28 +531,33 @@ those of the seven earlier cases, so their files do not change.
 8.3 Results
 -----------
 
-``make eco-bench-signoff`` at commit ``eb9551f`` runs the sign-off command's
-``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks on
+``make eco-bench-signoff`` runs the sign-off command's ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` checks on
 ``signoff/vac_lane_hash_off.toml`` and ``signoff/vac_top_hash_off.toml``. Its
-results are given in the following table.
+results in the CI run of commit ``c68c295`` are given in the following table.
 
 =========  ==============  ====================  ========================
 Level      Bench           Coverage              Mutants
 =========  ==============  ====================  ========================
-Lane       12 of 12 runs   333 of 333 lines,     28 of 30, control 18 of
-                           167 of 167 branches   20
-Top        12 of 12 runs   511 of 511 lines,     29 of 30, control 18 of
-                           235 of 235 branches   20
+Lane       12 of 12 runs   336 of 336 lines,     28 of 30, control 18 of
+                           170 of 170 branches   20
+Top        12 of 12 runs   514 of 514 lines,     29 of 30, control 18 of
+                           238 of 238 branches   20
 =========  ==============  ====================  ========================
 
-The survivors are those of section 7, the same kinds at both levels. No
-mutant of the default draw lies in the logic of the change. Four further
-draws of the lane (``signoff run signoff/vac_lane_hash_off.toml --only
-mutants --seed N``, N from 1 to 4) are given in section 8.4.
+The survivors lie outside the change: in the lane a hash input bit, the head
+SRAM's clock pin, the history SRAM's enable held at 1 and ``init_active``
+held at 1 in the head table's enable; at the top a BIST address term, a bit
+of the reset value of ``init_address`` and the staging BIST enable held at 1.
+They are of the kinds listed in section 7. One mutant of the lane's draw lies
+in the changed line, ``compare_candidate_ok`` stuck at 1 where the register
+takes the gated candidate, and ``lane_burst`` catches it. Four further draws of the lane
+(``signoff run signoff/vac_lane_hash_off.toml --only mutants --seed N``, N
+from 1 to 4) are given in section 8.4.
 
 The lane's bench, coverage and mutants checks took 1.5 minutes and the top's
 3.5 minutes of wall time. The whole of ``.ci/run`` with these checks in it
-passed in 15 min 41 s on a fresh clone of commit ``400652e``, against about
+passed in 16 min 54 s on a fresh clone of commit ``c68c295``, against about
 9 minutes before.
 
 The ``config_order``, ``random`` and ``mixed_sizes`` runs of the patched
@@ -601,9 +606,19 @@ These survivors are outside the change, and the bars of the sign-off command
 are met in every draw. They are listed here and were not answered with new
 tests in this change.
 
+The faults and further draws above were run on the first form of the patch
+(commit ``eb9551f``), which loaded hash off when a configuration entry
+started. The patch now loads it while the entry is in the lookup stage, one
+edge later, because the synthesized lane has no net that carries the start
+of a configuration entry or bit 9 of the queue head, which the metal-only
+change would need (run 17). The faults and draws were not repeated on that
+form. The default draw and every bench run pass on it.
+
 The compare stage reads ``config_hash_off`` at E2 of a record instead of
 carrying it from E0. This holds because the lane starts an entry at most
-every second edge, so no configuration entry starts at E1. The assertion
+every second edge: a configuration entry ahead of a record starts at the
+record's E-2 or earlier and loads the bit by the record's E-1, and one behind
+it starts at E2 or later and loads the bit at E3 or later. The assertion
 ``starts_apart`` in ``vac_lane`` checks that spacing in every run, and the
 last fault of the table shows that it fires.
 
