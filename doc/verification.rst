@@ -549,9 +549,10 @@ The survivors lie outside the change: in the lane a hash input bit, the head
 SRAM's clock pin, the history SRAM's enable held at 1 and ``init_active``
 held at 1 in the head table's enable; at the top a BIST address term, a bit
 of the reset value of ``init_address`` and the staging BIST enable held at 1.
-They are of the kinds listed in section 7. One mutant of the lane's draw lies
-in the changed line, ``compare_candidate_ok`` stuck at 1 where the register
-takes the gated candidate, and ``lane_burst`` catches it. Four further draws of the lane
+They are of the kinds listed in section 7. One mutant of the lane's draw holds
+``compare_candidate_ok``, the register that the change gates, at 1, and
+``lane_burst`` catches it. No mutant of the draw changes the new logic
+itself. Four further draws of the lane
 (``signoff run signoff/vac_lane_hash_off.toml --only mutants --seed N``, N
 from 1 to 4) are given in section 8.4.
 
