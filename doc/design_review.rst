@@ -161,12 +161,12 @@ each rail sparse, so the top needs a dense M8 and M9 mesh.
 3. Findings on the release 1.3 plan
 ===================================
 
-The plan of releases 1.2 and 1.3 was reviewed in two rounds. The second round
-gave the findings R10 to R13 of the following table, which keep the IDs of
-that review and are separate from R10 to R13 of section 1. Runs 17 to 19 are
-the planned trial of the change on the candidate 1.2 databases, the release
-1.2 run and the release 1.3 run. None of them is recorded yet, and their
-numbers are to be confirmed when they are.
+The plan of releases 1.2 and 1.3 (spare cells, then hash off as a metal-only
+change) was reviewed again against the released design. That round gave the
+findings R10 to R13 of the following table, which keep the IDs of that
+review and are separate from R10 to R13 of section 1. Run 17 is the trial of
+the change on the candidate 1.2 databases, run 18 the clean sign-off of both
+releases, and runs 19 and 20 the release records of 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ numbers are to be confirmed when they are.
        pins of the spare cells that the metal-only change needs.
      - Medium
      - Release 1.2 adds no decaps.
-     - The 1.2 sign-off DRC (run 18) and the 1.3 route (run 19)
+     - The 1.2 sign-off DRC and the 1.3 route and DRC (run 18)
    * - R12
      - The digest of the base layout rests on an exact rebuild that was never
        shown. The result can depend on the thread count, and the top's build
@@ -202,7 +202,8 @@ numbers are to be confirmed when they are.
      - Release 1.2 records the DEF digests of two clean builds with their
        thread count and tool versions. The views of the changed lane go to a
        folder that the base build never reads.
-     - The 1.2 release record (run 18) and the 1.3 run (run 19)
+     - The digests of two clean builds (runs 18 and 19), and the start
+       digest check of the change (run 18)
    * - R13
      - A metal-only change leaves little room to repair timing, and a plain
        incremental route moves neighbouring nets and clock trunks.
@@ -210,4 +211,5 @@ numbers are to be confirmed when they are.
      - Only the changed nets are routed, with every other net held. The
        change is tried once on the candidate 1.2 databases before 1.2 is
        released.
-     - The trial (run 17) and the 1.3 sign-off (run 19)
+     - The trial (run 17) and the 1.3 sign-off with ``frozen``, flat timing
+       and the top's boundary (runs 18 and 20)
