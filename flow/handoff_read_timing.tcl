@@ -23,7 +23,8 @@ read_sdc [stage_setting SDC]
 # Annotation
 # ------------------------------------------------------------------------------
 # A driver whose net has no load (an unused adder output) has nothing to
-# annotate, so only drivers with loads count.
+# annotate, so only drivers with loads count. A spare gate's output has no
+# net at all, and counts with them.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
@@ -38,6 +39,10 @@ foreach line [split $annotation "\n"] {
   }
   set pin   [get_pins -quiet $name]
   set net   [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : ""}]
+  if {$pin ne "" && ($net eq "" || $net eq "NULL")} {
+    incr dangling
+    continue
+  }
   set loads [expr {$net ne "" ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
   if {$net ne "" && [llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr dangling
