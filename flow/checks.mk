@@ -22,6 +22,7 @@ CHECK_LANE_CHAINS ?= $(CHECK_LANE)/reports/scan_chains.txt
 CHECK_TOP_CHAINS  ?= $(CHECK_TOP)/reports/scan_chains.txt
 CHECK_LANE_REPORT ?= $(CHECK_SIGNOFF)/vac_lane/report.json
 CHECK_TOP_REPORT  ?= $(CHECK_SIGNOFF)/vac_top/report.json
+CHECK_DESIGN      ?= design.json
 
 CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -59,7 +60,7 @@ check-scan-top:
 # Four-state run after reset
 # ------------------------------------------------------------------------------
 check-known-rtl:
-	$(call run_check,THREADS=$(THREADS) $(PYTHON) scripts/check_known.py rtl --simulator "$(FOUR_STATE)" \
+	$(call run_check,THREADS=$(THREADS) $(PYTHON) scripts/check_known.py rtl --simulator "$(FOUR_STATE)" --design $(CHECK_DESIGN) \
 	  --work $(OWN_CHECKS_DIR)/known_rtl,known_rtl)
 
 check-known-netlist:

@@ -122,8 +122,9 @@ hash-off-signoff: hash-off
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vac_lane_hash_off.toml --out build/signoff/vac_lane_hash_off
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/vac_top_hash_off.toml --out build/signoff/vac_top_hash_off
 
-hash-off-checks:
+hash-off-checks: $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory own-checks CHECK_LANE=$(HASH_OFF_LANE) CHECK_TOP=$(HASH_OFF_TOP) \
+	  CHECK_DESIGN=eco/vac_top_hash_off.json \
 	  CHECK_LANE_VIEWS=$(HASH_OFF_LANE_VIEWS) CHECK_LANE_CHAINS=build/vac_lane/reports/scan_chains.txt \
 	  CHECK_TOP_CHAINS=build/vac_top/reports/scan_chains.txt \
 	  CHECK_LANE_REPORT=build/signoff/vac_lane_hash_off/report.json \

@@ -20,11 +20,11 @@ CLOCK_GATE_MODEL = ROOT / "tb/models/ICGx1_ASAP7_75t_R.v"
 SRAM_MODELS = sorted((ROOT / "sram").glob("*.v"))
 
 
-def rtl_files():
+def rtl_files(design_file):
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / design_file).read_text())
     except (OSError, ValueError) as error:
-        raise CheckError(f"design.json: {error}")
+        raise CheckError(f"{design_file}: {error}")
     return [ROOT / name for name in design["files"]]
 
 
@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--top-netlist")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="run with COPY in place of the design file FILE")
+    parser.add_argument("--design", default="design.json",
+                        help="design file of the RTL run, relative to the project root")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -52,7 +54,7 @@ def main():
     log = work / "run.log"
     try:
         if arguments.view == "rtl":
-            design = rtl_files()
+            design = rtl_files(arguments.design)
         else:
             if not arguments.lane_netlist or not arguments.top_netlist:
                 raise CheckError("the netlist run needs --lane-netlist and --top-netlist")
