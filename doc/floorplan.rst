@@ -414,11 +414,11 @@ Figure                          Lane          Top
 ==============================  ============  ============
 Reach limit (own check)         15 um         25 um
 Lattice reach                   14.5 um       22 um
-Groups                          15            23
-Spare gates (9 a group)         135           207
-Spare gates / placed cells      1.22%         1.26%
-Spare flip-flops                15            23
-Worst register distance         14.42 um      23.00 um
+Groups                          15            20
+Spare gates (9 a group)         135           180
+Spare gates / placed cells      1.22%         1.08%
+Spare flip-flops                15            20
+Worst register distance         14.42 um      23.21 um
 ==============================  ============  ============
 
 The gate inputs of a group share one TIELOx1, and the gates and the tie

@@ -182,7 +182,7 @@ static drop budget is 3% per rail at 1.25 times the peak-workload power, of
 which 0.5% is spent inside a lane and 1.9% in the top grid at the peak power.
 
 From release 1.2 both levels hold spare cell groups (Specification, section
-17), 15 in a lane and 23 in the top, so that a functional fix can be made by
+17), 15 in a lane and 20 in the top, so that a functional fix can be made by
 changing wires and vias alone. Release 1.3 is such a change on the base
 layers of release 1.2. It keeps every cell and its place, the fill, the pins
 and the outline of both levels, and changes shapes on M1 to M4 and vias V1 to

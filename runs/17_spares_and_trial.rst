@@ -28,10 +28,10 @@ the placed cells), and the lattice 17 at a reach of 13.5 um and 15 at
 Figure                      Lane          Top
 ==========================  ============  ============
 Lattice reach               14.5 um       22 um
-Groups                      15            23
-Spare gates                 135           207
-Spare gates / placed cells  1.22%         1.26%
-Worst register distance     14.42 um      23.00 um
+Groups                      15            20
+Spare gates                 135           180
+Spare gates / placed cells  1.22%         1.08%
+Worst register distance     14.42 um      23.21 um
 Limit of the check          15 um         25 um
 ==========================  ============  ============
 
@@ -123,7 +123,7 @@ Group  Cells used                                   Function
 
 In the lane 11 of 135 spare gates and 1 of 15 spare flops are used, and 124
 gates and 14 flops are left. The three groups used keep 1, 6 and 6 gates.
-All 207 gates and 23 flops of the top are left.
+All 180 gates and 20 flops of the top are left.
 
 4. Decision
 ===========
