@@ -54,7 +54,8 @@ set_timing_derate -late  $sram_late  -cell_check $lane_srams
 # Results
 # ------------------------------------------------------------------------------
 # Drivers whose nets have no load (unused adder outputs) have nothing to
-# annotate, so only driven nets with loads count.
+# annotate, so only driven nets with loads count. A spare gate's output has
+# no net at all, and counts with them.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   set listed unread
@@ -71,6 +72,10 @@ foreach line [split $annotation "\n"] {
   }
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin ne "" && ($net eq "" || $net eq "NULL")} {
+    incr dangling
+    continue
+  }
   set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
   if {$net ne "" && [llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr dangling
