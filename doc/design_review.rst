@@ -165,8 +165,9 @@ The plan of releases 1.2 and 1.3 (spare cells, then hash off as a metal-only
 change) was reviewed again against the released design. That round gave the
 findings R10 to R13 of the following table, which keep the IDs of that
 review and are separate from R10 to R13 of section 1. Run 17 is the trial of
-the change on the candidate 1.2 databases, run 18 the clean sign-off of both
-releases, and runs 19 and 20 the release records of 1.2 and 1.3.
+the change on the candidate 1.2 databases, runs 18 and 19 the clean
+sign-offs of both releases, and runs 20 and 21 the release records of 1.2
+and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -212,4 +213,4 @@ releases, and runs 19 and 20 the release records of 1.2 and 1.3.
        change is tried once on the candidate 1.2 databases before 1.2 is
        released.
      - The trial (run 17) and the 1.3 sign-off with ``frozen``, flat timing
-       and the top's boundary (runs 18 and 20)
+       and the top's boundary (runs 18, 19 and 21)

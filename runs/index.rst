@@ -39,6 +39,13 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 15b  top    sign-off, PASS      +86.6   0        +10.4  0         0    L core 73,738 um2
 16a  lane   release, PASS       +88.3   0        +12.7  0         0    die 7,805 um2
 16b  top    release, PASS       +86.6   0        +10.4  0         0    L core 73,738 um2
+17a  lane   sign-off, FAIL      +152.4  0        +14.3  0         0    die 7,805 um2
+17b  lane   sign-off, PASS      +144.5  0        +13.7  0         0    die 7,805 um2
+17c  both   metal-only change   +130.9  0        +13.7  0         0    lane 35, top 5 nets
+18a  lane   sign-off, PASS      +144.5  0        +13.7  0         0    die 7,805 um2
+18b  top    sign-off, PASS      +120.8  0        +8.6   0         0    L core 73,738 um2
+18c  lane   1.3 sign-off, PASS  +143.7  0        +13.7  0         0    die 7,805 um2
+18d  top    1.3 sign-off, PASS  +120.0  0        +8.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -70,3 +77,8 @@ The records are:
 * ``15_clean_signoff_1_1.rst``: one clean ``make signoff`` of release 1.1,
   its cells, power, abstracts and boundary against release 1.0
 * ``16_release_1_1.rst``: the release runs and the contents of release 1.1
+* ``17_spares_and_trial.rst``: spare cells, the lane's drop under them, and
+  the hash-off change tried on the candidate 1.2 databases
+* ``18_clean_signoff_1_2_1_3.rst``: the first clean ``make signoff`` of
+  releases 1.2 and 1.3, with the flat timing check's fault on the spare
+  outputs
