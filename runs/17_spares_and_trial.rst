@@ -55,7 +55,41 @@ The flavour swap after routing (runs 14 and 15) was left out. In release
 Without it the lane's setup in the flow is +131.6 ps and the top's
 +104.6 ps.
 
-2. The change on the candidate base
+2. The ECO route stage
+======================
+
+The stage (``flow/eco_edit.tcl``, ``flow/eco_route.tcl``,
+``flow/eco_finish.tcl``) was first tried on release 1.1's databases (run 15)
+with edits that have no function, kept in ``tests/cases/eco_*_edit.tcl``. A
+plain incremental route moves neighbours and clock trunks, so the stage opens
+the patched DEF in a scratch session, makes every net that the edit did not
+touch special, with its shapes copied as special wires, routes the changed
+nets, and splices their wiring back into the patched DEF.
+``scripts/eco_compare.py`` then fails on any component, pin, supply net or
+via definition that differs from the base, and on any other net whose pins
+or wires differ. The trials are given in the following table, with the
+layers on M2 to M4 unless another range is named.
+
+===========================  ===============  ==========  =====  ========================
+Edit                         Nets changed /   Violations  Wall   Setup SS / hold FF,
+                             routed                              base to changed (ps)
+===========================  ===============  ==========  =====  ========================
+Lane, 12 flops to one net    16 / 2           0           13 s   75.1 to 74.9 / 13.2
+Top, 8 flops to one net      12 / 2           0           41 s   75.3 / 12.1, unchanged
+Top, a load across lane 2    13 / 2           0           39 s   75.3 to 75.5 / 12.1
+Same on M2 to M7             13 / 2           0           43 s   75.3 to 77.2 / 12.1 to 11.9
+Lane, one net rerouted       1 / 1            0           10 s   unchanged
+Lane, routed into a block    -                371         -      refused
+===========================  ===============  ==========  =====  ========================
+
+The sign-off's ``[frozen]`` table names the layers that must stay as they
+were: with ``layers`` set to the changed M1 to M4 the check failed on every
+one of them, and with the unchanged V4 to M9 it passed, so the configurations
+of release 1.3 list V4 to M9. Destroying a changed net's old wires changes
+the layers it used, so the nets that a change taps must already lie on the
+layers that the change may touch.
+
+3. The change on the candidate base
 ===================================
 
 The hash-off change was made with the ECO route stage (``flow/eco.mk``),
@@ -107,7 +141,7 @@ did not decide the changed lane against the patched RTL (exit 2 after about
 four minutes), while it proves the base lane against its RTL. This is listed
 in ``tools/README.rst``.
 
-3. Spares used and left
+4. Spares used and left
 =======================
 
 The spares that the change uses are given in the following table. The top's
@@ -125,7 +159,7 @@ In the lane 11 of 135 spare gates and 1 of 15 spare flops are used, and 124
 gates and 14 flops are left. The three groups used keep 1, 6 and 6 gates.
 All 180 gates and 20 flops of the top are left.
 
-4. Decision
+5. Decision
 ===========
 
 The spare places and margins were kept as built: every connection was found
