@@ -69,9 +69,11 @@ for the chip's timing. It is written from the functional mode, and its
 clock edge stands at the ``clk`` pin. The figures below hold no clock
 uncertainty, which the chip's constraints add. They are taken at 20 ps of
 transition on ``clk`` and on the inputs and at 10 fF on every output, and
-come from ``make handoff`` on the routed databases of run 15, which writes
-them into
-``build/handoff/vac_top_boundary.txt``.
+come from ``make hash-off-handoff`` on the routed databases of release 1.3
+(run 19), which writes them into
+``build/handoff_hash_off/vac_top_boundary.txt``. Release 1.2's model (``make
+handoff`` on the same build) differs from it by at most 0.2 ps, at the setup
+of the admission inputs and of ``scan_in``, and meets the same budgets.
 
 The clock arrival inside the block at each corner is given in the following
 table, in ps. The mean arrival is the one that the port budgets count from.
@@ -81,9 +83,9 @@ and the latest register.
 ======  =============  ===================  ===================
 Corner  Mean arrival   Clock tree path min  Clock tree path max
 ======  =============  ===================  ===================
-SS      364.8          320.2                407.6
-TT      269.9          245.2                305.7
-FF      216.6          199.4                249.3
+SS      360.3          314.7                397.3
+TT      265.3          243.6                299.9
+FF      212.1          196.3                247.6
 ======  =============  ===================  ===================
 
 The setup and hold requirements of the inputs at the ``clk`` pin are given
@@ -94,12 +96,12 @@ the functional mode, so the model has no check on them.
 =================================================  ========  ========  ========  =======  =======  =======
 Port group                                         Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =================================================  ========  ========  ========  =======  =======  =======
-``in_data``                                        -133.9    -116.2    -102.0    268.7    202.1    167.7
-``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  84.9      32.3      7.1       299.1    222.0    179.5
-``out_ready``                                      38.1      1.1       -15.1     272.7    211.8    176.3
-``rst_n``                                          -46.3     -45.3     -42.4     281.5    212.6    174.0
-``scan_in``                                        0.2       -18.4     -28.7     299.9    224.0    182.1
-``mbist_start``                                    -187.8    -150.4    -127.4    288.3    221.5    181.1
+``in_data``                                        -124.7    -112.1    -101.2    252.0    193.8    165.1
+``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  88.0      38.4      15.0      276.9    208.2    168.4
+``out_ready``                                      35.0      2.4       -8.8      272.9    207.3    171.8
+``rst_n``                                          -38.0     -42.5     -42.1     282.2    213.7    177.2
+``scan_in``                                        3.2       -20.8     -34.9     278.7    211.9    178.5
+``mbist_start``                                    -174.1    -138.1    -115.3    270.9    205.7    167.9
 =================================================  ========  ========  ========  =======  =======  =======
 
 The delays of the outputs from the ``clk`` pin are given in the following
@@ -108,11 +110,11 @@ table, in ps, as the largest and the smallest over the bits of each group.
 ==============================  ======  ======  ======  ======  ======  ======
 Port group                      Max SS  Max TT  Max FF  Min SS  Min TT  Min FF
 ==============================  ======  ======  ======  ======  ======  ======
-``out_data``                    603.2   428.1   328.2   511.0   369.9   288.9
-``out_valid``                   614.3   437.7   337.8   573.7   413.1   321.1
-``in_ready``                    621.0   438.4   335.6   588.6   419.5   323.9
-``scan_out``                    771.5   553.0   428.4   623.0   444.2   341.3
-``mbist_done``, ``mbist_fail``  661.3   467.6   357.6   549.7   394.1   305.8
+``out_data``                    609.4   426.0   322.9   501.0   359.2   278.8
+``out_valid``                   617.1   435.1   332.2   578.8   411.7   316.4
+``in_ready``                    648.2   458.6   351.7   620.1   440.5   338.1
+``scan_out``                    706.7   517.1   409.0   612.7   443.0   344.7
+``mbist_done``, ``mbist_fail``  704.7   495.3   376.0   550.3   393.4   303.0
 ==============================  ======  ======  ======  ======  ======  ======
 
 Measured from the mean arrival, an input meets its late budget when the
@@ -127,9 +129,9 @@ following table, in ps, for the worst group of each kind.
 ======  ==========  ===========  ===========  ============
 Corner  Input late  Input early  Output late  Output early
 ======  ==========  ===========  ===========  ============
-SS      196.3       65.7         329.8        146.3
-TT      343.7       47.9         417.6        100.0
-FF      422.4       37.1         464.7        72.4
+SS      197.6       78.1         298.1        140.7
+TT      342.4       51.5         392.7        94.0
+FF      418.9       34.9         446.4        66.7
 ======  ==========  ===========  ===========  ============
 
 The model meets every budget at every corner. The block's own timing reads
