@@ -195,27 +195,39 @@ document, which ``make bist-doc`` generates.
 8. Results
 ==========
 
-The results on the current build (run 15, one clean ``make signoff``, with
-both sign-off runs under ``build/signoff``) are given in the following
-table.
+The results on the build of run 19 (one clean ``make signoff``, with the
+sign-off runs of both releases under ``build/signoff``) are given in the
+following table for release 1.2 (``make own-checks``). ``make
+hash-off-checks`` gives the same results on release 1.3, with the
+differences named in the last column.
 
 =======================  =======  ==============================================================
-Check                    Result   Figures (run 15)
+Check                    Result   Figures (run 19)
 =======================  =======  ==============================================================
-``check-scan-lane``      PASS     two chains of 1,940 flops, each shifted after exactly its length
-``check-scan-top``       PASS     all ten chains, 8 and 9 with 2,311 and 2,312 flops
-``check-known-rtl``      PASS     no unknown control output after reset
+``check-scan-lane``      PASS     two chains of 1,947 and 1,948 flops, each shifted after
+                                  exactly its length
+``check-scan-top``       PASS     all ten chains, 8 and 9 with 2,321 and 2,322 flops
+``check-known-rtl``      PASS     no unknown control output after reset (1.3: on the patched
+                                  RTL)
 ``check-known-netlist``  PASS     no unknown control output on the routed netlists
-``check-targets``        PASS     utilization 52.73% (lane), 50.59% (top); channels 10.368 um;
-                                  SLVT 0.66% (lane), 0.15% (top), 0.52% (block); skew 26.0 ps
-                                  (lane), 41.5 ps (top); insertion 188.9 ps (lane), 373.1 ps (top)
-``check-ir``             PASS     worst 13.61 mV at 1.25 times peak at ``u_lane3`` (VSS),
-                                  against 21.0 mV; the top's macros draw 75.68 mW, four
-                                  lanes of 15.19 mW and the banks
-``check-flat``           PASS     setup func SS +75.1 ps, hold FF +8.6 ps, every mode met
+``check-targets``        PASS     utilization 52.81% (lane), 50.65% (top); channels 10.368 um;
+                                  SLVT 0.38% (lane), 0.61% (top), 0.44% (block); skew 21.8 ps
+                                  (lane), 27.0 ps (top); insertion 203.5 ps (lane), 371.2 ps
+                                  (top)
+``check-ir``             PASS     worst 12.84 mV at 1.25 times peak at ``u_lane3`` (VSS),
+                                  against 21.0 mV (1.3: 12.85 mV); the top's macros draw
+                                  75.96 mW, four lanes of 15.26 mW and the banks
+``check-flat``           PASS     setup func SS +104.6 ps, hold FF +13.7 ps, every mode met
 ``bist-gate``            PASS     16 runs, every engine passes and every planted fault raises
                                   its own flag only
+``check-spares``         PASS     15 lane groups, every register within 14.42 um; 20 top
+                                  groups, within 23.21 um
 =======================  =======  ==============================================================
+
+In run 18 ``check-flat`` failed on release 1.2, because it counted the 720
+open outputs of the spare gates as drivers without parasitics, although
+every slack was met (Implementation Runs, run 18). The hand-off read-back failed the same way.
+Both now count an output with no net with the drivers that have no load.
 
 In run 14 ``check-scan-top`` stopped on a CKINVDCx20 inverter that setup
 repair had put on a path from ``scan_in[4]``, which the trace did not yet
