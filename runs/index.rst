@@ -46,6 +46,10 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 18b  top    sign-off, PASS      +120.8  0        +8.6   0         0    L core 73,738 um2
 18c  lane   1.3 sign-off, PASS  +143.7  0        +13.7  0         0    die 7,805 um2
 18d  top    1.3 sign-off, PASS  +120.0  0        +8.7   0         0    L core 73,738 um2
+19a  lane   sign-off, PASS      +144.5  0        +13.7  0         0    die 7,805 um2
+19b  top    sign-off, PASS      +120.8  0        +8.6   0         0    L core 73,738 um2
+19c  lane   1.3 sign-off, PASS  +143.7  0        +13.7  0         0    die 7,805 um2
+19d  top    1.3 sign-off, PASS  +120.0  0        +8.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -82,3 +86,5 @@ The records are:
 * ``18_clean_signoff_1_2_1_3.rst``: the first clean ``make signoff`` of
   releases 1.2 and 1.3, with the flat timing check's fault on the spare
   outputs
+* ``19_clean_signoff_repeat.rst``: the clean ``make signoff`` of releases
+  1.2 and 1.3 at the mended commit, its own checks, digests and hand-off
