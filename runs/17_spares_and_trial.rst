@@ -155,8 +155,8 @@ Group  Cells used                                   Function
 0      nor_0, buf, ao                               header bit 7 and its FIFO column
 =====  ===========================================  =====================
 
-In the lane 11 of 135 spare gates and 1 of 15 spare flops are used, and 124
-gates and 14 flops are left. The three groups used keep 1, 6 and 6 gates.
+In the lane 10 of 135 spare gates and 1 of 15 spare flops are used, and 125
+gates and 14 flops are left. Groups 10, 12 and 0 keep 4, 7 and 6 gates.
 All 180 gates and 20 flops of the top are left.
 
 5. Decision
