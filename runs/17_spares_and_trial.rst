@@ -136,10 +136,10 @@ The nets with fewer than two pins left after the change are the twelve tie
 nets of the token FIFO's bit 7, which keep their tie cells. Sign-off's
 ``frozen``, ``equiv``, ``rtl`` and ``structure`` checks passed on both
 changed levels (``--only``, 1 and 3 minutes). ``frozen`` counted 0 cells
-added, removed, resized or moved, and 35 nets rerouted in the lane. eqcheck
-did not decide the changed lane against the patched RTL (exit 2 after about
-four minutes), while it proves the base lane against its RTL. This is listed
-in ``tools/README.rst``.
+added, removed, resized or moved, and 35 nets rerouted in the lane. The
+equivalence checker of the flow did not decide the changed lane against the
+patched RTL (exit 2 after about four minutes), while it proves the base lane
+against its RTL. This is listed in ``tools/README.rst``.
 
 4. Spares used and left
 =======================

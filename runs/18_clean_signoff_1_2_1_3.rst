@@ -172,5 +172,6 @@ The change checked both digests before and after it ran:
 ==============
 
 The DRC deck ran on the windows that sign-off draws (36 of the lane's 96
-and 205 of the top's 1,024). eqcheck was not run on the changed levels; it
-did not decide the changed lane in run 17.
+and 205 of the top's 1,024). The equivalence checker of the flow was not run
+on the changed levels, because it did not decide the changed lane in run
+17.
