@@ -50,6 +50,10 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 19b  top    sign-off, PASS      +120.8  0        +8.6   0         0    L core 73,738 um2
 19c  lane   1.3 sign-off, PASS  +143.7  0        +13.7  0         0    die 7,805 um2
 19d  top    1.3 sign-off, PASS  +120.0  0        +8.7   0         0    L core 73,738 um2
+20a  lane   release, PASS       +144.5  0        +13.7  0         0    die 7,805 um2
+20b  top    release, PASS       +120.8  0        +8.6   0         0    L core 73,738 um2
+21a  lane   1.3 release, PASS   +143.7  0        +13.7  0         0    die 7,805 um2
+21b  top    1.3 release, PASS   +120.0  0        +8.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -88,3 +92,7 @@ The records are:
   outputs
 * ``19_clean_signoff_repeat.rst``: the clean ``make signoff`` of releases
   1.2 and 1.3 at the mended commit, its own checks, digests and hand-off
+* ``20_release_1_2.rst``: the release runs, base digests and contents of
+  release 1.2
+* ``21_release_1_3.rst``: the release runs, the metal-only change and its
+  targets, release 1.3

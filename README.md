@@ -17,20 +17,23 @@ neighbouring block in the north-east quarter.
 
 ## Status
 
-The releases are given in the following table. Each is built by `make` from its commit, and
-releases 1.2 and 1.3 come from one commit: `make signoff` builds the base layers of 1.2, signs
-them off, makes the hash-off change of 1.3 on them and signs that off.
+The releases are given in the following table. Each is built by `make` from its commit.
+Releases 1.2 and 1.3 come from one commit: `make signoff` builds the base layers of 1.2, signs
+them off, makes the hash-off change of 1.3 on them and signs that off. `signoff run --release`
+gives SIGNOFF PASS with no open line for each level of each release on its own commit. The
+commits after `95505a8` change documents only.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
 | 1.0 | `fd613b7` | first signed-off design | [run 11](runs/11_release.rst) |
 | 1.1 | `a7f0568` | hold cells cut at their causes, flavour swap after routing | [run 16](runs/16_release_1_1.rst) |
-| 1.2 | the commit that records run 19 | spare cells in the base layers, otherwise 1.1's RTL, outline, pins and limits | [run 20](runs/20_release_1_2.rst) |
-| 1.3 | the commit that records run 19 | hash off (configuration bit 9) as a metal-only change on 1.2's spares | [run 21](runs/21_release_1_3.rst) |
+| 1.2 | `95505a8` | spare cells in the base layers, otherwise 1.1's RTL, outline, pins and limits | [run 20](runs/20_release_1_2.rst) |
+| 1.3 | `95505a8` | hash off (configuration bit 9) as a metal-only change on 1.2's spares | [run 21](runs/21_release_1_3.rst) |
 
 The figures below come from run 19, one clean `make signoff THREADS=8` at commit `dd25b41`,
-recorded in [runs/](runs/index.rst) with its report lines. Run 18, the same run one commit
-earlier, gave the same databases and sign-off figures.
+recorded in [runs/](runs/index.rst) with its report lines. Run 18, the same run at commit
+`c68c295`, gave the same databases and sign-off figures, and failed only the flat timing check,
+which counted the open outputs of the spare gates as unannotated drivers and was then mended.
 
 - **Signed off:** `vac_lane` and `vac_top` of release 1.2, and the changed configurations
   `vac_lane_hash_off` and `vac_top_hash_off` of release 1.3, each give **SIGNOFF PASS** in
@@ -68,7 +71,7 @@ The aims of releases 1.2 and 1.3 are given in the following table, against relea
 
 | Aim | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Spare gates, about 1% of placed cells (lane / top) | - | 135 (1.22%) / 180 (1.08%) | 11 and 0 used |
+| Spare gates, about 1% of placed cells (lane / top) | - | 135 (1.22%) / 180 (1.08%) | 10 and 0 used |
 | Spare flops, at least 8 a level (lane / top) | - | 15 / 20 | 1 and 0 used |
 | Register reach to a spare group, about 15 / 25 um | - | 14.42 / 23.21 um | as 1.2 |
 | Setup at SS, at least 59 ps (lane / top / flat) | 88.3 / 86.6 / 75.1 ps | 144.5 / 120.8 / 104.6 ps | 143.7 / 120.0 / 104.6 ps |
@@ -122,8 +125,9 @@ These are not misses of a target, and each is written up where it is named.
   cost 115 ps of setup slack that a metal-only change needs. The block's logic power is
   0.38 mW (2.2%) above release 1.1's, and the shares of the swap, the spare cells and their
   clock sinks in it were not separated ([run 18](runs/18_clean_signoff_1_2_1_3.rst)).
-- eqcheck did not decide the changed lane of release 1.3 against the patched RTL (exit 2); the
-  sign-off's own `equiv` and `rtl` checks prove both changed levels ([tools/](tools/README.rst)).
+- The equivalence checker of the flow did not decide the changed lane of release 1.3 against the
+  patched RTL (exit 2); the sign-off's own `equiv` and `rtl` checks prove both changed levels
+  ([tools/](tools/README.rst)).
 - The sign-off command takes at most twelve bench runs, and release 1.2 has twelve, so the
   hash-off runs are appended to `config_order` and `random` rather than standing alone. The
   hand-made faults and further mutant draws of the change were run on the patch's first form,
