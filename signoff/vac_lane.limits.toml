@@ -28,7 +28,7 @@ macro_mw.fakeram7_256x32 = 2.0
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
-period_ns = 1.176
+period_ns = 1.000                  # 1 GHz grade from release 2.0 (850 MHz, 1.176 ns, up to release 1.3)
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]

@@ -27,7 +27,7 @@ macro_mw.fakeram7_64x256 = 5.0
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
-period_ns = 1.176
+period_ns = 1.000                  # 1 GHz grade from release 2.0 (850 MHz, 1.176 ns, up to release 1.3)
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -39,8 +39,8 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.530]
-output_ns = [0.0, 0.590]
+input_ns = [0.0, 0.530]           # the capture block's own output path, unchanged by this grade
+output_ns = [0.0, 0.590]          # the wire across the tiler and the writer's input
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

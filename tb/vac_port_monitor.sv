@@ -87,6 +87,7 @@ module vac_port_monitor #(
     logic [1:0] width;
     logic [3:0] enables;
     logic       flush;
+    logic       hash_off;
     kind     = header[31:29];
     lane     = header[28:27];
     sid      = header[26:23];
@@ -94,7 +95,8 @@ module vac_port_monitor #(
     width    = header[14:13];
     enables  = header[12:9];
     flush    = header[8];
-    if (header[7:0] != 8'd0)
+    hash_off = header[7];
+    if (header[6:0] != 7'd0 || (hash_off && kind != KIND_CONFIG))
       return 0;
     case (kind)
       KIND_LITERAL: begin

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// A copy of the sources outside the project's root names its own case folder.
+`ifndef VAC_CASE_FOLDER
+`define VAC_CASE_FOLDER "tests/cases/"
+`endif
+
 module vac_tb;
 
   // ---------------------------------------------------------------------------
@@ -181,6 +186,7 @@ module vac_tb;
   int           fill_count     [4];
   logic [1:0]   width_code     [4];
   logic [3:0]   enables        [4];
+  logic         hash_off       [4];
   token_t       expected       [4][$];
   int           next_dispatch  [4];
   int           lane_write_edge [4];
@@ -204,7 +210,7 @@ module vac_tb;
   // reference cases
   localparam int CASE_BEATS  = 4096;
   localparam int CASE_TOKENS = 8192;
-  localparam int CASE_COUNT  = 7;
+  localparam int CASE_COUNT  = 8;
   logic [271:0] case_beats  [CASE_BEATS];
   logic [167:0] case_tokens [CASE_TOKENS];
 
@@ -319,6 +325,7 @@ module vac_tb;
       fill_count[lane]     = 0;
       width_code[lane]     = 2'd0;
       enables[lane]        = 4'hf;
+      hash_off[lane]       = 1'b0;
       expected[lane].delete();
       next_dispatch[lane]  = 0;
       lane_write_edge[lane] = -MAX_EDGES;
@@ -356,7 +363,7 @@ module vac_tb;
     position = head[30:23];
     age      = write_position[lane] - 8'd1 - position;
 
-    candidate_valid   = head[31] && head[22:0] == tag && int'(age) < fill_count[lane];
+    candidate_valid   = head[31] && head[22:0] == tag && int'(age) < fill_count[lane] && !hash_off[lane];
     candidate         = window[lane][position];
     previous_valid    = fill_count[lane] > 0;
     previous_position = write_position[lane] - 8'd1;
@@ -418,17 +425,18 @@ module vac_tb;
       fill_count[lane] = fill_count[lane] + 1;
   endtask
 
-  task automatic model_config(input int lane, input logic [8:0] fields, input int accept_edge,
+  task automatic model_config(input int lane, input logic [9:0] fields, input int accept_edge,
                               input int free_write_edge);
     token_t token;
     width_code[lane] = fields[1:0];
     enables[lane]    = fields[7:4];
+    hash_off[lane]   = fields[9];
     if (fields[8]) begin
       write_position[lane] = 8'd0;
       fill_count[lane]     = 0;
     end
     token.words       = '0;
-    token.words[31:0] = {KIND_CONFIG, 2'(lane), 4'd0, 8'd0, fields[1:0], fields[7:4], fields[8], 8'd0};
+    token.words[31:0] = {KIND_CONFIG, 2'(lane), 4'd0, 8'd0, fields[1:0], fields[7:4], fields[8], fields[9], 7'd0};
     token.length          = 3'd1;
     token.is_record       = 1'b0;
     token.accept_edge     = accept_edge;
@@ -467,7 +475,7 @@ module vac_tb;
     if (beat.cfg) begin
       for (lane = 0; lane < 4; lane++) begin
         free_write_edge = dispatch_entry(lane, transfer_edge) + DISPATCH_TO_WRITE;
-        model_config(lane, beat.data[8:0], transfer_edge, free_write_edge);
+        model_config(lane, beat.data[9:0], transfer_edge, free_write_edge);
         entry_count = entry_count + 1;
       end
       return;
@@ -802,13 +810,14 @@ module vac_tb;
 
   // Bits outside the configuration fields, in_keep and in_sid carry noise.
   function automatic beat_t config_beat(input logic [1:0] code, input logic [3:0] enable,
-                                        input logic flush, input int gap);
+                                        input logic flush, input logic hash_off, input int gap);
     beat_t beat;
     beat.data[127:0]   = random_record();
     beat.data[255:128] = random_record();
     beat.data[1:0]     = code;
     beat.data[7:4]     = enable;
     beat.data[8]       = flush;
+    beat.data[9]       = hash_off;
     beat.keep          = 2'(random_word());
     beat.sid           = 8'(random_word());
     beat.cfg           = 1'b1;
@@ -820,11 +829,16 @@ module vac_tb;
     return {2'(random_word()), 2'(lane)};
   endfunction
 
-  task automatic send_config(input logic [1:0] code, input logic [3:0] enable,
-                             input logic flush, input int gap);
-    beat_queue.push_back(config_beat(code, enable, flush, gap));
+  task automatic send_hash_config(input logic [1:0] code, input logic [3:0] enable,
+                                  input logic flush, input logic hash_off, input int gap);
+    beat_queue.push_back(config_beat(code, enable, flush, hash_off, gap));
     stimulus_width_code = code;
     stimulus_enables    = enable;
+  endtask
+
+  task automatic send_config(input logic [1:0] code, input logic [3:0] enable,
+                             input logic flush, input int gap);
+    send_hash_config(code, enable, flush, 1'b0, gap);
   endtask
 
   // Random width code, enables at 4'b1111 or random, flush once in flush_odds.
@@ -838,6 +852,16 @@ module vac_tb;
       enable = 4'(random_word());
     flush = flush_odds > 0 && random_below(flush_odds) == 0;
     send_config(code, enable, flush, gap);
+  endtask
+
+  task automatic send_random_hash_config(input int flush_odds, input int gap);
+    logic [1:0] code;
+    logic       flush;
+    logic       hash_off;
+    code     = 2'(random_below(4));
+    flush    = random_below(flush_odds) == 0;
+    hash_off = random_below(2) == 0;
+    send_hash_config(code, 4'hf, flush, hash_off, gap);
   endtask
 
   // Picks the next record of a lane: 0 literal, 1 repeat of the last,
@@ -1178,6 +1202,75 @@ module vac_tb;
       else
         send_spread(b, -1, -1, 0);
     end
+    drain(6000);
+
+    hash_off_rounds();
+  endtask
+
+  // Records that would take the hash candidate, with hash off set and
+  // cleared around them.
+  task automatic hash_off_rounds();
+    logic [127:0] first;
+    logic [127:0] second;
+    logic [127:0] moved;
+    int beat_count;
+    int token_count;
+    int lane;
+
+    for (int round = 0; round < 8; round++) begin
+      lane   = round % 4;
+      first  = random_record();
+      second = random_record();
+      moved  = first;
+      moved[31:0] = first[31:0] ^ 32'd1;
+
+      // packet directly behind a record that finds its candidate
+      send_config(2'd3, 4'hf, 1'b0, 0);
+      beat_queue.push_back(record_beat(lane, first, lane, second, 2'b11, 0));
+      beat_queue.push_back(record_beat(lane, random_record(), 4'd0, '0, 2'b01, 0));
+      beat_queue.push_back(record_beat(lane, first, 4'd0, '0, 2'b01, 0));
+      send_hash_config(2'd3, 4'hf, 1'b0, 1'b1, 0);
+
+      // exact and near with the candidate are not taken, the previous record is
+      beat_queue.push_back(record_beat(lane, second, 4'd0, '0, 2'b01, 0));
+      beat_queue.push_back(record_beat(lane, moved, lane, moved, 2'b11, 0));
+      beat_queue.push_back(record_beat(lane, first, 4'd0, '0, 2'b01, 0));
+
+      // flush with hash off, so no previous record either
+      send_hash_config(2'd2, 4'hf, 1'b1, 1'b1, 0);
+      beat_queue.push_back(record_beat(lane, first, lane ^ 1, second, 2'b11, 0));
+      beat_queue.push_back(record_beat(lane, moved, 4'd0, '0, 2'b01, 0));
+
+      // hash on again, the table kept what was inserted meanwhile
+      send_config(2'd2, 4'hf, 1'b0, 0);
+      beat_queue.push_back(record_beat(lane, random_record(), 4'd0, '0, 2'b01, 0));
+      beat_queue.push_back(record_beat(lane, first, lane ^ 1, second, 2'b11, 0));
+      beat_queue.push_back(record_beat(lane ^ 1, random_record(), 4'd0, '0, 2'b01, 0));
+      beat_queue.push_back(record_beat(lane ^ 1, second, 4'd0, '0, 2'b01, 0));
+    end
+    drain(6000);
+
+    // the reference case of hash off, from the model
+    load_case("hash_off", beat_count, token_count);
+    for (int i = 0; i < beat_count; i++)
+      beat_queue.push_back(case_beat(i, 0));
+    drain(6000);
+
+    // a reset clears hash off, and the next records find their candidates
+    send_hash_config(2'd0, 4'hf, 1'b0, 1'b1, 0);
+    drain(1000);
+    apply_reset(RESET_CYCLES);
+    wait_ready(2000);
+    stimulus_width_code = 2'd0;
+    stimulus_enables    = 4'hf;
+    fill_pools();
+    for (int b = 0; b < 32; b++)
+      send_spread(b, 0, 0, 0);
+    for (lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 16; i++)
+        beat_queue.push_back(record_beat(lane, pool[lane][i], 4'd0, '0, 2'b01, 0));
+    for (int b = 0; b < 200; b++)
+      send_spread(b, 2, 2, 0);
     drain(6000);
   endtask
 
@@ -1536,8 +1629,8 @@ module vac_tb;
       case_beats[i] = '1;
     for (int i = 0; i < CASE_TOKENS; i++)
       case_tokens[i] = '1;
-    $readmemh({"tests/cases/", name, ".vec"}, case_beats);
-    $readmemh({"tests/cases/", name, ".tok"}, case_tokens);
+    $readmemh({`VAC_CASE_FOLDER, name, ".vec"}, case_beats);
+    $readmemh({`VAC_CASE_FOLDER, name, ".tok"}, case_tokens);
     beat_count = 0;
     while (beat_count < CASE_BEATS && case_beats[beat_count] !== '1)
       beat_count = beat_count + 1;
@@ -1556,7 +1649,8 @@ module vac_tb;
       3:       return "literals";
       4:       return "mixed_sizes";
       5:       return "random";
-      default: return "workload";
+      6:       return "workload";
+      default: return "hash_off";
     endcase
   endfunction
 
@@ -1644,6 +1738,19 @@ module vac_tb;
       end else begin
         send_spread(b, -1, -1, gap);
       end
+    end
+    drain(8000);
+
+    // the same mix with hash off in half the packets
+    for (int b = 0; b < 600; b++) begin
+      choice = random_below(20);
+      gap    = (random_below(4) == 0) ? random_below(4) : 0;
+      if (choice == 0)
+        send_random_hash_config(5, gap);
+      else if (choice < 3)
+        send_two_in_lane(random_below(4), -1, -1, gap);
+      else
+        send_spread(b, -1, -1, gap);
     end
     drain(8000);
     stall_generator = 1'b0;
