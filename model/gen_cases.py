@@ -187,6 +187,73 @@ def random_traffic(generator, count=1200):
     return beats
 
 
+def hash_off(generator):
+    beats = []
+    a = (0x00010000, 0x00020000, 0x00030000, 0x00040000)
+    b = (0x00050000, 0x00060000, 0x00070000, 0x00080000)
+    fillers = [random_record(generator) for _ in range(4)]
+
+    def record(sid, value):
+        beats.append(vac.Beat.records_beat([(sid, value)]))
+
+    # Hash off behind a record that finds its candidate, then a repeat
+    beats.append(vac.Beat.config_beat(3, 0xF, 0))
+    record(0, a)
+    record(0, b)
+    record(0, fillers[0])
+    record(0, a)
+    beats.append(vac.Beat.config_beat(3, 0xF, 0, 1))
+    record(0, b)
+    record(0, offset(a, (5, -5, 0, 0)))
+    record(0, offset(a, (5, -5, 0, 1)))
+
+    # Flush with hash off, so no previous record either
+    beats.append(vac.Beat.config_beat(2, 0xF, 1, 1))
+    record(0, a)
+    record(0, a)
+    record(0, offset(a, (3, 0, 0, 0)))
+
+    # Hash off in the other lanes, which the flush left empty
+    for sid in (1, 2, 3):
+        record(sid, a)
+        record(sid, fillers[sid])
+        record(sid, a)
+
+    # Hash on again finds the records inserted while it was off
+    record(0, b)
+    record(0, fillers[1])
+    beats.append(vac.Beat.config_beat(2, 0xF, 0, 0))
+    record(0, b)
+    record(0, a)
+    record(0, offset(fillers[1], (7, 0, 0, 0)))
+
+    # Random traffic with hash off in some configurations
+    last = {sid: random_record(generator) for sid in range(8)}
+    width = 8
+    for _ in range(400):
+        if generator.random() < 0.06:
+            width_code = generator.randrange(4)
+            width = vac.DELTA_WIDTHS[width_code]
+            beats.append(vac.Beat.config_beat(width_code, 0xF, generator.random() < 0.2,
+                                              generator.random() < 0.5))
+            continue
+        slots = []
+        for lane in ((0, 1) if generator.randrange(2) else (2, 3)):
+            sid = lane + 4 * generator.randrange(2)
+            choice = generator.randrange(3)
+            if choice == 0:
+                value = random_record(generator)
+            elif choice == 1 or width == 0:
+                value = last[generator.randrange(8) & ~3 | lane]
+            else:
+                limit = 1 << (width - 1)
+                value = offset(last[sid], [generator.randrange(-limit, limit) for _ in range(4)])
+            last[sid] = value
+            slots.append((sid, value))
+        beats.append(vac.Beat.records_beat(slots))
+    return beats
+
+
 CASES = {
     "exact_stream": exact_stream,
     "mixed_sizes": mixed_sizes,
@@ -195,6 +262,12 @@ CASES = {
     "literals": literals,
     "workload": workload,
     "random": random_traffic,
+}
+
+# Cases added after release 1.2 draw the seeds after the first seven, so the
+# earlier files stay as they were.
+LATER_CASES = {
+    "hash_off": hash_off,
 }
 
 
@@ -218,7 +291,7 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     os.makedirs(arguments.directory, exist_ok=True)
-    for number, (name, build) in enumerate(sorted(CASES.items())):
+    for number, (name, build) in enumerate(sorted(CASES.items()) + sorted(LATER_CASES.items())):
         generator = random.Random(arguments.seed * 1000 + number)
         write_case(arguments.directory, name, build(generator))
     return 0

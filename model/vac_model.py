@@ -49,7 +49,7 @@ class Beat:
         return (self.sid >> (4 * slot)) & 0xF
 
     def config_fields(self):
-        return self.data & 0x1FF
+        return self.data & 0x3FF
 
     @staticmethod
     def records_beat(slots):
@@ -64,8 +64,8 @@ class Beat:
         return Beat(0, keep, sid, data)
 
     @staticmethod
-    def config_beat(width_code, enables, flush):
-        return Beat(1, 0, 0, config_bits(width_code, enables, flush))
+    def config_beat(width_code, enables, flush, hash_off=0):
+        return Beat(1, 0, 0, config_bits(width_code, enables, flush, hash_off))
 
 
 def record_bits(record):
@@ -75,8 +75,8 @@ def record_bits(record):
     return bits
 
 
-def config_bits(width_code, enables, flush):
-    return (width_code & 3) | ((enables & 0xF) << 4) | ((flush & 1) << 8)
+def config_bits(width_code, enables, flush, hash_off=0):
+    return (width_code & 3) | ((enables & 0xF) << 4) | ((flush & 1) << 8) | ((hash_off & 1) << 9)
 
 
 # -----------------------------------------------------------------------------
@@ -168,9 +168,9 @@ def hash_record(record, width, enables):
 # -----------------------------------------------------------------------------
 # Token words
 # -----------------------------------------------------------------------------
-def header(kind, lane, sid=0, position=0, width_code=0, enables=0, flush=0):
+def header(kind, lane, sid=0, position=0, width_code=0, enables=0, flush=0, hash_off=0):
     return ((kind << 29) | (lane << 27) | (sid << 23) | (position << 15)
-            | (width_code << 13) | (enables << 9) | (flush << 8))
+            | (width_code << 13) | (enables << 9) | (flush << 8) | (hash_off << 7))
 
 
 def header_fields(word):
@@ -182,7 +182,8 @@ def header_fields(word):
         "width_code": (word >> 13) & 3,
         "enables": (word >> 9) & 0xF,
         "flush": (word >> 8) & 1,
-        "low": word & 0xFF,
+        "hash_off": (word >> 7) & 1,
+        "low": word & 0x7F,
     }
 
 
@@ -228,6 +229,7 @@ class Lane:
         self.fill = 0
         self.width_code = RESET_WIDTH_CODE
         self.enables = RESET_ENABLES
+        self.hash_off = 0
 
     def candidate(self, bucket, tag):
         entry = self.head[bucket]
@@ -259,9 +261,9 @@ class Lane:
         width = DELTA_WIDTHS[self.width_code]
         bucket, tag = hash_record(record, width, self.enables)
 
-        # Candidates
+        # Candidates, without the hash candidate while hash off is set
         references = []
-        position = self.candidate(bucket, tag)
+        position = None if self.hash_off else self.candidate(bucket, tag)
         if position is not None:
             references.append(position)
         if self.fill > 0:
@@ -299,11 +301,12 @@ class Lane:
     def configure(self, fields):
         self.width_code = fields & 3
         self.enables = (fields >> 4) & 0xF
+        self.hash_off = (fields >> 9) & 1
         flush = (fields >> 8) & 1
         if flush:
             self.write_position = 0
             self.fill = 0
-        return [header(KIND_CONFIG, self.index, 0, 0, self.width_code, self.enables, flush)]
+        return [header(KIND_CONFIG, self.index, 0, 0, self.width_code, self.enables, flush, self.hash_off)]
 
 
 # -----------------------------------------------------------------------------
@@ -419,6 +422,8 @@ class LaneDecoder:
         fields = header_fields(words[0])
         if fields["lane"] != self.index or fields["low"] != 0:
             raise FormatError("lane %d: bad header %08x" % (self.index, words[0]))
+        if fields["hash_off"] and fields["kind"] != KIND_CONFIG:
+            raise FormatError("lane %d: hash-off bit in a record token %08x" % (self.index, words[0]))
         if len(words) != token_length(words[0]):
             raise FormatError("lane %d: length %d for header %08x" % (self.index, len(words), words[0]))
         kind = fields["kind"]

@@ -248,6 +248,19 @@ module vac_lane #(
     lookup_fill     <= fill;
   end
 
+  // Hash off is taken from a configuration entry in the lookup stage, one
+  // edge after its start. Entries start at least two edges apart, so every
+  // record still reads, at E2, the setting of the entries that started ahead
+  // of it and of none behind it (starts_apart).
+  logic config_hash_off;
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n)
+      config_hash_off <= 1'b0;
+    else if (lookup_valid && lookup_cfg)
+      config_hash_off <= lookup_record[CFG_HASH_OFF_BIT];
+  end
+
   // ===========================================================================
   // Hash-head table
   // ===========================================================================
@@ -469,7 +482,7 @@ module vac_lane #(
     compare_flush              <= fetch_flush;
     compare_position           <= fetch_position;
     compare_previous_ok        <= fetch_previous_ok;
-    compare_candidate_ok       <= fetch_candidate_ok;
+    compare_candidate_ok       <= fetch_candidate_ok && !config_hash_off;
     compare_candidate_position <= fetch_candidate_position;
   end
 
@@ -614,6 +627,7 @@ module vac_lane #(
     .width_code (result_code),
     .enables    (result_enables),
     .flush      (result_flush),
+    .hash_off   (result_record[CFG_HASH_OFF_BIT]),
     .record     (result_record),
     .deltas     (result_deltas),
     .data       (token_data),
@@ -686,5 +700,11 @@ module vac_lane #(
 
   always_ff @(posedge output_clk)
     tok_data <= token_next[TOKEN_BITS-1:0];
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+  starts_apart : assert property (@(posedge clk) disable iff (!lane_rst_n)
+    start_last |-> !start);
 
 endmodule

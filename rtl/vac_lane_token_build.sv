@@ -9,6 +9,7 @@ module vac_lane_token_build (
   input  logic [1:0]   width_code,
   input  logic [3:0]   enables,
   input  logic         flush,
+  input  logic         hash_off,
   input  logic [127:0] record,
   input  logic [63:0]  deltas,
   output logic [159:0] data,
@@ -41,7 +42,8 @@ module vac_lane_token_build (
   assign header[14:13] = (is_near || is_config) ? width_code : 2'd0;
   assign header[12:9]  = is_config ? enables : 4'd0;
   assign header[8]     = is_config && flush;
-  assign header[7:0]   = 8'd0;
+  assign header[7]     = is_config && hash_off;
+  assign header[6:0]   = 7'd0;
 
   // ===========================================================================
   // Delta field

@@ -33,6 +33,7 @@ package vac_pkg;
   localparam int CFG_WIDTH_LSB  = 0;
   localparam int CFG_ENABLE_LSB = 4;
   localparam int CFG_FLUSH_BIT  = 8;
+  localparam int CFG_HASH_OFF_BIT = 9;
 
   // ---------------------------------------------------------------------------
   // Lane tables

@@ -30,11 +30,12 @@ module vac_top_ingress (
   localparam int QUEUE_DEPTH  = vac_pkg::INPUT_QUEUE_DEPTH;
   localparam int CREDIT_BITS  = $clog2(QUEUE_DEPTH + 1);
 
-  // width code, enables and flush of a configuration packet
+  // width code, enables, flush and hash off of a configuration packet
   localparam logic [RECORD_BITS-1:0] CONFIG_FIELDS =
     (RECORD_BITS'(3)  << vac_pkg::CFG_WIDTH_LSB)  |
     (RECORD_BITS'(15) << vac_pkg::CFG_ENABLE_LSB) |
-    (RECORD_BITS'(1)  << vac_pkg::CFG_FLUSH_BIT);
+    (RECORD_BITS'(1)  << vac_pkg::CFG_FLUSH_BIT)  |
+    (RECORD_BITS'(1)  << vac_pkg::CFG_HASH_OFF_BIT);
 
   // ===========================================================================
   // Ingress register

@@ -87,7 +87,7 @@ def test_committed_cases_are_current():
         for name in names:
             with open(os.path.join(directory, name)) as fresh, open(os.path.join(CASES, name)) as kept:
                 assert fresh.read() == kept.read(), name
-    for name in gen_cases.CASES:
+    for name in list(gen_cases.CASES) + list(gen_cases.LATER_CASES):
         beats = vac.read_beats(os.path.join(CASES, name + ".vec"))
         assert vac.read_tokens(os.path.join(CASES, name + ".tok")) == round_trip(beats)
 
@@ -114,6 +114,69 @@ def test_directed_tokens():
         [0x22000000, 0x1000, 0x2000, 0x3000, 0x4000],
         [0x62002000, 0x00000078],
     ]
+
+
+def test_hash_off_tokens():
+    a = (0x3F8CA2E1, 0x41200F7B, 0xC0D3E411, 0x40490FDB)
+    b = (0x12345678, 0x9ABCDEF0, 0x0F1E2D3C, 0x4B5A6978)
+    c = (0xDEADBEEF, 0x0BADF00D, 0x8BADF00D, 0xFEEDFACE)
+    beats = [vac.Beat.config_beat(3, 0xF, 0)]
+    for record in (a, b, c, a, c):
+        beats.append(vac.Beat.records_beat([(0, record)]))
+    beats.append(vac.Beat.config_beat(3, 0xF, 0, 1))
+    for record in (a, gen_cases.offset(b, (2, 0, 0, 0)), c):
+        beats.append(vac.Beat.records_beat([(0, record)]))
+    beats.append(vac.Beat.config_beat(3, 0xF, 0, 0))
+    beats.append(vac.Beat.records_beat([(0, gen_cases.offset(b, (2, 0, 0, 0)))]))
+    beats.append(vac.Beat.records_beat([(0, gen_cases.offset(a, (0, 1, 0, 0)))]))
+    tokens = vac.compress(beats)[0]
+    assert [t[0] for t in tokens] == [
+        0x80007E00,
+        0x20000000, 0x20000000, 0x20000000,
+        0x40000000,
+        0x40010000,
+        0x80007E80,
+        0x20000000, 0x20000000, 0x20000000,
+        0x80007E00,
+        0x40030000,
+        0x6002E000,
+    ]
+    # without hash off, b moved would have been near b at position 1
+    assert vac.compress(beats[:6] + beats[8:9])[0][-1][0] == 0x6000E000
+    assert tokens[-1][1:] == [0x00010000, 0x00000000]
+
+
+def test_hash_off_keeps_previous_rules():
+    a = (0x1000, 0x2000, 0x3000, 0x4000)
+    beats = [vac.Beat.config_beat(1, 0xF, 1, 1)]
+    for record in (a, a, gen_cases.offset(a, (-8, 7, 0, 0))):
+        beats.append(vac.Beat.records_beat([(4, record)]))
+    tokens = vac.compress(beats)[0]
+    assert tokens == [
+        [0x80003F80],
+        [0x22000000, 0x1000, 0x2000, 0x3000, 0x4000],
+        [0x42000000],
+        [0x6200A000, 0x00000078],
+    ]
+
+
+def test_hash_off_round_trip():
+    generator = random.Random(23)
+    beats = gen_cases.hash_off(generator)
+    streams = round_trip(beats, [1, 3, 0])
+    configs = [t[0] for tokens in streams for t in tokens if t[0] >> 29 == vac.KIND_CONFIG]
+    assert any(word >> 7 & 1 for word in configs)
+    assert not all(word >> 7 & 1 for word in configs)
+
+
+def test_config_fields_and_hash_off_bit():
+    beat = vac.Beat(1, 0, 0, (1 << 256) - 1)
+    assert beat.config_fields() == 0x3FF
+    assert vac.header_fields(vac.header(vac.KIND_CONFIG, 2, 0, 0, 1, 0xF, 1, 1))["hash_off"] == 1
+    decoder = vac.LaneDecoder(0)
+    decoder.decode([vac.header(vac.KIND_CONFIG, 0, 0, 0, 0, 0xF, 0, 1)])
+    expect_format_error(lambda: decoder.decode([vac.header(vac.KIND_LITERAL, 0, 0, 0, 0, 0, 0, 1), 1, 2, 3, 4]))
+    expect_format_error(lambda: decoder.decode([vac.header(vac.KIND_CONFIG, 0) | 0x40]))
 
 
 def test_hash_and_masking():
