@@ -8,7 +8,7 @@
 # =============================================================================
 # Clock clk
 # =============================================================================
-set clock_period [expr {$mode eq "scan_shift" ? 10000.0 : 1176.0}]
+set clock_period [expr {$mode eq "scan_shift" ? 10000.0 : 1000.0}]
 
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]

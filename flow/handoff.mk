@@ -168,7 +168,7 @@ $(HANDOFF)/readback.txt: $(LANE_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS) $(HANDOFF_RE
 # ------------------------------------------------------------------------------
 $(HANDOFF)/vac_top_boundary.txt: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/vac_top_$(corner).lib) \
                                  scripts/handoff_figures.py
-	$(PYTHON) scripts/handoff_figures.py --cell vac_top --period 1176 --input-budget 530 --output-budget 590 \
+	$(PYTHON) scripts/handoff_figures.py --cell vac_top --period 1000 --input-budget 530 --output-budget 590 \
 	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(TOP_HANDOFF)/vac_top_$(corner).lib \
 	    --views-log $(corner)=$(HANDOFF_LOGS)/views_vac_top_$(corner).log) > $@.part
 	mv $@.part $@

@@ -28,9 +28,9 @@ SLVT_LIMIT_PCT = 28.0
 # that budgets counted from the mean hold at every register. Insertion is held
 # to a third of the period, where the 5% early and late derates on unshared
 # clock paths cost about 40 ps, near the setup uncertainty.
-PERIOD_NS = 1.176
+PERIOD_NS = 1.0
 SKEW_LIMIT_NS = 0.05 * PERIOD_NS
-INSERTION_LIMIT_NS = 0.400
+INSERTION_LIMIT_NS = PERIOD_NS / 3
 
 LANES = 4
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")

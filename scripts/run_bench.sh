@@ -67,7 +67,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/logs/${name//[^A-Za-z0-9_=,.-]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/obj/vac_tb" $plusargs +period_ns=1.176 > "$log" 2>&1
+  timeout 120 "$build/obj/vac_tb" $plusargs +period_ns=1.0 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator prints its own report after $finish
