@@ -12,8 +12,6 @@ include flow/bist.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
-include flow/eco_source.mk
-include flow/hash_off.mk
 
 SIGNOFF   ?= signoff
 # Sign-off runs of make signoff write their figures to runs/signoff.csv.
@@ -67,26 +65,20 @@ top-ci: lane-placed
 	  $(TOP_CI)/lane_placed/vac_lane.lef
 	$(MAKE) TOP=$(TOP_CI) LANE_VIEWS=$(TOP_CI)/lane_placed top-placed top-check top-early
 
-ci: model-test power-test unit bench bench-signoff eco-ci lane-ci top-ci
+ci: model-test power-test unit bench bench-signoff lane-ci top-ci
 
 test: ci
 
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
-# Every level from RTL to GDS (release 1.2), each level's whole sign-off, the
-# hash-off change of release 1.3 on both levels with its sign-off, then the
-# project's own checks on the routed design of each release. The top's make
-# starts after the lane's views exist, because it takes their Liberty by
-# wildcard.
+# Every level from RTL to GDS, each level's whole sign-off, then the
+# project's own checks on the routed design. The top's make starts after the
+# lane's views exist, because it takes their Liberty by wildcard.
 signoff:
 	$(MAKE) lane-signoff lane-views
 	$(MAKE) top-signoff
-	$(MAKE) hash-off-signoff
-	status=0; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) hash-off-checks || status=1; \
-	exit $$status
+	$(MAKE) own-checks
 
 # Views of both levels for integration, each read back by its consumer
 handoff: handoff-views handoff-readback handoff-figures

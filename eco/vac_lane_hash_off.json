@@ -1,91 +1,0 @@
-{
-  "top": "vac_lane",
-  "files": [
-    "build/eco/src/rtl/vac_pkg.sv",
-    "build/eco/src/rtl/vac_reset_reg.sv",
-    "build/eco/src/rtl/vac_clock_gate.sv",
-    "build/eco/src/rtl/vac_sram_256x128.sv",
-    "build/eco/src/rtl/vac_sram_256x32.sv",
-    "build/eco/src/rtl/vac_mbist.sv",
-    "build/eco/src/rtl/vac_lane_input_queue.sv",
-    "build/eco/src/rtl/vac_lane_hash.sv",
-    "build/eco/src/rtl/vac_lane_match.sv",
-    "build/eco/src/rtl/vac_lane_token_build.sv",
-    "build/eco/src/rtl/vac_lane_token_fifo.sv",
-    "build/eco/src/rtl/vac_lane.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "vac_tb",
-    "files": [
-      "build/eco/src/rtl/vac_sram_64x256.sv",
-      "build/eco/src/rtl/vac_test_access.sv",
-      "build/eco/src/rtl/vac_top_ingress.sv",
-      "build/eco/src/rtl/vac_top_token_slots.sv",
-      "build/eco/src/rtl/vac_top_packer.sv",
-      "build/eco/src/rtl/vac_top_staging.sv",
-      "build/eco/src/rtl/vac_top_egress.sv",
-      "build/eco/src/rtl/vac_top.sv",
-      "build/eco/src/tb/vac_port_monitor.sv",
-      "build/eco/src/tb/vac_tb.sv"
-    ],
-    "inc": [],
-    "defines": {
-      "VAC_CASE_FOLDER": "\"build/eco/src/tests/cases/\""
-    },
-    "instance": "dut.u_lane0",
-    "plusargs": [
-      "+test=workload",
-      "+test=exact_stream",
-      "+test=mixed_sizes",
-      "+test=lane_burst",
-      "+test=config_order",
-      "+test=stalls",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=mbist",
-      "+test=mbist_fault +sram_fault=bank0:9:255:1,bank1:13:130:0,lane0.hist:17:18:1,lane0.head:60:23:1,lane1.hist:101:8:1,lane1.head:140:4:1,lane2.hist:187:44:1,lane2.head:3:29:0,lane3.hist:90:66:0,lane3.head:200:14:0",
-      "+test=mbist_fault +sram_fault=lane3.head:2:7:1,lane3.hist:41:127:1,lane2.head:88:17:1,lane2.hist:130:104:1,lane1.head:177:31:1,lane1.hist:229:52:1,lane0.head:55:9:0,lane0.hist:255:117:0",
-      "+test=literals",
-      "+test=random +seed=7"
-    ],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/spec.rst",
-  "model": null,
-  "macros": [
-    "fakeram_256x128",
-    "fakeram7_256x32"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/lane.mk",
-    "sdc": [
-      "constraints/vac_lane.func.sdc",
-      "constraints/vac_lane.drivers.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "area",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
