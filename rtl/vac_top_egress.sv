@@ -33,14 +33,25 @@ module vac_top_egress (
   logic [BEAT_BITS-1:0] third_data;
   logic                 transfer;
   logic [1:0]           held;
-  logic [1:0]           kept;
-  logic [2:0]           filled;
+  logic [2:0]           filled_kept;
+  logic [2:0]           filled_sent;
+  logic [2:0]           valid_kept;
+  logic [2:0]           valid_sent;
 
-  assign transfer   = out_valid && out_ready;
-  assign held       = 2'(out_valid) + 2'(second_valid) + 2'(third_valid);
-  assign kept       = held - 2'(transfer);
-  assign filled     = 3'(kept) + 3'(read_valid);
-  assign read_space = 3'(held) + 3'(read_valid) <= 3'd2;
+  // out_ready arrives late, so the state after the edge is computed for a
+  // beat sent and for none, and out_ready selects in the last gate.
+  assign transfer    = out_valid && out_ready;
+  assign held        = 2'(out_valid) + 2'(second_valid) + 2'(third_valid);
+  assign filled_kept = 3'(held) + 3'(read_valid);
+  assign filled_sent = 3'(held) + 3'(read_valid) - 3'(out_valid);
+  assign read_space  = filled_kept <= 3'd2;
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      valid_kept[entry] = filled_kept > 3'(entry);
+      valid_sent[entry] = filled_sent > 3'(entry);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
@@ -48,9 +59,9 @@ module vac_top_egress (
       second_valid <= 1'b0;
       third_valid  <= 1'b0;
     end else begin
-      out_valid    <= filled >= 3'd1;
-      second_valid <= filled >= 3'd2;
-      third_valid  <= filled >= 3'd3;
+      out_valid    <= out_ready ? valid_sent[0] : valid_kept[0];
+      second_valid <= out_ready ? valid_sent[1] : valid_kept[1];
+      third_valid  <= out_ready ? valid_sent[2] : valid_kept[2];
     end
   end
 
@@ -91,11 +102,14 @@ module vac_top_egress (
     .gated_clk   (third_clk)
   );
 
+  // The data selects leave out out_ready. A full entry loads only when a
+  // beat is sent, and an empty one takes read data, so the valid bits alone
+  // decide the source.
   always_ff @(posedge head_clk)
-    out_data <= (transfer && second_valid) ? second_data : read_data;
+    out_data <= second_valid ? second_data : read_data;
 
   always_ff @(posedge second_clk)
-    second_data <= (transfer && third_valid) ? third_data : read_data;
+    second_data <= third_valid ? third_data : read_data;
 
   always_ff @(posedge third_clk)
     third_data <= read_data;
