@@ -167,13 +167,23 @@ module vac_top_ingress (
   // with the beat accepted at this edge already held. A lane is ready when a
   // credit is left after the edge and the held beat still owes it at most one
   // entry that can go at the next edge. A new entry cannot go at the next edge
-  // if the lane takes an entry at this one. The late in_sid passes through the
-  // slot decode and a few gates only.
+  // if the lane takes an entry at this one.
+  //
+  // The port bits arrive late, so every outcome is computed from registers
+  // first and the port bits only select among them in the last gates.
   logic             lanes_ready;
   logic [LANES-1:0] credit_full;
   logic [LANES-1:0] credit_left;
   logic [LANES-1:0] hold_ok;
-  logic [LANES-1:0] arrival_ok;
+  logic [LANES-1:0] lane_free;
+  logic             base_ready;
+  logic             hold_ready;
+  logic             config_ready;
+  logic             slot0_free;
+  logic             slot1_free;
+  logic             same_lane;
+  logic             record_ready;
+  logic             arrival_ready;
   logic             ready_next;
 
   always_comb begin
@@ -181,11 +191,25 @@ module vac_top_ingress (
       credit_full[lane] = credit_count[lane] == CREDIT_BITS'(QUEUE_DEPTH);
       credit_left[lane] = credit_next[lane] != '0;
       hold_ok[lane]     = credit_left[lane] && !(pending0[lane] && pending1[lane]);
-      arrival_ok[lane]  = credit_left[lane] && (slot0_entry[lane] == slot1_entry[lane] ? !slot0_entry[lane] : !dispatch[lane]);
+      lane_free[lane]   = !dispatch[lane];
     end
   end
 
-  assign ready_next = lanes_ready && !mbist_mode && (accept ? &arrival_ok : &hold_ok);
+  // outcomes from registers alone
+  assign base_ready   = lanes_ready && !mbist_mode;
+  assign hold_ready   = base_ready && &hold_ok;
+  assign config_ready = base_ready && &credit_left && &lane_free;
+
+  // record beat: each slot's lane must take no entry at this edge, and two
+  // records of one beat never go to one lane
+  assign slot0_free   = lane_free[in_sid[LANE_BITS-1:0]];
+  assign slot1_free   = lane_free[in_sid[SID_BITS +: LANE_BITS]];
+  assign same_lane    = in_sid[LANE_BITS-1:0] == in_sid[SID_BITS +: LANE_BITS];
+  assign record_ready = base_ready && &credit_left && (!in_keep[0] || slot0_free) && (!in_keep[1] || slot1_free)
+                        && !(in_keep[0] && in_keep[1] && same_lane);
+
+  assign arrival_ready = in_cfg ? config_ready : record_ready;
+  assign ready_next    = accept ? arrival_ready : hold_ready;
 
   // initial credits of every lane returned
   always_ff @(posedge clk) begin
