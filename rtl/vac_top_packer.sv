@@ -88,28 +88,44 @@ module vac_top_packer (
   // ===========================================================================
   // Fit check
   // ===========================================================================
-  logic [2:0] first_words;
-  logic [2:0] second_words;
-  logic       take_first;
-  logic       take_second;
+  // The word counts come from the slot registers, so the fit of every pair of
+  // lanes and the length of every head token are decoded ahead of the
+  // round-robin choice, which then only selects among them.
+  logic [LANES-1:0][LANES-1:0]     pair_fits;
+  logic [LANES-1:0][TOKEN_WORDS:1] head_length;
+  logic [TOKEN_WORDS:1]            first_length;
+  logic                            take_first;
+  logic                            take_second;
 
   always_comb begin
-    first_words  = '0;
-    second_words = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      first_words  = first_words  | (head_words[lane] & {3{first_select[lane]}});
-      second_words = second_words | (head_words[lane] & {3{second_select[lane]}});
+    for (int first = 0; first < LANES; first++) begin
+      for (int second = 0; second < LANES; second++)
+        pair_fits[first][second] = 4'(head_words[first]) + 4'(head_words[second]) <= 4'(BEAT_WORDS);
+      for (int length = 1; length <= TOKEN_WORDS; length++)
+        head_length[first][length] = head_words[first] == 3'(length);
     end
   end
 
-  assign take_first  = |head_valid;
-  assign take_second = |second_select && 4'(first_words) + 4'(second_words) <= 4'(BEAT_WORDS);
+  always_comb begin
+    take_second  = 1'b0;
+    first_length = '0;
+    for (int first = 0; first < LANES; first++) begin
+      for (int second = 0; second < LANES; second++)
+        if (first != second)
+          take_second = take_second || (first_select[first] && second_select[second] && pair_fits[first][second]);
+      first_length = first_length | (head_length[first] & {TOKEN_WORDS{first_select[first]}});
+    end
+  end
+
+  assign take_first = |head_valid;
 
   // ===========================================================================
   // Beat assembly
   // ===========================================================================
   // Words of a token beyond its length are zero, so the second token is
   // shifted behind the first and the two are ORed. Filler words stay zero.
+  // The fit decision gates the shifted token last, in parallel with the
+  // shift.
   logic [TOKEN_BITS-1:0] first_token;
   logic [TOKEN_BITS-1:0] second_token;
   logic [BEAT_BITS-1:0]  second_shifted;
@@ -120,17 +136,17 @@ module vac_top_packer (
     second_token = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       first_token  = first_token  | (head_data[lane] & {TOKEN_BITS{first_select[lane]}});
-      second_token = second_token | (head_data[lane] & {TOKEN_BITS{second_select[lane] && take_second}});
+      second_token = second_token | (head_data[lane] & {TOKEN_BITS{second_select[lane]}});
     end
   end
 
   always_comb begin
     second_shifted = '0;
     for (int shift = 1; shift <= TOKEN_WORDS; shift++)
-      second_shifted = second_shifted | ({BEAT_BITS{first_words == 3'(shift)}} & (BEAT_BITS'(second_token) << (WORD_BITS * shift)));
+      second_shifted = second_shifted | ({BEAT_BITS{first_length[shift]}} & (BEAT_BITS'(second_token) << (WORD_BITS * shift)));
   end
 
-  assign beat_next = BEAT_BITS'(first_token) | second_shifted;
+  assign beat_next = BEAT_BITS'(first_token) | (second_shifted & {BEAT_BITS{take_second}});
 
   // ===========================================================================
   // Beat register
