@@ -21,10 +21,10 @@ table. Uncertainty is 35 ps for setup and 8 ps for hold in every mode.
 ============  ===========  =============  ===========  ==============
 Mode          ``clk``      ``test_mode``  ``scan_en``  ``mbist_mode``
 ============  ===========  =============  ===========  ==============
-func          1,176 ps     0              0            0
+func          1,000 ps     0              0            0
 scan_shift    10,000 ps    1              1            0
-mbist         1,176 ps     0              0            1
-flow          1,176 ps     free           free         free
+mbist         1,000 ps     0              0            1
+flow          1,000 ps     free           free         free
 ============  ===========  =============  ===========  ==============
 
 The flow mode is used by synthesis and by the layout stages only. It leaves
@@ -88,6 +88,22 @@ func, mbist   530 ps          0 ps            590 ps          0 ps
 scan_shift    4,500 ps (45%)  0 ps            5,000 ps (50%)  0 ps
 ============  ==============  ==============  ==============  ==============
 
+The test ports carry the same budgets as the data ports in ``func`` and
+``mbist``. The registers behind ``mbist_done`` and ``mbist_fail`` are held
+at their pins during placement, and each of the top's two chains ends at the
+flop of its last branch nearest its ``scan_out`` pin. The eight lane chains
+end inside the lanes, up to 300 um from their pins, so their ends reach
+``scan_out[7:0]`` through a gate on ``scan_en``. In ``func`` and ``mbist``
+the case analysis holds ``scan_en`` at 0 and the ports at 0, and in
+``scan_shift`` the paths are timed at 10 ns, so no exception is needed in
+any sign-off mode.
+
+The flow mode leaves ``scan_en`` free at 1,000 ps, where these eight paths
+would be timed at a period that they never run at. The flow mode alone
+therefore sets a false path to ``scan_out[7:0]``. The assertion
+``lane_scan_out_held`` of the top's RTL holds the eight ports at 0 whenever
+``scan_en`` is low, in every run of the testbench.
+
 4. Lane port budgets
 ====================
 
@@ -104,10 +120,10 @@ M5 (``BUFx4_ASAP7_75t_R`` every 50 um) takes 125 ps per 100 um at SS, from the
 same measurement as section 2. The budgets are derived as follows:
 
 - Input, late: 86.3 ps clock-to-output plus 2.5 x 125.1 ps of wire is 399 ps,
-  and 5% derate makes it 419 ps, so 420 ps. The lane keeps 721 ps for a port
-  buffer, a wire and setup.
+  and 5% derate makes it 419 ps, so 420 ps. At 1,000 ps the lane keeps
+  545 ps for a port buffer, a wire and setup, after the 35 ps of uncertainty.
 - Output, late: 2.5 x 125.1 ps of wire plus 29.1 ps setup is 342 ps, and 5%
-  derate makes it 359 ps, so 360 ps. The lane keeps 781 ps from its clock.
+  derate makes it 359 ps, so 360 ps. The lane keeps 605 ps from its clock.
 - Input, early: the top register's clock-to-output at FF (41.2 ps) with no
   wire, rounded down to 40 ps.
 - Output, early: the lane's data must stay past the top register's hold time

@@ -71,10 +71,14 @@ module vac_top (
   // ===========================================================================
   // Chains 2L and 2L+1 run through lane L and chains 8 and 9 through the top.
   // The chains are stitched after placement, so the top chains end tied low.
+  //
+  // The lane chains end up to 300 um from their west pins, further than an
+  // output budget allows at 1 GHz. Their ends are held low while scan_en is
+  // low, so that they reach the port in scan shift alone.
   logic [LANES-1:0][1:0] lane_scan_out;
   logic                  unused_scan_in;
 
-  assign scan_out       = {2'b00, lane_scan_out};
+  assign scan_out       = {2'b00, lane_scan_out & {LANES{{2{scan_en}}}}};
   assign unused_scan_in = ^scan_in[9:8];
 
   // ===========================================================================
@@ -261,5 +265,12 @@ module vac_top (
     .out_ready  (out_ready),
     .out_data   (out_data)
   );
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+  // The flow mode drops the paths to scan_out[7:0], which hold only while
+  // the lane chain ends stay off these ports outside scan shift.
+  lane_scan_out_held : assert property (@(posedge clk) !scan_en |-> scan_out[2*LANES-1:0] == '0);
 
 endmodule
