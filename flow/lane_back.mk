@@ -56,7 +56,7 @@ LANE_HOLD_OPTIONS ?= $(wildcard tools/hold_repair.tcl)
 # of the top reads hold inside the lane another 4 to 6 ps worse, so the margin
 # is 12 ps.
 LANE_REPAIR_ENV = \
-  SETUP_MARGIN=10 \
+  SETUP_MARGIN=60 \
   HOLD_MARGIN=12 \
   HOLD_BUFFER_PERCENT=30 \
   HOLD_DELAY_CELLS=$(HOLD_DELAY_CELLS) \
