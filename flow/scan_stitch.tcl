@@ -117,6 +117,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend order {*}[serpentine [lindex $entry 0] $band 0]
   }
 
+  # The last flop drives the output port in every mode, so the chain ends at
+  # the flop of its last branch that lies nearest that port.
+  lassign [lrange $chains [expr {2 * $chain}] [expr {2 * $chain + 1}]] in_port out_port
+  set port_box [[$block findBTerm $out_port] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set last_clock [[[lindex $order end] findITerm CLK] getNet]
+  set nearest [expr {[llength $order] - 1}]
+  set nearest_distance inf
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {[[$inst findITerm CLK] getNet] ne $last_clock} break
+    if {[string match $not_last [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
+
   set tail [expr {[llength $order] - 1}]
   while {$tail > 0 && [string match $not_last [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
@@ -126,7 +148,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # ---------------------------------------------------------------------------
   # Wiring, with a lockup latch at each change of branch
   # ---------------------------------------------------------------------------
-  lassign [lrange $chains [expr {2 * $chain}] [expr {2 * $chain + 1}]] in_port out_port
   set net [[$block findBTerm $in_port] getNet]
   set previous ""
   foreach inst $order {

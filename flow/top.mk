@@ -99,8 +99,12 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.odb
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+# The registers of in_ready and of the BIST results are held at their west
+# pins, because their outputs reach the port in about 240 ps at 1 GHz.
+TOP_PORT_ANCHORS = in_ready mbist_done mbist_fail*
+
 $(TOP)/global.odb: $(TOP)/floorplan.odb flow/place_global.tcl flow/check_stage.tcl $(TOP_SCRIPTS)
-	$(TOP_STAGE_ENV) IN_DB=$< OUT_DB=$@ PLACE_DENSITY=0.60 \
+	$(TOP_STAGE_ENV) IN_DB=$< OUT_DB=$@ PLACE_DENSITY=0.60 PORT_ANCHORS="$(TOP_PORT_ANCHORS)" \
 	  $(LAYOUT) flow/place_global.tcl > $(TOP_LOGS)/global.log 2>&1
 	$(STAGE_LOG_CHECK) $(TOP_LOGS)/global.log || { rm -f $@; exit 1; }
 
