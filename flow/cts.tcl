@@ -186,6 +186,9 @@ proc nearest_strap {x} {
   return $best
 }
 
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set sram_spots {}
+
 foreach sram_pin $sram_clock_pins {
   lassign [$sram_pin getAvgXY] found x y
   set best ""
@@ -219,9 +222,27 @@ foreach sram_pin $sram_clock_pins {
     }
   }
   $sram_pin connect $net
+  # Both of the lane's SRAM buffers beside one leaf buffer, on its rails,
+  # read 0.60% of drop on VSS at 1 GHz, over the lane's 0.5%. Each SRAM
+  # buffer therefore sits at least two rows from the leaf buffer and from the
+  # other SRAM buffers, so that none shares an M1 rail with another.
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  set buffer_x [expr {[nearest_strap $leaf_x] - [[$buffer getMaster] getWidth] / 2}]
-  $buffer setLocation [expr {$buffer_x - $buffer_x % $site_width}] $leaf_y
+  set strap [nearest_strap $leaf_x]
+  set near [concat $sram_spots [list [list $strap $leaf_y]]]
+  foreach step {2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set buffer_y [expr {$leaf_y + $step * $row_height}]
+    set clear 1
+    foreach spot $near {
+      lassign $spot spot_x spot_y
+      if {$spot_x == $strap && abs($spot_y - $buffer_y) < 2 * $row_height} {
+        set clear 0
+      }
+    }
+    if {$clear} break
+  }
+  lappend sram_spots [list $strap $buffer_y]
+  set buffer_x [expr {$strap - [[$buffer getMaster] getWidth] / 2}]
+  $buffer setLocation [expr {$buffer_x - $buffer_x % $site_width}] $buffer_y
   $buffer setPlacementStatus PLACED
   puts [format "SRAM clock pin %s/%s behind %s, beside %s, fed from %s" \
     [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] \
@@ -237,8 +258,7 @@ foreach sram_pin $sram_clock_pins {
 # buffer side by side on one rail read 3.8 mV of drop on VSS in the lane,
 # over its 0.5% share.
 if {[stage_setting CTS_TRUNK_UNDER_STRAPS 0] && [llength $strap_centres]} {
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set taken {}
+  set taken [lmap spot $sram_spots { join $spot , }]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
