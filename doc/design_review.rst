@@ -12,10 +12,10 @@ Abancay-VAC Design Review
 The plan of the block was reviewed before design work by reviewers who had
 no part in it. They worked concrete cases through it and reported only faults
 that they could show. Findings R1 to R9 come from the first review and R10 to
-R13 from a second review of the changed plan. Every finding was confirmed and
-the plan was changed for it. Testbench runs
-are named by their plusarg (``+test=NAME``). The findings are listed in the
-following table.
+R13 from a second review of the changed plan. R14 and R15 were added from the
+placed top's timing (run 03) and from flat timing (run 05). Every finding was
+confirmed and the plan was changed for it. Testbench runs are named by their
+plusarg (``+test=NAME``). The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,8 @@ and 1.3.
      - The bench's noise leaves bit 9 clear, its model and port monitor know
        the bit, and every 1.2 run stays and passes on the patched copy. A
        producer must drive bit 9 to 0 unless it wants hash off.
-     - The 1.3 bench runs (``make eco-bench``, ``make eco-bench-signoff``)
+     - The twelve bench runs of release 1.3 on its patched RTL and on both
+       changed netlists (run 21)
    * - R11
      - Decap cells added after routing break spacing rules and crowd the
        pins of the spare cells that the metal-only change needs.
@@ -214,3 +215,97 @@ and 1.3.
        released.
      - The trial (run 17) and the 1.3 sign-off with ``frozen``, flat timing
        and the top's boundary (runs 18, 19 and 21)
+
+4. Findings on the release 2.0 plan
+===================================
+
+4.1 Findings
+------------
+
+The plan of release 2.0 (the 1 GHz grade, with hash off moved into the
+source) was checked in round 3 of its review against the design of release
+1.3. That round gave the findings R14 to R18 of the following table, which
+keep the IDs of that round and are separate from R14 and R15 of section 1.
+Where a finding is covered by a sign-off figure, the figure stands in the
+run record of the release 2.0 clean sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - With ``out_ready`` low, lane 0 queues a record R1, a configuration
+       entry C that raises the width to 16 bits, and a record R2. A hash
+       stored when R2 is queued uses the old width. A later near copy R4,
+       hashed at width 16, then finds no candidate, and the lane emits a
+       literal where the specification expects a near token.
+     - High
+     - A stored hash uses the width code and enables in force when the
+       record starts, taken from a copy that is loaded when a configuration
+       entry is queued. Release 2.0 stores no hash, because the lane met
+       the floor without it (run 22), so the lane hashes each record when it
+       starts, as before.
+     - The lane's unit bench of queued configuration changes (Verification,
+       section 8)
+   * - R15
+     - The plan counted a latency margin of two cycles for its RTL changes.
+       The worst case without backpressure is 14 cycles against the
+       specification's limit of 15, so the margin is one cycle.
+     - Medium
+     - At most one edge is added in total between acceptance and the
+       staging write, and every RTL change states its cost in cycles.
+     - ``bench_max_latency_max_cycles`` at 15 or less in the release 2.0
+       clean sign-off
+   * - R16
+     - A block locked at 1 GHz leaves the 850 MHz parts without a release
+       that takes later changes.
+     - Medium
+     - Release 2.0 is a drop-in for 1.3 (same function, outline, pins and
+       ports), and its timing closed at 1.000 ns also holds at 1.176 ns, so
+       it serves the 850 MHz parts too. Releases 1.0 to 1.3 stand as
+       recorded at their own commits, and later metal-only changes are made
+       on the spare cells of release 2.0.
+     - The README's table of releases and the release record of 2.0
+   * - R17
+     - The drop test was scaled twice. The shares of 0.5% and 1.9% come
+       from the 3% limit at 1.25 times peak, taken back to peak power, and
+       the plan applied the factor of 1.25 again when it checked them.
+     - Medium
+     - The shares of 0.5% in a lane and 1.9% at the top apply at peak
+       power, and 3% applies to both levels added at 1.25 times peak.
+     - The sign-off drop check of each level and the project's own check at
+       1.25 times peak, in the release 2.0 clean sign-off
+   * - R18
+     - On release 1.3's boundary model at 1.000 ns, top ports outside the
+       admission cone miss the setup slack floor of 50 ps. ``out_ready`` has
+       about -2 ps, ``scan_in`` +30 ps and ``scan_out`` +11 ps in ``func``,
+       and ``mbist_done`` and ``mbist_fail`` +13 ps in ``mbist``. ``in_keep``
+       enters the ``in_ready`` cone a gate ahead of ``in_cfg``.
+     - Medium
+     - ``in_keep`` and ``out_ready`` are late bits that enter at the last
+       gate with copied selects. The registers and buffers of the test ports
+       are placed at their pins, or the port is registered at the top. A
+       timing exception on a test port in ``func`` needs a written reason
+       and a proof or an assertion. In release 2.0 the registers of
+       ``mbist_done`` and ``mbist_fail`` are held at their pins, the top's
+       chains end at the flop nearest their ``scan_out`` pin, and the lane
+       chain ends reach ``scan_out[7:0]`` through a gate on ``scan_en``, so
+       that no sign-off mode needs an exception on a test port (run 22).
+     - The top's port slacks at SS in every mode, in the release 2.0 clean
+       sign-off
+
+4.2 Checked without finding
+---------------------------
+
+Round 3 found no fault in the path budgets at 1.000 ns, including the lane
+loop's 466 ps from the head table to the history address, nor in BIST at
+1 GHz, which stays within the SRAMs' minimum period. The leakage of a 28%
+SLVT share is about 0.05 mW a lane. The cell ceilings and die areas hold.
+Hash off loaded in the lookup stage is safe because starts stay two edges
+apart. The testbench takes its period from ``+period_ns`` and keeps its
+twelve runs, and the top's clock skew stays within 5% of the period.

@@ -13,6 +13,10 @@ parameter-buffer writer from its south edge. The chip places one block per
 geometry front end. The behaviour at the ports is given in the Port and
 Register Interface, and the function in the Specification.
 
+Release 2.0 runs at 1 GHz. It has the function, outline, pins and ports of
+release 1.3 and drops into its place. Parts of the 850 MHz grade take the
+same block, because timing that closes at 1.000 ns also holds at 1.176 ns.
+
 The ports are listed in the following table. Every port of the block is a
 pin of the top's abstract, on the edge given.
 
@@ -58,22 +62,30 @@ Driving cell        ``BUFx4_ASAP7_75t_R``           the same
 Load                10 fF                           the same
 ==================  ==============================  ==========================
 
+The budgets stand for the logic outside the block (the capture block's
+output path and the wire across the tiler), so at 1.000 ns an input keeps
+470 ps inside the block and an output 410 ps. The test ports ``scan_in``,
+``scan_out``, ``mbist_done`` and ``mbist_fail`` carry the same budgets in the
+functional and BIST modes as the data ports.
+
 ``out_ready`` acts only on the block's output buffer, and ``in_ready`` is a
 register that does not depend on the beat being offered in its cycle.
 
-1.2 Timing model
-----------------
+1.2 Timing model (release 1.3 figures)
+--------------------------------------
 
 The block's Liberty view (section 5) models the whole block, lanes included,
 for the chip's timing. It is written from the functional mode, and its
 clock edge stands at the ``clk`` pin. The figures below hold no clock
 uncertainty, which the chip's constraints add. They are taken at 20 ps of
-transition on ``clk`` and on the inputs and at 10 fF on every output, and
-come from ``make hash-off-handoff`` on the routed databases of release 1.3
-(run 19), which writes them into
-``build/handoff_hash_off/vac_top_boundary.txt``. Release 1.2's model (``make
-handoff`` on the same build) differs from it by at most 0.2 ps, at the setup
-of the admission inputs and of ``scan_in``, and meets the same budgets.
+transition on ``clk`` and on the inputs and at 10 fF on every output.
+
+The figures of this section are those of release 1.3, from its hand-off on
+the routed databases of run 19, and its margins are counted at that
+release's period of 1.176 ns. They are not figures of release 2.0, and they
+stand until the hand-off of release 2.0 replaces them. Release 1.2's model
+differed from release 1.3's by at most 0.2 ps, at the setup of the admission
+inputs and of ``scan_in``.
 
 The clock arrival inside the block at each corner is given in the following
 table, in ps. The mean arrival is the one that the port budgets count from.
@@ -118,11 +130,11 @@ Port group                      Max SS  Max TT  Max FF  Min SS  Min TT  Min FF
 ==============================  ======  ======  ======  ======  ======  ======
 
 Measured from the mean arrival, an input meets its late budget when the
-period less its setup and the mean arrival is at least 530 ps, and its early
-budget when its hold is at most the mean arrival. An output meets its late
-budget when its largest delay less the mean arrival is at most the period
-less 590 ps, and its early budget when its smallest delay is at least the
-mean arrival. The margins of the groups that carry the functional budgets
+period (1.176 ns here) less its setup and the mean arrival is at least
+530 ps, and its early budget when its hold is at most the mean arrival. An
+output meets its late budget when its largest delay less the mean arrival is
+at most the period less 590 ps, and its early budget when its smallest delay
+is at least the mean arrival. The margins of the groups that carry the functional budgets
 (the record and token streams, ``out_ready`` and ``rst_n``) are given in the
 following table, in ps, for the worst group of each kind.
 
@@ -134,16 +146,17 @@ TT      342.4       51.5         392.7        94.0
 FF      418.9       34.9         446.4        66.7
 ======  ==========  ===========  ===========  ============
 
-The model meets every budget at every corner. The block's own timing reads
-less than these margins, because it adds the clock uncertainty and the 5%
-derate on the reference register's clock arrival, and drives the inputs
-through ``BUFx4_ASAP7_75t_R``.
+Release 1.3's model meets every budget at every corner at 1.176 ns. The
+block's own timing reads less than these margins, because it adds the clock
+uncertainty and the 5% derate on the reference register's clock arrival, and
+drives the inputs through ``BUFx4_ASAP7_75t_R``.
 
 2. Clock, reset and modes
 =========================
 
-The block has one clock, ``clk``, at 1.176 ns in the functional and BIST
-modes and 10 ns in scan shift, and no asynchronous crossing. ``rst_n`` is
+The block has one clock, ``clk``, at 1.000 ns in the functional and BIST
+modes and 10 ns in scan shift, and no asynchronous crossing. Parts of the
+850 MHz grade run the functional and BIST modes at 1.176 ns. ``rst_n`` is
 synchronous and active low, and must be held low for at least 4 cycles.
 ``in_ready`` rises about 262 cycles after the release, once every lane has
 cleared its hash-head table, and a source must wait for it rather than count
@@ -153,9 +166,9 @@ cycles. ``test_mode`` and ``mbist_mode`` are static and change only while
 ==============  ============  ===========  ==========  =============
 Mode            Clock period  test_mode    scan_en     mbist_mode
 ==============  ============  ===========  ==========  =============
-``func``        1.176 ns      0            0           0
+``func``        1.000 ns      0            0           0
 ``scan_shift``  10 ns         1            1           0
-``mbist``       1.176 ns      0            0           1
+``mbist``       1.000 ns      0            0           1
 ==============  ============  ===========  ==========  =============
 
 3. Test
@@ -165,9 +178,9 @@ The block has ten scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains
 ``2L`` and ``2L+1`` run through lane L and chains 8 and 9 through the top.
 The chains use the kit's scan flops, which have an inverting output, so a
 chain inverts once for each flop. Lockup latches where a chain changes
-clock-gate branch add no shift stage (23 in each lane, 25 at the top). Memory BIST starts when ``mbist_start`` is
-high for one cycle in ``mbist`` mode, and ``mbist_done`` rises about 2,570
-cycles later. ``mbist_fail`` holds one flag for each SRAM: bit ``2L`` for the
+clock-gate branch add no shift stage (23 in each lane, 25 at the top).
+Memory BIST starts when ``mbist_start`` is high for one cycle in ``mbist``
+mode, and ``mbist_done`` rises about 2,570 cycles later. ``mbist_fail`` holds one flag for each SRAM: bit ``2L`` for the
 history window of lane L, bit ``2L+1`` for its hash-head table, and bits 8
 and 9 for the staging banks.
 
@@ -179,18 +192,22 @@ the neighbouring block, and no pin faces it. Records and test signals enter
 on the west edge, and token beats leave on the south edge of the south-west
 quarter. Signals are routed on M1 to M7. M8 and M9 carry power only, and the
 supply enters at M9 from bumps on a 50 um pitch, alternating VDD and VSS.
-The bump map is ``doc/bump_map.csv``, written by ``scripts/bump_map.py``. The
-static drop budget is 3% per rail at 1.25 times the peak-workload power, of
-which 0.5% is spent inside a lane and 1.9% in the top grid at the peak power.
+The bump map is ``doc/bump_map.csv``, written by ``scripts/bump_map.py``. At
+the peak-workload power the static drop may reach 0.5% of the supply inside
+a lane and 1.9% in the top grid, and the two levels added must stay within
+3% per rail at 1.25 times that power.
 
-From release 1.2 both levels hold spare cell groups (Specification, section
-17), 15 in a lane and 20 in the top, so that a functional fix can be made by
-changing wires and vias alone. Release 1.3 is such a change on the base
-layers of release 1.2. It keeps every cell and its place, the fill, the pins
-and the outline of both levels, and changes shapes on M1 to M4 and vias V1 to
-V3 only. The lane's abstract is the same as in release 1.2, so the block's
-footprint, pins and blockages do not change between the two releases, and
-only the masks of M1 to M4 and V1 to V3 differ.
+Release 2.0 keeps the outline, pins and macro places of release 1.3, so the
+block's footprint and pins do not change between the two releases. Its
+layout is a new base, not a metal-only change of release 1.3.
+
+Both levels hold spare cell groups (Specification, section 17), 15 in a lane
+and 20 in the top, so that a functional fix can be made by changing wires
+and vias alone. Release 1.3 was such a change on the base layers of release
+1.2, on shapes of M1 to M4 and vias V1 to V3 only. Releases 1.0 to 1.3 stand
+as recorded and take no further change. Every spare group is free in
+release 2.0, and later metal-only changes are made on its spares, for parts
+of both grades.
 
 5. Hand-off views
 =================
@@ -300,18 +317,17 @@ Timing Constraints document derives in section 2 (Derates).
 
 The producer on the west edge sets the lanes with configuration packets,
 whose fields are given in the Specification, section 3.1 (Configuration
-packet). Release 1.3 adds bit 9 of a packet, hash off, which makes every lane
-refer its exact and near tokens only to the previous record until a later
-packet clears it. Releases before 1.3 ignore bit 9.
+packet). Bit 9 of a packet, hash off, makes every lane refer its exact and
+near tokens only to the previous record until a later packet clears it. The
+field was added in release 1.3, and releases before it ignore bit 9.
 
 A producer must drive bit 9 of every configuration packet to 0 unless it
 wants hash off. A producer that leaves the ignored bits of a packet
 undefined, or fills them with other data, must be changed before it meets
-release 1.3, because about half of its packets would otherwise set hash off
-and mark their configuration tokens in header bit 7. The other ignored bits
-keep their meaning and may carry any value.
+release 1.3 or 2.0, because about half of its packets would otherwise set
+hash off and mark their configuration tokens in header bit 7. The other
+ignored bits may carry any value.
 
-The parameter-buffer reader must accept header bit 7 in configuration tokens
-from release 1.3 on. Hash off only ever makes tokens refer to the previous
-record, so a reader that decodes tokens by their position field needs no
-other change.
+The parameter-buffer reader must accept header bit 7 in configuration
+tokens. Hash off only ever makes tokens refer to the previous record, so a
+reader that decodes tokens by their position field needs no other change.

@@ -17,6 +17,10 @@ configuration tokens on the output stream, and the BIST result is read on
 give is stated once in the Abancay-VAC Specification, which is cited below by
 section number and title.
 
+Release 2.0 has the ports, formats and function of release 1.3 and replaces
+it without change at the ports. Its clock is given in the Specification,
+section 13 (Modes).
+
 Edge k is the k-th rising edge of ``clk``. A transfer happens at an edge
 where valid and ready are both high. Every top input is captured in a
 register and every top output is driven by one, so no output depends on an
@@ -65,7 +69,7 @@ Port              Dir    Width  Use
 ``clk``           in     1      Core clock
 ``rst_n``         in     1      From the top's reset register, registered again
 ``rec_valid``     in     1      One entry for the lane input queue
-``rec_data``      in     128    Record, or configuration fields in [9:0] ([8:0] before 1.3)
+``rec_data``      in     128    Record, or configuration fields in [9:0]
 ``rec_sid``       in     4      Stream ID
 ``rec_cfg``       in     1      Configuration entry
 ``rec_credit``    out    1      One input-queue entry freed, or an initial credit
@@ -110,8 +114,9 @@ and spends one credit, a pulse of ``rec_credit`` returns one. The top never
 raises ``rec_valid`` without a credit, and keeps the lane rhythm given in the
 Specification, section 6.1 (Distribution). A pulse of ``tok_valid`` carries
 one token and spends one packer credit, a pulse of ``tok_credit`` returns one.
-The lane never raises ``tok_valid`` without a packer credit. The pool sizes and loop timing are
-given in the Specification, section 7 (Credits and pools).
+The lane never raises ``tok_valid`` without a packer credit. The pool sizes
+and loop timing are given in the Specification, section 7 (Credits and
+pools).
 
 5. Input beats
 ==============
@@ -131,16 +136,16 @@ slot 1.
 
 A beat with ``in_cfg`` high is a configuration packet, whose fields are
 given in the Specification, section 3.1 (Configuration packet). ``in_keep``
-and ``in_sid`` are ignored. The packet applies to every lane, after every record taken before it and
-before every record taken after it. Each lane answers with one configuration
-token that holds the new fields.
+and ``in_sid`` are ignored. The packet applies to every lane, after every
+record taken before it and before every record taken after it. Each lane
+answers with one configuration token that holds the new fields.
 
-From release 1.3, bit 9 of the packet is the hash-off field. Releases before
-1.3 ignore the bit, and from 1.3 a packet with bit 9 set turns off the hash
-candidate in every lane until a later packet clears it. A producer must
-therefore drive bit 9 to 0 unless it wants hash off. The bits above 9 and the
-unused bits 3:2 stay ignored. The configuration decoder of the top passes
-bits 9:0 of a packet to the lanes and clears the rest.
+A packet with bit 9 (hash off) set turns off the hash candidate in every
+lane until a later packet clears it. The field was added in release 1.3, and
+releases before it ignore the bit. A producer must drive bit 9 to 0 unless
+it wants hash off. The bits above 9 and the unused bits 3:2 are ignored. The
+configuration decoder of the top passes bits 9:0 of a packet to the lanes
+and clears the rest.
 
 6. Output beats
 ===============
@@ -154,9 +159,8 @@ read by walking the headers from word 0 until a zero word or the end of the
 beat.
 
 A configuration token carries the hash-off field of its packet in header
-bit 7 from release 1.3, and bit 7 is zero in every other token. A reader
-that checks the header's zero bits must allow bit 7 in configuration tokens
-from that release on.
+bit 7, and bit 7 is zero in every other token. A reader that checks the
+header's zero bits must allow bit 7 in configuration tokens.
 
 The tokens of one lane appear in the order of that lane's entries, and the
 tokens of different lanes may interleave in any order. The testbench
@@ -199,8 +203,8 @@ Configuration between record beats   In every lane, tokens of earlier records, t
                                      token, then tokens of later records
 Flush with records in flight         Records ahead are inserted before it, records behind it refer
                                      to no position written before it
-Hash off set behind a record         From release 1.3, records ahead may still refer to their hash
-                                     candidate, records behind refer only to their previous record
+Hash off set behind a record         Records ahead may still refer to their hash candidate, records
+                                     behind refer only to their previous record
 Tokens of different lanes            Order between lanes is free, also within one beat
 Write and read on one staging bank   Not visible, except as a later output beat, never lost or doubled
 Credits at zero                      ``in_ready`` low until credits return, no entry lost

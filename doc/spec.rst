@@ -18,12 +18,15 @@ emits a literal, exact-match or near-match token, and inserts the record into
 its history window. The packer merges the tokens of the four lanes into 256-bit
 beats, which pass through a staging store to the output stream.
 
-The block runs at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C) in ASAP7.
-It has two levels. ``vac_lane`` is hardened once and placed four times
-(``u_lane0`` to ``u_lane3``). ``vac_top`` holds the rest of the logic and the
-staging store. The sizes are the measured counts of the last full build
-(run 10), as the sign-off command counts them, and are given in the
-following table. Placed cells are counted without taps, end caps and fill.
+The block runs at 1 GHz (1.000 ns) at the SS corner (0.63 V, 100 C) in ASAP7.
+Parts of the 850 MHz grade (1.176 ns) take the same design, because timing
+that closes at 1.000 ns also holds at the longer period. The block has two
+levels. ``vac_lane`` is hardened once and placed four times (``u_lane0`` to
+``u_lane3``). ``vac_top`` holds the rest of the logic and the staging store.
+The sizes in the following table were measured on release 1.0 (run 10), as
+the sign-off command counts them. Placed cells are counted without taps, end
+caps and fill. Later releases add spare cells, hash off and timing repair,
+and their counts stand in their run records.
 
 =============  =================  =================  ==========================================
 Level          Synthesized cells  Placed cells       Macros
@@ -95,16 +98,16 @@ Bits          Field           Values
 [1:0]         Width code      0 near-match off, 1 4 bits, 2 8 bits, 3 16 bits
 [7:4]         Enables         Bit i enables near-match on attribute i
 [8]           Flush           Empties the history window
-[9]           Hash off        1 turns off the hash candidate (from release 1.3)
+[9]           Hash off        1 turns off the hash candidate
 ============  ==============  ===================================================
 
 After reset the width code is 0, the enables are 4'b1111 and hash off is 0
 in every lane. The delta width ``w`` is 0, 4, 8 or 16 for codes 0 to 3. A
 configuration entry carries the same fields in ``rec_data[9:0]``.
 
-From release 1.3, bit 9 is the hash-off field. Earlier releases ignore it like
-the other bits outside the fields, so a producer must drive bit 9 to 0 unless
-it wants hash off. The other ignored bits may still carry any value.
+The hash-off field was added in release 1.3. Earlier releases ignore bit 9
+like the other bits outside the fields, and a producer must drive it to 0
+unless it wants hash off. The other ignored bits may carry any value.
 
 3.2 Tokens
 ----------
@@ -122,13 +125,12 @@ Bits       Field
 [14:13]    Width code (near: the record's, configuration: the new code)
 [12:9]     Enables (configuration: the new enables)
 [8]        Flush (configuration)
-[7]        Hash off (configuration, from release 1.3)
+[7]        Hash off (configuration)
 [6:0]      Zero
 =========  ===========================================================
 
-From release 1.3 a configuration token echoes the hash-off field of its entry
-in bit 7. Bit 7 is zero in every other token, and with hash off clear every
-token is the same as in earlier releases.
+A configuration token echoes the hash-off field of its entry in bit 7. Bit 7
+is zero in every other token.
 
 The token kinds and their lengths are given in the following table.
 
@@ -153,16 +155,18 @@ zero, and no header word is zero, because its kind is not 0.
 A lane takes the entries of its input queue in order, and the result is the
 same as if each entry were finished before the next one starts. An entry is a
 record or a configuration entry. The lane state is the write position
-``wp`` (8 bits), the fill count (0 to 256), the width code, the enables and,
-from release 1.3, the hash-off bit.
-The previous record is valid when the fill count is not zero, and it is the
-window entry at ``wp - 1``.
+``wp`` (8 bits), the fill count (0 to 256), the width code, the enables and
+the hash-off bit. The previous record is valid when the fill count is not
+zero, and it is the window entry at ``wp - 1``.
 
 4.1 Hash
 --------
 
 Each record takes the width ``w`` and the enables ``en`` of the lane when it
-starts. The hash ignores the low ``w`` bits of every enabled attribute:
+starts, however early its hash is computed. A hash computed when the record
+is queued must therefore use the width code and enables that the
+configuration entries queued ahead of it load, not those of the lane at that
+time. The hash ignores the low ``w`` bits of every enabled attribute:
 
 * ``m_i = en_i ? (a_i & ~((1 << w) - 1)) : a_i``
 * ``x = m0 ^ rotl32(m1, 5) ^ rotl32(m2, 11) ^ rotl32(m3, 17)``
@@ -193,11 +197,10 @@ applies only when ``w`` is not 0. For every enabled attribute the wrapped
 32-bit difference ``d_i = a_i - r_i`` must lie in ``[-2^(w-1), 2^(w-1) - 1]``,
 and every disabled attribute must be equal.
 
-From release 1.3 a record also takes the hash-off bit of the lane when it
-starts. While that copy is set, rules 1 and 3 do not apply, so every exact or
-near token of the record refers to the previous record (``wp - 1``). The
-hash and the candidate lookup still take place, and the insert of section 4.3
-is unchanged.
+A record also takes the hash-off bit of the lane when it starts. While that
+copy is set, rules 1 and 3 do not apply, and every exact or near token of the
+record refers to the previous record (``wp - 1``). The hash and the candidate
+lookup still take place, and the insert of section 4.3 is unchanged.
 
 4.3 Insert
 ----------
@@ -210,17 +213,15 @@ incremented modulo 256, and the fill count is incremented up to 256.
 -------------------------
 
 A configuration entry takes a start slot like a record. When it starts, it
-loads the width code and the enables, and if its flush bit is set it clears
-``wp`` and the fill count, which also makes the previous record invalid. It
-accesses no SRAM. It emits a configuration token with the new fields. A
-record behind it takes the new configuration, and a record ahead of it
-keeps its own. A flush takes effect after the insert of the record ahead. If
-the two fall on one edge, the flush wins.
+loads the width code, the enables and the hash-off bit, and if its flush bit
+is set it clears ``wp`` and the fill count, which also makes the previous
+record invalid. It accesses no SRAM. It emits a configuration token with the
+new fields. A record behind it takes the new configuration, and a record
+ahead of it keeps its own. A flush takes effect after the insert of the
+record ahead. If the two fall on one edge, the flush wins.
 
-From release 1.3 a configuration entry also loads the hash-off bit, and its
-token carries the bit in header bit 7. A change of the bit never reaches a
-record ahead of the entry. Records inserted while hash off is set still write
-their head entries, so the table is warm when the bit is cleared again.
+Records inserted while hash off is set still write their head entries, so
+the table is warm when the bit is cleared again.
 
 4.5 Head table initialization
 -----------------------------
@@ -252,6 +253,11 @@ tag and position check to the history address is the lane loop. It closes in
 one cycle and is not pipelined. A candidate at position ``wp`` (possible only
 with a full window) is read at E1 before the record overwrites it at E2, so the
 token refers to the old entry.
+
+A configuration entry loads its hash-off bit at E1, one edge after its start,
+and a record reads the bit at its E2. Entries start at least two edges apart,
+so a record sees the bit of every configuration entry ahead of it and of none
+behind it.
 
 The token of an entry goes to the lane output register at E4 when the token
 FIFO is empty, and into the FIFO otherwise. The lane starts an entry only if
@@ -446,6 +452,11 @@ at most one edge after it becomes eligible. The beat is written at the next
 edge with no further wait. The worst case is 10 + 3 + 1 = 14 edges, one below
 the specification's limit of 15.
 
+The margin to the limit is one edge. A change to the RTL for timing may add
+at most one edge in total between acceptance and the staging write, and
+each such change states its cost in edges. It must keep the lane loop in one
+cycle and the lane's rhythm of one entry every second edge.
+
 11.3 Backpressure and output saturation
 ---------------------------------------
 
@@ -537,10 +548,12 @@ The block has three modes, given in the following table.
 ==============  ==========  ===============  ===========  ==============
 Mode            ``clk``     ``test_mode``    ``scan_en``  ``mbist_mode``
 ==============  ==========  ===============  ===========  ==============
-``func``        1.176 ns    0                0            0
+``func``        1.000 ns    0                0            0
 ``scan_shift``  10 ns       1                1            0
-``mbist``       1.176 ns    0                0            1
+``mbist``       1.000 ns    0                0            1
 ==============  ==========  ===============  ===========  ==============
+
+Parts of the 850 MHz grade run ``func`` and ``mbist`` at 1.176 ns.
 
 In ``mbist`` mode ``in_ready`` and ``out_valid`` stay low and the BIST engines
 own every SRAM port. The SRAM contents are lost, and the head tables are
@@ -602,11 +615,19 @@ beat register and the output buffer.
 16.1 Constraints
 ----------------
 
-Uncertainty is 35 ps for setup and 8 ps for hold in every mode. Setup is
-checked at SS and hold at SS and FF. Every top input is captured in a
-register and every top output is driven by one. The top port budgets are
-given in the following table, against the mean clock arrival at the port
-registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+Uncertainty is 35 ps for setup and 8 ps for hold in every mode. Cells and
+nets carry a derate of 5%, early and late. Setup is checked at SS and hold at
+SS and FF. The setup slack must be at least 50 ps (5% of the period) at SS in
+every mode, at each level on its own and in flat timing across the
+hierarchy. Every top input is captured in a register and every top output is
+driven by one.
+
+16.2 Timing budgets
+-------------------
+
+The top port budgets are given in the following table, against the mean
+clock arrival at the port registers, with a ``BUFx4_ASAP7_75t_R`` driver and
+a 10 fF load.
 
 ==============  ==============  ==============
 Mode            Input delay     Output delay
@@ -616,7 +637,37 @@ Mode            Input delay     Output delay
 ``scan_shift``  45% of period   50% of period
 ==============  ==============  ==============
 
-16.2 Lane port budgets
+The input budget is the output path of the capture block and the output
+budget the wire across the tiler to the writer. Neither depends on the
+block's clock, so at 1.000 ns an input keeps 470 ps inside the block and an
+output 410 ps.
+
+The test ports ``scan_in``, ``scan_out``, ``mbist_done`` and ``mbist_fail``
+carry the same budgets in ``func`` and ``mbist`` as the data ports. Their
+registers and buffers are placed at their pins, or the port is registered
+at the top. A timing exception on a test port in ``func`` needs a written
+reason and a proof or an assertion.
+
+The budget of a path inside the block is the period less the uncertainty,
+the slack floor and the clock-to-output and setup of its end points, counted
+from the mean clock arrival and before on-chip variation and skew. An RVT
+flop at SS has 86 ps clock-to-output and 29 ps setup. An SRAM's typical view
+under the slow derate of section 16.4 has 365 ps clock-to-output
+(218 ps x 1.672) and 84 ps setup (50 ps x 1.672). The budgets at 1.000 ns are
+given in the following table.
+
+=========================================  ======  ==============================
+Path                                       Budget  Derivation (ps)
+=========================================  ======  ==============================
+Register to register                       800 ps  1000 - 35 - 50 - 86 - 29
+Register to SRAM input                     745 ps  1000 - 35 - 50 - 86 - 84
+SRAM output to register                    521 ps  1000 - 35 - 50 - 365 - 29
+Lane loop (head table to history address)  466 ps  1000 - 35 - 50 - 365 - 84
+Top input port to register                 356 ps  1000 - 530 - 35 - 50 - 29
+Register to top output port                239 ps  1000 - 590 - 35 - 50 - 86
+=========================================  ======  ==============================
+
+16.3 Lane port budgets
 ----------------------
 
 Every functional lane port is driven by a register and captured directly in a
@@ -633,15 +684,15 @@ Lane ports                                                        Direction  Bud
 Test ports                                                        in, out    Derived in the constraints
 ================================================================  =========  ==========================
 
-16.3 SRAM timing view
+16.4 SRAM timing view
 ---------------------
 
 The SRAM macros have only a typical timing view. Their arcs carry a 10%
 derate, and at SS they are scaled further by the SS/TT delay ratio of kit
 cells (the FF/TT ratio for hold). The ratio is measured on kit cells and
-recorded in the constraints. The clock-to-output of about 240 ps after derate
-starts the lane loop. Every timing figure that rests on this view is an
-estimate.
+recorded in the constraints. At SS the late derate is 1.672 and the early
+derate 0.90. The clock-to-output of 365 ps after derate starts the lane
+loop. Every timing figure that rests on this view is an estimate.
 
 17. Floorplan
 =============
@@ -652,8 +703,9 @@ Utilization is measured on the routed design (scan, clock tree and repair
 buffers included) against 54% in a lane and 52% at the top, where each lane
 counts as a macro. The first estimates are a lane of about 68 um by 132 um
 and a bounding box of about 327 um square. The outline is derived from the
-first full pass and fixed at RTL freeze. The placement is given in the
-following table.
+first full pass and fixed at RTL freeze. Release 2.0 keeps the outline, pins
+and macro places of release 1.3. The placement is given in the following
+table.
 
 =========================  ================================================
 Region                     Contents
@@ -676,9 +728,11 @@ The block has one clock, ``clk``, at both levels, and no asynchronous
 crossing. The top's clock tree reaches each lane's clock pin on its south
 edge, and the lane builds its own tree from there.
 
-From release 1.2 both levels carry spare cells for later metal-only changes.
-Groups are placed after global placement where the logic lies, so that every
-register lies within 15 um of a group in a lane and within 25 um at the top.
+Both levels carry spare cells for later metal-only changes, in the groups
+that release 1.2 introduced. Release 2.0 is a new base, so every group is
+free again, and later metal-only changes are made on its spares. Groups are
+placed after global placement where the logic lies, so that every register
+lies within 15 um of a group in a lane and within 25 um at the top.
 The contents of a group are given in the following table. All cells are RVT.
 
 ===============  ======  ==================================================
@@ -709,12 +763,21 @@ straps, which are the lane's supply pins. The top grid uses M7, M8 and M9
 straps over the whole L, and its M7 straps reach the lanes' M6 pins. Bumps
 lie on a 50 um grid over the L, alternating VDD and VSS, and enter at M9.
 
-The static drop limit is 3% per rail at 1.25 times the peak-workload power,
-which is 2.4% at peak power because the drop is linear in the current. The
-drops of the two levels add, so the limit is split into 0.5% inside a lane
-and 1.9% at the top. The SRAM loads for the analysis are 6 mW for each
-``fakeram_256x128``, 2 mW for each ``fakeram7_256x32`` and 5 mW for each
-``fakeram7_64x256``.
+The static drop is checked per rail on the grid as built, and the drops of
+the two levels add. At the peak-workload power a lane may drop 0.5% of the
+supply and the top 1.9%. The two levels added must stay within 3% at 1.25
+times the peak-workload power. Because the drop is linear in the current,
+3% at 1.25 times peak is 2.4% at peak, which is the sum of the two shares.
+Each share is checked at peak power and the 3% on the sum at 1.25 times
+peak, and no figure is scaled twice.
+
+The peak-workload power is that of the 1.000 ns clock, which raises the
+dynamic power by a factor of 1.176 over the 850 MHz releases, and it
+includes the leakage of the LVT and SLVT cells that timing repair places
+in failing cones. The SRAM loads for the
+analysis are 6 mW for each ``fakeram_256x128``, 2 mW for each
+``fakeram7_256x32`` and 5 mW for each ``fakeram7_64x256``. A grid that
+misses a limit is strengthened and never thinned.
 
 The top's analysis loads each lane with the power of the lane's own workload
 run, and the run fails if a lane draws zero. The grid that meets the IR limit
