@@ -34,10 +34,11 @@ Target                   Script                        Limit
 ``check-scan-top``       ``scripts/check_scan.py``     As above, for chains 0 to 9 through the lanes
 ``check-known-rtl``      ``scripts/check_known.py``    No control output unknown after reset
 ``check-known-netlist``  ``scripts/check_known.py``    As above, on the routed netlists
-``check-targets``        ``scripts/check_targets.py``  Utilization, channels, SLVT share, skew, insertion
+``check-targets``        ``scripts/check_targets.py``  Utilization, channels, SLVT share, skew, insertion,
+                                                       setup floor of each level
 ``check-ir``             ``scripts/check_ir.py``       3% of the supply at 1.25 times peak, levels added
-``check-flat``           ``scripts/check_flat.py``     Setup and hold WNS of at least 0 in every mode at
-                                                       SS and FF
+``check-flat``           ``scripts/check_flat.py``     Setup WNS of at least 50 ps at SS and 0 at FF,
+                                                       hold WNS of at least 0, in every mode
 ``bist-gate``            ``scripts/bist_gate.py``      Every BIST engine passes on the routed netlists,
                                                        and a planted fault raises its own macro's flag
                                                        and no other
@@ -120,8 +121,10 @@ Lane channel           12 um       routed DEF of the top, both pairs of lanes
 SLVT share             28%         routed DEFs, per level and for the whole block
                                    (four lanes and the top), fill, decap and taps
                                    left out
-Clock skew             58.8 ps     ``clock_skew_ns`` of each level's sign-off run
-Insertion delay        400 ps      ``clock_latency_ns`` of each sign-off run
+Clock skew             50.0 ps     ``clock_skew_ns`` of each level's sign-off run
+Insertion delay        333.3 ps    ``clock_latency_ns`` of each sign-off run
+Setup at SS            50.0 ps     ``setup_slack_MODE_SS_ns`` of each sign-off run,
+                       at least    in every mode
 =====================  ==========  ===============================================
 
 The specification sets no limit on skew or insertion delay, so these two are
@@ -129,8 +132,12 @@ the project's own. Every register of a level is held within 5% of the period
 of the others, the share that sign-off allows port registers around the mean
 arrival, so that budgets counted from the mean hold at every register.
 Insertion is held to a third of the period, where the 5% early and late
-derates on unshared clock paths cost about 40 ps, near the setup
-uncertainty. Note that the top's figures count only its own registers. A
+derates on unshared clock paths cost about a tenth of it, near the setup
+uncertainty. At 1,000 ps these are 50.0 ps and 333.3 ps, against 58.8 ps and
+400 ps at the 1,176 ps of releases 1.0 to 1.3. Setup slack at SS is held to
+the 50 ps floor of release 2.0, 5% of the period, at each level in every
+mode, and flat timing holds the same floor. Note that the top's figures
+count only its own registers. A
 sign-off figure is used only when the run's ``report.json`` records the
 current DEF of that level by its checksum. No SDC in ``constraints/`` sets a
 slew limit on clock paths, so clock-pin slew is not judged here.

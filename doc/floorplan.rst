@@ -101,7 +101,12 @@ logic away from it and leaves the router room to reach the pins.
 On the lane grid, each lane stands within one grid step (8.64 um up, 1.728
 um across) of the core edge that its rule names. The ingress, the
 configuration decoder and the distributor are placed by the placer near the
-west pins. The strip below lanes 0 and 1 (41.9 um high above the quarter
+west pins. From release 2.0 the registers behind ``in_ready``,
+``mbist_done`` and ``mbist_fail`` are held beside their pins, 2 um inside
+the core, during global placement (``PORT_ANCHORS`` in ``flow/top.mk``), so
+that the admission cone of ``in_ready`` gathers at the west pins and each
+output keeps its wire short at 1 GHz. At 1.176 ns the ``in_ready`` register
+stood 90 um east of its pin. The strip below lanes 0 and 1 (41.9 um high above the quarter
 line) carries the repeaters to their pins, and the strip below
 lanes 2 and 3 (42.1 um) carries the record and token buses between the
 south-west quarter and those lanes. The notch has a hard placement blockage
@@ -265,6 +270,26 @@ Top registers, mean                363 ps          215 ps
 Lane clock pins                    169 to 200 ps   109 to 130 ps
 Lane insertion delay, from views   151 to 228 ps   87 to 148 ps
 =================================  ==============  ==============
+
+From release 2.0 the top's tree is built of SLVT buffers from BUFx8 to
+BUFx24, with leaf clusters of up to 20 registers within 30 um, so that the
+top's registers are clocked within a third of the 1.000 ns period. The lane's
+tree stays LVT, because an SLVT lane tree read 0.54% of static drop at a
+leaf buffer, and one with an SLVT trunk and LVT leaves 0.78%, against the
+lane's 0.5% (Implementation Runs, run 22). The
+mean arrivals at SS on one placement are given in the following table.
+
+=======================================  ==============  ===========
+Top tree                                 Mean arrival    Levels
+=======================================  ==============  ===========
+LVT, BUFx4 to BUFx12f, clusters of 12    400 ps          10
+SLVT, BUFx4 to BUFx16f, clusters of 16   340 ps          12
+SLVT, BUFx8 to BUFx24, clusters of 20    325 ps          11
+=======================================  ==============  ===========
+
+The SRAM clock buffers of a level each take a row at least two rows from the
+leaf buffer that they stand beside and from each other, because both of the
+lane's SRAM buffers in that leaf buffer's row read 0.60% of drop at 1 GHz.
 
 The port budgets are read again from the mean arrival once the tree is in.
 Setup is then repaired at SS and hold at SS and FF together, under the

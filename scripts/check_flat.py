@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--lane-spef", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--setup-floor-ps", type=float, default=50.0,
+                        help="least setup slack at SS in every mode (5%% of the 1.000 ns period)")
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
@@ -83,8 +85,10 @@ def main():
                 slacks, unannotated, partial, log = session(arguments.layout, mode, corner, inputs, work)
                 rows.append((mode, corner, *slacks, unannotated, partial))
                 setup_wns, setup_tns, hold_wns, hold_tns = slacks
-                if setup_wns < 0:
-                    failures.append(f"setup {mode} {corner}: WNS {setup_wns:.1f} ps, TNS {setup_tns:.1f} ps ({log})")
+                floor = arguments.setup_floor_ps if corner == "SS" else 0.0
+                if setup_wns < floor:
+                    failures.append(f"setup {mode} {corner}: WNS {setup_wns:.1f} ps under {floor:.1f} ps, "
+                                    f"TNS {setup_tns:.1f} ps ({log})")
                 if hold_wns < 0:
                     failures.append(f"hold {mode} {corner}: WNS {hold_wns:.1f} ps, TNS {hold_tns:.1f} ps ({log})")
                 if top_spef and unannotated:

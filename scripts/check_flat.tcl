@@ -51,6 +51,45 @@ set_timing_derate -late  $sram_late  -cell_delay $lane_srams
 set_timing_derate -late  $sram_late  -cell_check $lane_srams
 
 # ------------------------------------------------------------------------------
+# Port budgets from the top's registers
+# ------------------------------------------------------------------------------
+# The top's constraints count the port budgets from the register nearest the
+# mean clock arrival. In one flat session that mean takes in the lanes'
+# registers, which outnumber the top's and which no port reaches. The
+# budgets are counted again from the top register nearest the mean arrival
+# of the top's own registers, as in the top's sign-off.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_lane* $name]} {
+    continue
+  }
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    continue
+  }
+  lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+}
+if {![llength $arrivals]} {
+  error "no clock arrival at any register of the top"
+}
+set total 0.0
+foreach entry $arrivals {
+  set total [expr {$total + [lindex $entry 1]}]
+}
+set mean [expr {$total / [llength $arrivals]}]
+set reference [lindex [lsort -real -index 1 [lmap entry $arrivals {
+  list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+}]] 0 0]
+puts [format "port reference %s, mean arrival of %d top registers %.1f ps" $reference [llength $arrivals] $mean]
+
+set outside [list -clock clk -reference_pin [get_pins $reference]]
+set_input_delay  {*}$outside -max $input_late  $top_inputs
+set_input_delay  {*}$outside -min 0            $top_inputs
+set_output_delay {*}$outside -max $output_late [all_outputs]
+set_output_delay {*}$outside -min 0            [all_outputs]
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 # Drivers whose nets have no load (unused adder outputs) have nothing to

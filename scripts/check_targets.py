@@ -30,6 +30,9 @@ SLVT_LIMIT_PCT = 28.0
 # clock paths cost about 40 ps, near the setup uncertainty.
 PERIOD_NS = 1.0
 SKEW_LIMIT_NS = 0.05 * PERIOD_NS
+# Setup slack at SS is held to 5% of the period at each level in every mode.
+SETUP_FLOOR_NS = 0.05 * PERIOD_NS
+SETUP_MODES = ("func", "scan_shift", "mbist")
 INSERTION_LIMIT_NS = PERIOD_NS / 3
 
 LANES = 4
@@ -181,6 +184,14 @@ def main():
             result.missing("clock skew", level, problem)
             result.missing("insertion delay", level, problem)
             continue
+        for mode in SETUP_MODES:
+            key = f"setup_slack_{mode}_SS_ns"
+            if key not in figures:
+                result.missing(f"setup {mode}", level, f"{report} has no {key}")
+            else:
+                value = figures[key]
+                result.add(f"setup {mode}", level, f"{1000 * value:.1f} ps", f"{1000 * SETUP_FLOOR_NS:.1f} ps",
+                           value >= SETUP_FLOOR_NS, f"at least, SS, {report}")
         for item, key, limit in (("clock skew", "clock_skew_ns", SKEW_LIMIT_NS),
                                  ("insertion delay", "clock_latency_ns", INSERTION_LIMIT_NS)):
             if key not in figures:
