@@ -181,9 +181,12 @@ load must carry parasitics. Drivers with no load (unused carry outputs of
 adders) are counted apart and not judged. A missing top SPEF lets the run go
 on with the top's nets unannotated, and the check fails.
 
-Note that the port budgets in the top's constraints count from the mean clock
-arrival at the registers, which in a flat session includes the lanes'
-registers.
+The port budgets in the top's constraints count from the mean clock arrival
+at the registers, which in a flat session would take in the lanes'
+registers. No port reaches a lane register, and the tree clocks the lanes'
+registers about 45 ps after the top's at 1 GHz, so the session sets the port
+delays again from the top register nearest the mean arrival of the top's
+own registers, as the top's sign-off does.
 
 7. BIST on the Routed Netlists
 ==============================
@@ -288,6 +291,10 @@ Check                    Bad input                                        Output
 ``check-ir``             No top sign-off run                              ``ERROR no sign-off IR result for the top: ...
                                                                           report.json is missing or unreadable``
 ``check-flat``           The routed design as built                       ``FAIL setup func SS: WNS -171.9 ps``
+``check-flat``           Run 22's databases with the floor at 100 ps      ``FAIL setup func SS: WNS 45.3 ps under 100.0 ps``
+                         and the lanes' mean as the port reference        and the same for mbist
+``check-targets``        A copy of the lane's sign-off report with         ``FAIL setup func of the lane: 30.0 ps against
+                         ``setup_slack_func_SS_ns`` set to 0.030           50.0 ps``
 ``check-flat``           No top SPEF                                      ``FAIL ... is missing: the top's nets are timed
                                                                           without parasitics``, although every slack met
 ``bist-gate``            The top netlist with the test access unit's      The fault runs of lane 1's two macros fail, 14

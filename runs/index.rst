@@ -54,6 +54,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 20b  top    release, PASS       +120.8  0        +8.6   0         0    L core 73,738 um2
 21a  lane   1.3 release, PASS   +143.7  0        +13.7  0         0    die 7,805 um2
 21b  top    1.3 release, PASS   +120.0  0        +8.7   0         0    L core 73,738 um2
+22a  lane   sign-off, FAIL      +87.8   0        +13.2  0         0    die 7,805 um2
+22b  top    timing at 1 GHz     +75.4   0        +12.8  0         -    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -96,3 +98,5 @@ The records are:
   release 1.2
 * ``21_release_1_3.rst``: the release runs, the metal-only change and its
   targets, release 1.3
+* ``22_first_pass_1ghz.rst``: both levels at 1.000 ns, the fixes of the
+  RTL, placement and clock tree, the lane's drop and the flat port reference

@@ -181,6 +181,8 @@ def main():
                                     ("top", arguments.top_report, arguments.top_def)):
         figures, problem = signoff_figures(report, def_path)
         if figures is None:
+            for mode in SETUP_MODES:
+                result.missing(f"setup {mode}", level, problem)
             result.missing("clock skew", level, problem)
             result.missing("insertion delay", level, problem)
             continue
