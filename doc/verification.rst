@@ -37,9 +37,10 @@ word. A token that no lane expects, a token with different words and a token
 that never arrives are errors. A run ends with a drain: every lane queue must
 be empty and ``out_valid`` low for 32 edges.
 
-The model was compared with the reference model on the seven cases in
-``tests/cases``. The ``random`` run does this first (4,732 beats, 9,104
-tokens, no difference) and then replays the ``random`` case into the DUT.
+The model is compared with the reference model on the eight cases in
+``tests/cases``. The ``random`` run does this first and then replays the
+``random`` case into the DUT. In ``make bench`` on the work tree of release
+2.0 the eight cases held 5,153 beats and 9,886 tokens, and no token differed.
 
 A reset during traffic empties the model and the scoreboard. A beat that
 leaves at the first edge with ``rst_n`` low is still checked, and a beat
@@ -258,8 +259,8 @@ The planted bits cover 8 of the 16 eight-bit groups of the history windows
 (bits 18 and 117 in lane 0), every group of the head tables twice (bits 23
 and 9 in lane 0) and 2 of the 32 groups of each staging bank. The lane's own
 sign-off mutates lane 0 alone, so its fold inputs are checked on four bits.
-Bits 18 and 23 of lane 0 lie in the fold groups where the mutant draw of the
-lane's sign-off placed its two fold mutants (section 7).
+The default mutant draw of the lane's sign-off holds three fold mutants, one
+of them on bit 23 of the head table, and run A catches all three (section 7).
 
 3. Plusargs and figures
 =======================
@@ -271,7 +272,9 @@ Plusarg                Use
 =====================  ============================================================
 ``+test=NAME``         Run of section 2, default ``workload``
 ``+seed=N``            Stimulus seed, default 1
-``+period_ns=T``       Clock period, default 1.176
+``+period_ns=T``       Clock period in ns. ``scripts/run_bench.sh`` and the
+                       sign-off command pass 1.0, and the bench's own default
+                       of 1.176 applies only without the plusarg
 ``+sram_fault=LIST``   Faults planted by the SRAM models (section 3.1)
 ``+late_record=N``     Counts entry ``N`` as written 6 edges late, to test the
                        latency rule
@@ -316,28 +319,36 @@ which suit the power window. The last line is ``BENCH PASS`` or
 (``--binary --timing``, four build jobs) and runs every plusargs entry of
 ``design.json``, or the entries given on its command line. It prints one line
 per run with its time and figures, then ``N passed, N failed``, and exits
-non-zero on any failure. The four-state simulator named in ``tools/`` runs the
-same files (RTL with ``rtl/vac_pkg.sv`` first, ``sram/*.v``,
-``tb/models/ICGx1_ASAP7_75t_R.v``, ``tb/vac_port_monitor.sv``,
-``tb/vac_tb.sv``) with ``--top vac_tb``.
+non-zero on any failure. Every run gets ``+period_ns=1.0``. The four-state
+simulator named in ``tools/`` runs the same files (RTL with
+``rtl/vac_pkg.sv`` first, ``sram/*.v``, ``tb/models/ICGx1_ASAP7_75t_R.v``,
+``tb/vac_port_monitor.sv``, ``tb/vac_tb.sv``) with ``--top vac_tb``.
+
+``scripts/run_unit.sh`` (``make unit``) builds and runs the unit benches in
+``tests/unit`` one by one, each with the RTL it instantiates, the SRAM models
+and the clock-gate cell model. They are the March C- bench of the SRAM
+wrappers and the BIST engine (lane pair and staging pair), the clock-gate
+bench and the lane bench of section 8.3. Each prints ``BENCH PASS`` or
+``BENCH FAIL``.
 
 5. Results
 ==========
 
-The results on the RTL of the freeze (commit ``42ba299``) are given in the
-following table. They come from ``scripts/run_bench.sh`` in Verilator, and
-the four-state simulator gives the same cycle counts and figures for every
-run. The twelve runs take about 1 s together in Verilator after a build of
-about 100 s.
+The results of ``make bench`` on the work tree of release 2.0 at 1.000 ns
+are given in the following table. The RTL was that of commit ``4d37b8a``
+without the assertion ``lane_scan_out_held`` of ``vac_top``, which was added
+while the runs of this document were made. The twelve
+runs take 0.9 s together in Verilator. The four-state simulator was not run
+on this tree.
 
 ================  ======  ===========  ===============  ===================================
 Run               Result  Latency max  Output-limited   Other
 ================  ======  ===========  ===============  ===================================
 ``workload``      pass    12           0                2.00 records per cycle
-``exact_stream``  pass    14           1,015            Fill phase only
+``exact_stream``  pass    14           1,015
 ``mixed_sizes``   pass    12           0
 ``lane_burst``    pass    14           0
-``config_order``  pass    14           98               48 also behind the lane's previous
+``config_order``  pass    14           176              69 also behind the lane's previous
                                                         entry
 ``stalls``        pass
 ``reset``         pass    14           819
@@ -349,11 +360,14 @@ Run               Result  Latency max  Output-limited   Other
 ``mbist_fault``   pass                                  Run B: the eight lane flags, banks
                                                         clear
 ``literals``      pass    14           2,991
-``random``        pass                                  Reference cases agree
+``random``        pass                                  The eight reference cases agree
 ================  ======  ===========  ===============  ===================================
 
-The seven runs with ``out_ready`` held high also pass with seeds 1 to 30,
-with a largest latency of 14 in each.
+The seven runs with ``out_ready`` held high and the ``random`` run also pass
+with seeds 1 to 30 on a copy of the sources (``scripts/run_bench.sh``
+with ``+test=NAME +seed=N``, 240 runs), with a largest latency of 14 and 2.00
+records per cycle in every ``workload`` run. The build took about 110 s on
+three cores and the 240 runs 17 s.
 
 The ``mbist`` run failed on the first RTL, because an ``mbist_start`` pulse
 in the first cycle after the release did not start the engines. The test access
@@ -362,8 +376,9 @@ now holds a captured start request, and the run passes.
 5.1 Checks seen to fail
 -----------------------
 
-The BIST and latency checks were run against the faults given in the
-following table. The RTL changes were made in copies outside the repository.
+The BIST and latency checks were run on the RTL of the freeze of release 1.0
+(commit ``42ba299``) against the faults given in the following table. The
+RTL changes were made in copies outside the repository.
 
 =====================================================  ===========================================
 Fault                                                  Outcome
@@ -401,7 +416,8 @@ The following is not checked by the bench.
   are not visible at the ports, so this is only seen through the workload's
   throughput figure.
 * The lane ports (credits, ``tok_words``) and any internal state. The bench
-  sees the top ports only.
+  sees the top ports only. The lane unit bench of section 8.3 drives the
+  ports of one lane, in directed cases only.
 * Scan shift and ``test_mode``, which are held at 0. The scan chains are
   checked by their own simulation.
 * A full window wrap under flush, and a hash candidate with an equal tag but a
@@ -421,10 +437,9 @@ The following is not checked by the bench.
 The sign-off command draws its mutants from the RTL and runs every bench run
 on each. With the runs of section 2, its ``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants`` checks pass at both levels, with 100% of lines
-and branches covered. The top catches 29 of 30 mutants and 18 of 20 in
-control logic, the lane 28 of 30 and 18 of 20. The survivors of these runs
-are listed in the following table with the reason that no port-level test
-reaches them.
+and branches covered. The scores on the work tree of release 2.0 are given
+in section 8.4. The survivors of the default draw are listed in the
+following table with the reason that no port-level test reaches them.
 
 ===========================================  ==================================================
 Survivor                                     Reason
@@ -450,26 +465,50 @@ address stuck at 1 (top, lane 0)             content from before the reset. A st
                                              reach only by chance.
 ===========================================  ==================================================
 
-The two BIST fold mutants of the lane's draw are caught, because the fault
-runs plant bits in their groups. A fold input elsewhere is checked only where
-a run plants its bit, so another draw can leave a fold survivor.
+The three BIST fold mutants of the lane's default draw are caught, because
+the fault runs plant bits in their groups. A fold input elsewhere is checked
+only where a run plants its bit, so another draw can leave a fold survivor
+(seed 3 in section 8.6).
 
-8. Hash-off change (release 1.3)
-================================
+8. Hash off
+===========
 
-The hash-off change of release 1.3 is kept apart from the frozen design. Its
-RTL, model and bench changes are three patches in ``eco/``, and
-``make eco-source`` copies ``rtl/``, ``sram/``, ``tb/``, ``tests/``,
-``model/``, ``scripts/`` and ``design.json`` to ``build/eco/src`` and applies
-them there. A patch that needs fuzz or was already applied stops the build.
-The RTL and the bench of the tree stay those of release 1.2. The checks of
-the patched copy are run by ``make eco-ci``, which ``make ci`` includes.
+Hash off (configuration bit 9, Specification, sections 3.1 and 4.2) was
+added in release 1.3 as a metal-only change on the spare cells. From release
+2.0 it is part of the RTL, the reference model and the reference cases, and
+the bench of sections 1 and 2 knows the bit. Every bench run and sign-off
+check of this document therefore judges it together with the rest of the
+design, and the lane unit bench of section 8.3 checks it directly. The RTL
+changes are given in the following table.
+
+=======================  ====================================================
+Unit                     Change
+=======================  ====================================================
+Configuration decoder    Bit 9 of a configuration packet passes to the lanes
+                         with the other fields
+Lane, lookup stage       ``config_hash_off`` is loaded from bit 9 of a
+                         configuration entry one edge after its start, and
+                         cleared by reset
+Lane, compare stage      ``compare_candidate_ok`` takes
+                         ``fetch_candidate_ok && !config_hash_off``, so the
+                         candidate is looked up and then not used
+Token build              Header bit 7 is bit 9 of a configuration entry
+Lane assertion           ``starts_apart``: no start at the edge after a start
+=======================  ====================================================
+
+The compare stage reads ``config_hash_off`` at E2 of a record instead of
+carrying it from E0. This holds because the lane starts an entry at most
+every second edge. A configuration entry ahead of a record starts at the
+record's E-2 or earlier and loads the bit by the record's E-1, and one behind
+it starts at E2 or later and loads the bit at E3 or later. The assertion
+``starts_apart`` checks that spacing in every run and in the lane unit bench,
+and section 8.5 shows that it fires.
 
 8.1 Bench changes
 -----------------
 
-The bench patch changes the bench only where the Specification changes, as
-given in the following table.
+The bench differs from that of release 1.2 only where the Specification
+changed, as given in the following table.
 
 ==========================  ===================================================
 Part                        Change
@@ -489,11 +528,11 @@ Reference cases             Eight cases, the seven of release 1.2 and
                             default).
 ==========================  ===================================================
 
-On the patched RTL with the bench of release 1.2, five of the twelve runs
-fail (``mixed_sizes``, ``config_order``, ``stalls``, ``mbist`` and
-``random``). The first error of each is a configuration token with header
-bit 7 set where the bench expects it clear, and the port monitor's
-``beat_well_formed`` rejects the beat. This is finding R10 of the Design
+With the bench of release 1.2, five of the twelve runs failed on the hash-off
+RTL (``mixed_sizes``, ``config_order``, ``stalls``, ``mbist`` and
+``random``). The first error of each was a configuration token with header
+bit 7 set where the bench expected it clear, and the port monitor's
+``beat_well_formed`` rejected the beat. This is finding R10 of the Design
 Review, section 3.
 
 8.2 Hash-off runs
@@ -501,12 +540,11 @@ Review, section 3.
 
 The sign-off command takes at most twelve runs from a bench, and the list of
 release 1.2 already has twelve. The hash-off stimulus is therefore appended to
-two runs of that list, behind their 1.2 stimulus, which draws the same
-numbers as before. Every run of the list stays. The appended stimulus is
-given in the following table.
+two runs of that list, behind their earlier stimulus, which draws the same
+numbers as before. The appended stimulus is given in the following table.
 
 ================  ============================================================
-Run               Hash-off stimulus after the 1.2 part
+Run               Hash-off stimulus after the earlier part
 ================  ============================================================
 ``config_order``  Eight rounds over the lanes, each with a packet that sets
                   hash off directly behind a record that finds its hash
@@ -523,112 +561,249 @@ Run               Hash-off stimulus after the 1.2 part
 ================  ============================================================
 
 The ``hash_off`` case (428 beats, 882 tokens) is written by
-``model/gen_cases.py`` of the patched copy. It holds the same directed steps
-in lane 0, hash off with an empty window in lanes 1 to 3, and 400 beats of
-random traffic with hash off in about half of the packets. Its seed follows
-those of the seven earlier cases, so their files do not change.
+``model/gen_cases.py``. It holds the same directed steps in lane 0, hash off
+with an empty window in lanes 1 to 3, and 400 beats of random traffic with
+hash off in about half of the packets. Its seed follows those of the seven
+earlier cases, so their files do not change.
 
-8.3 Results
+8.3 Lane unit bench
+-------------------
+
+``vac_lane_stall_tb`` (``tests/unit/vac_lane_stall_tb.sv``, run by ``make
+unit``) instantiates ``vac_lane`` alone with the SRAM models and the
+clock-gate cell model, at 1.000 ns. It takes the place of the top on the
+lane ports: it dispatches an entry at most every second edge and only with a
+record credit, and it returns a packer credit for every token unless it
+withholds them. Its own model of the Specification, section 4 predicts every
+token from the entries in order, and each token is compared with it word by
+word up to its length. The key tokens of each step are also checked against
+fixed values written from the Specification, so that an error shared by the
+model and the RTL still fails. A watchdog ends the run after 20,000 edges.
+
+A stall is made by withholding ``tok_credit``. Four tokens leave on the
+initial packer credits, twelve more entries start into the token FIFO's
+reservation, and the next four entries wait in the input queue. The bench
+requires that no record credit returns and no further token leaves for 64
+edges before it returns the credits. The steps are given in the following
+table, in which C and D are configuration entries and every other name is a
+record.
+
+==========  ===============================  ========================  ==============================================
+Step        Queued behind the stall          After the stall           Expected tokens
+==========  ===============================  ========================  ==============================================
+Width       R1, C (width 16, all enables),   R4, a near copy of R2     R1 literal, because near-match is off at its
+            R2, R3                                                     start although it is a near copy of its
+                                                                       previous record. C with width code 3. R4 near
+                                                                       against R2 with code 3 and deltas +5, -3,
+                                                                       +32,767 and -32,768.
+Enables     R1, C (width 16, enables         R4, a near copy of R2 in  R1 near against its previous record on
+            ``0111``), R2, R3                attributes 0 to 2, then   attribute 3, which is still enabled. R4 near
+                                             a configuration entry     against R2, attribute 3 delta 0.
+                                             with all enables
+Hash off    Q1 (copy of A), D (width 16,     A configuration entry     Q1 exact against A, its candidate. D with
+            hash off), R5 (copy of B), R6    with hash off clear, R7   header bit 7. R5 near against Q1, its previous
+            (copy of the filler G0)          (copy of B)               record, instead of exact against B. R6 literal
+                                                                       instead of exact against G0. R7 exact against
+                                                                       R5, whose head entry was written while hash
+                                                                       off was set.
+Reset       A configuration entry with hash  H1, an unrelated record,  The copy exact against H1, because reset
+            off, then a 4-cycle reset        a copy of H1              cleared hash off.
+==========  ===============================  ========================  ==============================================
+
+In the width and enables steps R2 and R4 differ only in bits that the new
+settings mask, and R3 lies between them, so R4 can reach R2 only through the
+hash. R2 waits in the queue while C is still behind R1. A hash that took the
+width or the enables when R2 was queued, rather than when it starts, puts R2
+in another bucket, and R4 becomes a literal. This is the case of finding R14
+of the Design Review, section 4. In the hash-off step B is a near copy of A
+across a 64K boundary, so the two lie in different buckets, and A, B and the
+filler G0 are in the window before the stall. The fillers come from a fixed
+xorshift generator and skip the buckets that later records must find. The
+bench checks these bucket relations itself and fails if a constant loses its
+purpose.
+
+The bench was seen to fail on six of the faults of section 8.5, with the
+errors given there. It ends on the assertion ``starts_apart`` when the lane
+may start entries on consecutive edges.
+
+8.4 Results
 -----------
 
-``make eco-bench-signoff`` runs the sign-off command's ``lock``, ``design``,
-``bench``, ``coverage`` and ``mutants`` checks on
-``signoff/vac_lane_hash_off.toml`` and ``signoff/vac_top_hash_off.toml``. Its
-results in the CI run of commit ``c68c295`` are given in the following table.
+Every figure of this section comes from runs on the work tree of release 2.0
+at 1.000 ns. The top's sign-off and the faults ran on the RTL of commit
+``4d37b8a``. The other runs ran on the same RTL without the assertion
+``lane_scan_out_held`` (section 5). The functional checks gave the results
+in the following table.
 
-=========  ==============  ====================  ========================
-Level      Bench           Coverage              Mutants
-=========  ==============  ====================  ========================
-Lane       12 of 12 runs   336 of 336 lines,     28 of 30, control 18 of
-                           170 of 170 branches   20
-Top        12 of 12 runs   514 of 514 lines,     29 of 30, control 18 of
-                           238 of 238 branches   20
-=========  ==============  ====================  ========================
+=======================  ====================================================
+Command                  Result
+=======================  ====================================================
+``make model-test``      13 of 13 tests pass, ``test_hash_off_tokens``
+                         among them
+``make unit``            4 of 4 benches pass, ``vac_lane_stall_tb`` with 69
+                         tokens
+``make bench``           12 of 12 runs pass (section 5).
+                         ``latency_max_cycles`` is 12 in ``workload`` and
+                         at most 14 in every run, ``records_per_cycle`` is
+                         2.0000
+=======================  ====================================================
 
-The survivors lie outside the change: in the lane a hash input bit, the head
-SRAM's clock pin, the history SRAM's enable held at 1 and ``init_active``
-held at 1 in the head table's enable; at the top a BIST address term, a bit
-of the reset value of ``init_address`` and the staging BIST enable held at 1.
-They are of the kinds listed in section 7. One mutant of the lane's draw holds
-``compare_candidate_ok``, the register that the change gates, at 1, and
-``lane_burst`` catches it. No mutant of the draw changes the new logic
-itself. Four further draws of the lane
-(``signoff run signoff/vac_lane_hash_off.toml --only mutants --seed N``, N
-from 1 to 4) are given in section 8.4.
+``signoff run signoff/vac_lane.toml --only
+lock,design,bench,coverage,mutants --out build/verif/lane_bench`` and the
+same command on ``signoff/vac_top.toml`` into ``build/verif/top_bench`` gave
+the results in the following table. Both end in ``SIGNOFF PARTIAL``, with
+every check that was run passing, and both take ``bench_latency_max_cycles``
+12 and ``bench_records_per_cycle`` 2 from ``workload``, with
+``bench_max_latency_max_cycles`` 14.
 
-The lane's bench, coverage and mutants checks took 1.5 minutes and the top's
-3.5 minutes of wall time. The whole of ``.ci/run`` with these checks in it
-passed in 16 min 54 s on a fresh clone of commit ``c68c295``, against about
-9 minutes before.
+=====  ==============  ====================  ==================  ============
+Level  Bench           Coverage              Mutants             Wall time
+=====  ==============  ====================  ==================  ============
+Lane   12 of 12 runs   336 of 336 lines,     28 of 30, control   193 s
+                       170 of 170 branches   18 of 20
+Top    12 of 12 runs   528 of 528 lines,     29 of 30, control   315 s
+                       250 of 250 branches   18 of 20
+=====  ==============  ====================  ==================  ============
 
-The ``config_order``, ``random`` and ``mixed_sizes`` runs of the patched
-bench also pass with seeds 1 to 30 (``build/eco/src/scripts/run_bench.sh``
-with ``+test=NAME +seed=N``), with a largest latency of 14.
+The survivors are those of section 7. In the lane they are a hash input bit
+(``masked[100]``), the head SRAM's clock pin inverted, the history SRAM's
+enable held at 1 and ``init_active`` held at 1 in the head table's enable. At
+the top they are bit 3 of lane 2's descending end-of-element compare, bit 1
+of the reset value of lane 0's ``init_address`` and bank 0's BIST enable held
+at 1. One mutant of the lane's draw was set aside by the sign-off command as
+a change of scan mode only (the test enable of a clock gate held at 0) and
+drawn again. No mutant of the default draws lies in the hash-off logic. The
+wall times were taken with the runs held to three cores.
 
-8.4 Faults of the change
+8.5 Faults of the change
 ------------------------
 
-Each fault of the following table was made by hand in a copy of the patched
-sources, and ``config_order``, ``random`` and ``reset`` were run on it.
+Each fault of the following table was made by hand in a copy of ``rtl/``,
+``sram/``, ``tb/``, ``tests/``, ``model/``, ``scripts/`` and ``design.json``
+under ``build/verif/faults``. All twelve runs of the copy's
+``scripts/run_bench.sh`` and the lane unit bench were run on it. The first
+five are the faults of the first form of the change, made again on the
+merged form. The last three take a setting when an entry is queued instead
+of when it starts, as finding R14 of the Design Review, section 4 describes.
+No run other than those named fails on any fault.
 
-==================================================  ==================================
-Fault                                               Outcome
-==================================================  ==================================
-Compare stage ignores ``config_hash_off``           ``config_order`` and ``random`` fail
-Header bit 7 held at 0                              ``config_order`` and ``random`` fail
-Reset of ``config_hash_off`` removed                ``config_order`` fails after its
-                                                    reset with hash off set
-Configuration decoder masks bit 9                   ``config_order`` and ``random`` fail
-Lane may start entries on consecutive edges         ``starts_apart`` fails in ``random``
-                                                    and ``reset``
-==================================================  ==================================
+======================================  ======================  ===================================
+Fault                                   Bench runs that fail    Lane unit bench
+======================================  ======================  ===================================
+Compare stage ignores                   ``config_order``,       Fails: R5 exact against B, R6
+``config_hash_off``                     ``random``              exact against G0
+Header bit 7 held at 0                  ``config_order``,       Fails: both hash-off configuration
+                                        ``random``              tokens
+Reset of ``config_hash_off`` removed    ``config_order``        Fails: the copy of H1 is a literal
+Configuration decoder masks bit 9       ``config_order``,       Passes, the decoder lies outside
+                                        ``random``              the lane
+Lane may start entries on consecutive   ``reset``, ``random``   Fails on ``starts_apart``
+edges                                   (``starts_apart``)
+Hash width taken when a record is       ``random``              Fails: R4 of the width step is a
+queued                                                          literal
+Hash enables taken when a record is     ``random``              Fails: R4 of the enables step is a
+queued                                                          literal
+Hash off taken when a configuration     ``config_order``,       Fails: Q1 is a literal, R5 and R6
+entry is queued                         ``random``              refer to their candidates
+======================================  ======================  ===================================
 
-The four further draws of the lane's mutants, with the patched copy of
-commit ``eb9551f``, are given in the following table. Two of their mutants lie
-in the change and are caught: ``!config_hash_off`` stuck at 1 in the compare
-stage (seed 1, by ``config_order``) and ``config_hash_off`` stuck at 1
-(seed 2, by ``mbist``, whose traffic after the BIST finds hash candidates).
+Every fault is caught by some bench run, as on the first form. The queued
+width and enables show a weakness of the top-level bench, however. With
+seeds 1 to 30 (the copy's ``build/bench/obj/vac_tb`` with ``+test=NAME
++seed=N +period_ns=1.0``), ``config_order``, ``stalls`` and ``mixed_sizes``
+never catch them, and ``random`` catches the width in 25 and the enables in
+20 of the 30 seeds, in its mix of stalls and configuration packets. The lane
+unit bench of section 8.3 is the directed check of that case. Hash off taken
+when an entry is queued fails ``config_order`` with every one of the 30
+seeds.
 
-====  ============  ============  ==================================================
-Seed  All           Control       Survivors, all in logic of release 1.2
-====  ============  ============  ==================================================
+8.6 Further mutant draws
+------------------------
+
+``signoff run signoff/vac_lane.toml --only mutants --seed N --out
+build/verif/lane_mutants_N`` was run for N from 1 to 4, one at a time and
+held to three cores, each in 98 to 146 s. The results are given in the
+following table, and every draw meets the bars of the sign-off command.
+
+====  ============  ============  ============================================
+Seed  All           Control       Survivors
+====  ============  ============  ============================================
 1     27 of 30      19 of 20      ``!start`` stuck at 0 in the decrement of
-                                  ``credit_backlog``; two BIST write-data and
-                                  enable terms of elements 1 to 4; bit 0 of the
-                                  reset value of ``token_reserved`` inverted
-2     29 of 30      20 of 20      ``started`` inverted in the BIST start condition
-3     28 of 30      20 of 20      A hash input bit inverted; one BIST fold term
+                                  ``credit_backlog``; bit 0 of a case
+                                  constant of elements 1 to 4 in the BIST
+                                  write data; a BIST enable value stuck at 1
+                                  in the element case; bit 0 of the reset value
+                                  of ``token_reserved`` inverted
+2     29 of 30      20 of 20      ``started`` inverted in the BIST start
+                                  condition
+3     28 of 30      20 of 20      A hash input bit inverted (``masked[111]``);
+                                  a BIST fold term of the history window
                                   stuck at 0
-4     30 of 30      19 of 20      The BIST ``bist_ce`` term of the element case
-                                  inverted
-====  ============  ============  ==================================================
+4     30 of 30      19 of 20      ``bist_ce`` inverted in the BIST element
+                                  case
+====  ============  ============  ============================================
 
-These survivors are outside the change, and the bars of the sign-off command
-are met in every draw. They are listed here and were not answered with new
-tests in this change.
+Two mutants of the draws lie in the hash-off logic, and both are caught:
+``!config_hash_off`` stuck at 1 in the compare stage (seed 1, by
+``config_order``) and ``config_hash_off`` stuck at 1 (seed 2, by
+``lane_burst``). No survivor lies in the hash-off logic, header bit 7 or the
+decoder's bit 9. The survivors lie in logic of release 1.2 and are the same
+as on the first form of the change. Their reasons are given in the
+following table.
 
-The faults and further draws above were run on the first form of the patch
-(commit ``eb9551f``), which loaded hash off when a configuration entry
-started. The patch now loads it while the entry is in the lookup stage, one
-edge later, because the synthesized lane has no net that carries the start
-of a configuration entry or bit 9 of the queue head, which the metal-only
-change would need (run 17). The faults and draws were not repeated on that
-form. The default draw and every bench run pass on it.
+===========================================  ==================================================
+Survivor                                     Reason
+===========================================  ==================================================
+``!start`` stuck at 0 in the decrement of    The top takes no beat before every lane has
+``credit_backlog`` (seed 1)                  returned its four initial credits, so a start
+                                             never falls on an edge with an initial credit
+                                             pending.
+BIST write data case constant (seed 1)       Elements 3 and 4 run with the opposite
+                                             background in both their writes and their
+                                             expected reads. A stuck bit is always found in
+                                             element 1 or 2, so flags and done are unchanged.
+BIST enable value stuck at 1 in the          The engine keeps its enable after the last
+element case (seed 1), ``bist_ce``           operation and reads on at the expected
+inverted in the element case (seed 4)        background, while done and the flags keep their
+                                             values. Only SRAM activity changes.
+Reset value of ``token_reserved``            The lane keeps one token place fewer, so under a
+(seed 1)                                     long stall it stops one entry earlier and
+                                             ``in_ready`` closes slightly earlier. The
+                                             ``stalls`` run requires ``in_ready`` low for 200
+                                             edges of each long stall and does not time the
+                                             closure.
+``started`` inverted in the start            The top's test access holds the start request
+condition (seed 2)                           high, so the engine starts one edge later and
+                                             runs the March again after done. ``mbist_done``
+                                             stays within its bound and the flags are
+                                             sticky. A single-cycle start at the lane port,
+                                             which the top never gives, would not start it.
+Hash input bit (seed 3)                      As in section 7, a bijection on the hash value.
+BIST fold term of the history window         As in section 7, a fold input is checked only
+(seed 3)                                     where a fault run plants its bit.
+===========================================  ==================================================
 
-The compare stage reads ``config_hash_off`` at E2 of a record instead of
-carrying it from E0. This holds because the lane starts an entry at most
-every second edge: a configuration entry ahead of a record starts at the
-record's E-2 or earlier and loads the bit by the record's E-1, and one behind
-it starts at E2 or later and loads the bit at E3 or later. The assertion
-``starts_apart`` in ``vac_lane`` checks that spacing in every run, and the
-last fault of the table shows that it fires.
+The effects of the BIST survivors of seeds 1, 2 and 4 were found with a
+harness outside the tree, which runs the sign-off's mutated lane of the draw
+(``mutants/mutated.v`` with ``+signoff_mutant=N``) in BIST mode and traces
+the SRAM pins. The lane unit bench was also run on the mutated lane of every
+draw, the default one included. It catches the ``token_reserved`` survivor
+of seed 1, because its stall counts are exact, and both hash-off mutants.
+It is not a run of the lane's sign-off, so the scores above do not count
+it.
 
-8.5 Not covered
+8.7 Not covered
 ---------------
 
-* The hash-off stimulus has no run of its own, because of the limit of twelve
-  runs. It is judged only as part of ``config_order`` and ``random``.
-* The gate-level runs and the four-state simulator were not run on the
-  patched copy, because the change has no netlist yet.
-* The default mutant draw holds no mutant of the change, so its faults rest
-  on section 8.4 and the further draws.
+* The hash-off stimulus has no top-level run of its own, because of the
+  limit of twelve runs. It is judged as part of ``config_order`` and
+  ``random`` and in the lane unit bench.
+* A setting taken when an entry is queued is caught at the top only by
+  chance in ``random`` (section 8.5). The directed case lies in the lane unit
+  bench, which the lane's sign-off does not run.
+* The lane unit bench changes the width, the enables and hash off behind a
+  stall, each in its own step. A flush behind a stall, and two settings
+  changed by one queued entry, are not in it.
+* The gate-level runs and the four-state simulator were not run on the work
+  tree of release 2.0 for this section.
+* The decoder's bit 9 is checked through the top-level bench only.

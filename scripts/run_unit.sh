@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# run_unit.sh : unit benches of the BIST engine and the clock gate
+# run_unit.sh : unit benches of the BIST, clock gate and lane
 # =============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -13,9 +13,12 @@ units=(
   "tests/unit/vac_mbist_tb.sv vac_mbist_tb -GSTAGING=0"
   "tests/unit/vac_mbist_tb.sv vac_mbist_tb -GSTAGING=1"
   "tests/unit/vac_clock_gate_tb.sv vac_clock_gate_tb"
+  "tests/unit/vac_lane_stall_tb.sv vac_lane_stall_tb"
 )
 sources=(rtl/vac_pkg.sv rtl/vac_clock_gate.sv rtl/vac_reset_reg.sv rtl/vac_mbist.sv
          rtl/vac_sram_256x128.sv rtl/vac_sram_256x32.sv rtl/vac_sram_64x256.sv
+         rtl/vac_lane_input_queue.sv rtl/vac_lane_hash.sv rtl/vac_lane_match.sv
+         rtl/vac_lane_token_build.sv rtl/vac_lane_token_fifo.sv rtl/vac_lane.sv
          sram/*.v tb/models/ICGx1_ASAP7_75t_R.v)
 
 passed=0
