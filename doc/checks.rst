@@ -303,6 +303,9 @@ Check                    Bad input                                        Output
                                                                           missing``
 ``check-spares``         The routed lane of run 17 with a 10 um limit     ``FAIL: a register lies beyond the reach of every
                                                                           spare group`` (worst 14.42 um)
+``top-check``            The placed top with the scan_en input of the     ``FAIL u_lane0/scan_out[0] does not reach port
+                         gate on lane 0's first chain end moved to the    scan_out[0]``
+                         other chain end
 ``eco_compare.py``       The changed lane's DEF with one flop moved one   ``components ... 1 differ``, ``nets ... 1 differ
                          site and one held M2 segment lengthened by       outside the changed set``, two FAIL lines, exit 1
                          18 nm

@@ -30,6 +30,7 @@ SOUTH_PORTS = re.compile(r"^out_")
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINVDC|HB)")
+SCAN_GATE = re.compile(r"^AND2x")
 LOCKUP = re.compile(r"^DLL")
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
@@ -465,7 +466,9 @@ def check_lane_chains(design, failures):
 
 
 def reaches(design, terms, start, target):
-    # Buffers and inverters that repair put on the way are passed through.
+    # Buffers and inverters that repair put on the way are passed through,
+    # and so is the gate on scan_en that holds a lane chain's end off its
+    # port outside scan shift.
     net = terms.get(start)
     for _ in range(32):
         if net is None:
@@ -476,7 +479,25 @@ def reaches(design, terms, start, target):
         step = [inst for inst, pin in members
                 if pin == "A" and inst in design["components"]
                 and PASS_THROUGH.match(design["components"][inst]["master"])]
+        step += [inst for inst, pin in members
+                 if pin in ("A", "B") and inst in design["components"]
+                 and SCAN_GATE.match(design["components"][inst]["master"])
+                 and driven_by_port(design, terms, terms.get((inst, "B" if pin == "A" else "A")), "scan_en")]
         net = terms.get((step[0], "Y")) if len(step) == 1 else None
+    return False
+
+
+def driven_by_port(design, terms, net, port):
+    for _ in range(32):
+        if net is None:
+            return False
+        members = design["nets"][net]
+        if ("PIN", port) in members:
+            return True
+        drivers = [inst for inst, pin in members
+                   if pin == "Y" and inst in design["components"]
+                   and PASS_THROUGH.match(design["components"][inst]["master"])]
+        net = terms.get((drivers[0], "A")) if len(drivers) == 1 else None
     return False
 
 
