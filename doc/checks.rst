@@ -274,6 +274,9 @@ Check                    Bad input                                        Output
 ``check-scan-top``       The top of run 14, whose chain from              ``ERROR ...: chain from scan_in[4] stops at net
                          ``scan_in[4]`` passes a CKINVDCx20, traced       scan_in[4] after 0 flops``
                          without it
+``check-scan-top``       Run 23's routed top with the scan_en input of    ``ERROR ...: chain from scan_in[0] stops at net
+                         the gate on lane 0's first chain end tied to     _04789_ after 1947 flops``
+                         ``test_mode``
 ``check-known-rtl``      ``vac_lane.sv`` without the reset of             ``UNKNOWN u_lane0.rec_credit = x in idle after
                          ``credit_backlog``                               reset, edge 4 after reset`` for all four lanes,
                                                                           then ``KNOWN FAIL in_ready stays 0 for 1000

@@ -28,6 +28,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
 LOCKUP = re.compile(r"^DLL")
+SCAN_GATE = re.compile(r"^AND2x")
 
 
 class CheckError(Exception):
@@ -117,10 +118,30 @@ def pin_net(netlist, instance, pin, bit):
     return nets[-1 - bit] if bit < len(nets) else None
 
 
+def from_port(netlist, net, port):
+    # True when the net comes from the port through buffers and inverters
+    # alone, as the scan enable reaches the gates on the lane chain ends.
+    drivers = netlist.setdefault("drivers", {})
+    if not drivers:
+        for name, (master, connections) in netlist["instances"].items():
+            for output in connections.get("Y", []):
+                drivers[output] = (name, master)
+    for _ in range(32):
+        if net is None:
+            return False
+        if net == port:
+            return True
+        name, master = drivers.get(net, (None, ""))
+        if not (BUFFER.match(master) or INVERTER.match(master)):
+            return False
+        net = pin_net(netlist, name, "A", None)
+    return False
+
+
 def trace(netlist, loads, start, is_end, inner=None):
     # Follows one chain from a net to the end that is_end accepts, through
-    # scan flops (SI to QN), buffers, inverters and lockup latches, and through lane
-    # instances by the chain traced inside the lane. Returns flops and
+    # scan flops (SI to QN), buffers, inverters, lockup latches and gates on
+    # scan_en, and through lane instances by the chain traced inside the lane. Returns flops and
     # inverters on the way.
     flops = inverters = 0
     net = start
@@ -143,6 +164,11 @@ def trace(netlist, loads, start, is_end, inner=None):
                         ahead.append((name, inverted))
                     elif LOCKUP.match(master) and pin == "D":
                         output = pin_net(netlist, name, "Q", None)
+                        if output:
+                            ahead.append((output, inverted))
+                    elif SCAN_GATE.match(master) and pin in ("A", "B") and \
+                            from_port(netlist, pin_net(netlist, name, "B" if pin == "A" else "A", None), "scan_en"):
+                        output = pin_net(netlist, name, "Y", None)
                         if output:
                             ahead.append((output, inverted))
                     elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
