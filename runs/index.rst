@@ -56,6 +56,10 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 21b  top    1.3 release, PASS   +120.0  0        +8.7   0         0    L core 73,738 um2
 22a  lane   sign-off, FAIL      +87.8   0        +13.2  0         0    die 7,805 um2
 22b  top    timing at 1 GHz     +75.4   0        +12.8  0         -    L core 73,738 um2
+23a  lane   sign-off, PASS      +109.0  0        +12.9  0         0    die 7,805 um2
+23b  top    sign-off, PASS      +60.9   0        +9.7   0         0    L core 73,738 um2
+24a  lane   sign-off, PASS      +109.0  0        +12.9  0         0    die 7,805 um2
+24b  top    sign-off, PASS      +60.9   0        +9.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -100,3 +104,8 @@ The records are:
   targets, release 1.3
 * ``22_first_pass_1ghz.rst``: both levels at 1.000 ns, the fixes of the
   RTL, placement and clock tree, the lane's drop and the flat port reference
+* ``23_clean_signoff_2_0.rst``: the first clean ``make signoff`` of release
+  2.0, whose scan check stopped at the gates on the lane chain ends
+* ``24_clean_signoff_2_0_repeat.rst``: the clean ``make signoff`` of release
+  2.0 at the mended commit, its own checks, and its figures against release
+  1.3 (cells by origin, hold cells by class, clock trees, power by cause)
