@@ -205,34 +205,34 @@ document, which ``make bist-doc`` generates.
 8. Results
 ==========
 
-The results on the build of run 19 (one clean ``make signoff``, with the
-sign-off runs of both releases under ``build/signoff``) are given in the
-following table for release 1.2 (``make own-checks``). ``make
-hash-off-checks`` gives the same results on release 1.3, with the
-differences named in the last column.
+The results on the build of run 24 (one clean ``make signoff`` of release
+2.0 at 1.000 ns) are given in the following table (``make own-checks``).
 
 =======================  =======  ==============================================================
-Check                    Result   Figures (run 19)
+Check                    Result   Figures (run 24)
 =======================  =======  ==============================================================
 ``check-scan-lane``      PASS     two chains of 1,947 and 1,948 flops, each shifted after
                                   exactly its length
-``check-scan-top``       PASS     all ten chains, 8 and 9 with 2,321 and 2,322 flops
-``check-known-rtl``      PASS     no unknown control output after reset (1.3: on the patched
-                                  RTL)
+``check-scan-top``       PASS     all ten chains, 8 and 9 with 2,322 flops each
+``check-known-rtl``      PASS     no unknown control output after reset
 ``check-known-netlist``  PASS     no unknown control output on the routed netlists
-``check-targets``        PASS     utilization 52.81% (lane), 50.65% (top); channels 10.368 um;
-                                  SLVT 0.38% (lane), 0.61% (top), 0.44% (block); skew 21.8 ps
-                                  (lane), 27.0 ps (top); insertion 203.5 ps (lane), 371.2 ps
-                                  (top)
-``check-ir``             PASS     worst 12.84 mV at 1.25 times peak at ``u_lane3`` (VSS),
-                                  against 21.0 mV (1.3: 12.85 mV); the top's macros draw
-                                  75.96 mW, four lanes of 15.26 mW and the banks
-``check-flat``           PASS     setup func SS +104.6 ps, hold FF +13.7 ps, every mode met
+``check-targets``        PASS     utilization 53.02% (lane), 50.66% (top); channels 10.368 um;
+                                  SLVT 1.47% (lane), 9.88% (top), 3.79% (block); setup at SS
+                                  +109.0 ps (lane), +60.9 ps (top) in func and mbist; skew
+                                  18.6 ps (lane), 29.0 ps (top); insertion 192.5 ps (lane),
+                                  321.5 ps (top)
+``check-ir``             PASS     worst 14.37 mV at 1.25 times peak at ``u_lane3`` (VSS),
+                                  against 21.0 mV
+``check-flat``           PASS     setup func SS +58.4 ps, hold FF +10.8 ps, every mode met
 ``bist-gate``            PASS     16 runs, every engine passes and every planted fault raises
                                   its own flag only
-``check-spares``         PASS     15 lane groups, every register within 14.42 um; 20 top
-                                  groups, within 23.21 um
+``check-spares``         PASS     14 lane groups, every register within 14.36 um; 21 top
+                                  groups, within 22.09 um
 =======================  =======  ==============================================================
+
+In run 23, the same build at commit ``11ed043``, ``check-scan-top`` stopped
+at the first gate on a lane chain end, which its trace did not pass yet
+(Implementation Runs, run 23).
 
 In run 18 ``check-flat`` failed on release 1.2, because it counted the 720
 open outputs of the spare gates as drivers without parasitics, although

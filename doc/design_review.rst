@@ -227,7 +227,7 @@ source) was checked in round 3 of its review against the design of release
 1.3. That round gave the findings R14 to R18 of the following table, which
 keep the IDs of that round and are separate from R14 and R15 of section 1.
 Where a finding is covered by a sign-off figure, the figure stands in the
-run record of the release 2.0 clean sign-off.
+record of run 24, the clean sign-off of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +250,8 @@ run record of the release 2.0 clean sign-off.
        entry is queued. Release 2.0 stores no hash, because the lane met
        the floor without it (run 22), so the lane hashes each record when it
        starts, as before.
-     - The lane's unit bench of queued configuration changes (Verification,
-       section 8)
+     - The lane's unit bench of entries queued behind a stall,
+       ``vac_lane_stall_tb`` (Verification, section 8.3)
    * - R15
      - The plan counted a latency margin of two cycles for its RTL changes.
        The worst case without backpressure is 14 cycles against the
@@ -259,8 +259,8 @@ run record of the release 2.0 clean sign-off.
      - Medium
      - At most one edge is added in total between acceptance and the
        staging write, and every RTL change states its cost in cycles.
-     - ``bench_max_latency_max_cycles`` at 15 or less in the release 2.0
-       clean sign-off
+     - ``bench_max_latency_max_cycles`` of 14 in the release 2.0 sign-off
+       (run 24), with no cycle added by its RTL changes (run 22)
    * - R16
      - A block locked at 1 GHz leaves the 850 MHz parts without a release
        that takes later changes.
@@ -271,6 +271,7 @@ run record of the release 2.0 clean sign-off.
        recorded at their own commits, and later metal-only changes are made
        on the spare cells of release 2.0.
      - The README's table of releases and the release record of 2.0
+       (run 25)
    * - R17
      - The drop test was scaled twice. The shares of 0.5% and 1.9% come
        from the 3% limit at 1.25 times peak, taken back to peak power, and
@@ -278,8 +279,9 @@ run record of the release 2.0 clean sign-off.
      - Medium
      - The shares of 0.5% in a lane and 1.9% at the top apply at peak
        power, and 3% applies to both levels added at 1.25 times peak.
-     - The sign-off drop check of each level and the project's own check at
-       1.25 times peak, in the release 2.0 clean sign-off
+     - The sign-off drop check of each level (0.449% in the lane, 1.193% at
+       the top) and the project's own check at 1.25 times peak (2.05% for
+       both), in run 24
    * - R18
      - On release 1.3's boundary model at 1.000 ns, top ports outside the
        admission cone miss the setup slack floor of 50 ps. ``out_ready`` has
@@ -296,8 +298,8 @@ run record of the release 2.0 clean sign-off.
        chains end at the flop nearest their ``scan_out`` pin, and the lane
        chain ends reach ``scan_out[7:0]`` through a gate on ``scan_en``, so
        that no sign-off mode needs an exception on a test port (run 22).
-     - The top's port slacks at SS in every mode, in the release 2.0 clean
-       sign-off
+     - The top's port slacks at SS in every mode, in the release 2.0
+       sign-off (run 24), where the worst port path reads +60.9 ps
 
 4.2 Checked without finding
 ---------------------------

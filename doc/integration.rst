@@ -71,21 +71,16 @@ functional and BIST modes as the data ports.
 ``out_ready`` acts only on the block's output buffer, and ``in_ready`` is a
 register that does not depend on the beat being offered in its cycle.
 
-1.2 Timing model (release 1.3 figures)
---------------------------------------
+1.2 Timing model
+----------------
 
 The block's Liberty view (section 5) models the whole block, lanes included,
 for the chip's timing. It is written from the functional mode, and its
 clock edge stands at the ``clk`` pin. The figures below hold no clock
 uncertainty, which the chip's constraints add. They are taken at 20 ps of
-transition on ``clk`` and on the inputs and at 10 fF on every output.
-
-The figures of this section are those of release 1.3, from its hand-off on
-the routed databases of run 19, and its margins are counted at that
-release's period of 1.176 ns. They are not figures of release 2.0, and they
-stand until the hand-off of release 2.0 replaces them. Release 1.2's model
-differed from release 1.3's by at most 0.2 ps, at the setup of the admission
-inputs and of ``scan_in``.
+transition on ``clk`` and on the inputs and at 10 fF on every output, from
+the hand-off of release 2.0 on the routed databases of run 24
+(``make handoff``).
 
 The clock arrival inside the block at each corner is given in the following
 table, in ps. The mean arrival is the one that the port budgets count from.
@@ -95,9 +90,9 @@ and the latest register.
 ======  =============  ===================  ===================
 Corner  Mean arrival   Clock tree path min  Clock tree path max
 ======  =============  ===================  ===================
-SS      360.3          314.7                397.3
-TT      265.3          243.6                299.9
-FF      212.1          196.3                247.6
+SS      312.9          287.6                370.7
+TT      239.9          227.9                290.5
+FF      201.0          193.3                246.4
 ======  =============  ===================  ===================
 
 The setup and hold requirements of the inputs at the ``clk`` pin are given
@@ -108,48 +103,52 @@ the functional mode, so the model has no check on them.
 =================================================  ========  ========  ========  =======  =======  =======
 Port group                                         Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =================================================  ========  ========  ========  =======  =======  =======
-``in_data``                                        -124.7    -112.1    -101.2    252.0    193.8    165.1
-``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  88.0      38.4      15.0      276.9    208.2    168.4
-``out_ready``                                      35.0      2.4       -8.8      272.9    207.3    171.8
-``rst_n``                                          -38.0     -42.5     -42.1     282.2    213.7    177.2
-``scan_in``                                        3.2       -20.8     -34.9     278.7    211.9    178.5
-``mbist_start``                                    -174.1    -138.1    -115.3    270.9    205.7    167.9
+``in_data``                                        -68.9     -80.4     -84.6     212.6    172.4    156.0
+``in_valid``, ``in_keep``, ``in_sid``, ``in_cfg``  31.1      -1.5      -12.2     225.2    180.1    159.2
+``out_ready``                                      -56.8     -58.9     -61.5     224.4    181.6    159.0
+``rst_n``                                          -70.2     -71.0     -71.1     236.1    187.5    162.6
+``scan_in``                                        -65.3     -64.7     -66.8     242.5    189.3    166.9
+``mbist_start``                                    -108.8    -105.2    -102.7    207.2    171.5    153.8
 =================================================  ========  ========  ========  =======  =======  =======
 
 The delays of the outputs from the ``clk`` pin are given in the following
 table, in ps, as the largest and the smallest over the bits of each group.
+``scan_out[7:0]`` are held at 0 while ``scan_en`` is low, so the
+``scan_out`` figures hold for chains 8 and 9 in the functional mode.
 
 ==============================  ======  ======  ======  ======  ======  ======
 Port group                      Max SS  Max TT  Max FF  Min SS  Min TT  Min FF
 ==============================  ======  ======  ======  ======  ======  ======
-``out_data``                    609.4   426.0   322.9   501.0   359.2   278.8
-``out_valid``                   617.1   435.1   332.2   578.8   411.7   316.4
-``in_ready``                    648.2   458.6   351.7   620.1   440.5   338.1
-``scan_out``                    706.7   517.1   409.0   612.7   443.0   344.7
-``mbist_done``, ``mbist_fail``  704.7   495.3   376.0   550.3   393.4   303.0
+``out_data``                    475.2   351.5   283.4   428.8   319.4   259.1
+``out_valid``                   502.9   374.2   304.2   481.3   360.5   293.1
+``in_ready``                    484.4   358.5   289.3   458.1   343.8   280.1
+``scan_out``                    534.2   394.5   318.1   481.7   360.3   293.5
+``mbist_done``, ``mbist_fail``  467.4   346.1   281.6   429.2   323.3   264.5
 ==============================  ======  ======  ======  ======  ======  ======
 
 Measured from the mean arrival, an input meets its late budget when the
-period (1.176 ns here) less its setup and the mean arrival is at least
-530 ps, and its early budget when its hold is at most the mean arrival. An
-output meets its late budget when its largest delay less the mean arrival is
-at most the period less 590 ps, and its early budget when its smallest delay
-is at least the mean arrival. The margins of the groups that carry the functional budgets
-(the record and token streams, ``out_ready`` and ``rst_n``) are given in the
-following table, in ps, for the worst group of each kind.
+period (1.000 ns) less its setup and the mean arrival is at least 530 ps,
+and its early budget when its hold is at most the mean arrival. An output
+meets its late budget when its largest delay less the mean arrival is at
+most the period less 590 ps, and its early budget when its smallest delay is
+at least the mean arrival. The margins of the groups that carry the
+functional budgets (the record and token streams, ``out_ready`` and
+``rst_n``) are given in the following table, in ps, for the worst group of
+each kind.
 
 ======  ==========  ===========  ===========  ============
 Corner  Input late  Input early  Output late  Output early
 ======  ==========  ===========  ===========  ============
-SS      197.6       78.1         298.1        140.7
-TT      342.4       51.5         392.7        94.0
-FF      418.9       34.9         446.4        66.7
+SS      125.9       76.8         220.0        115.9
+TT      231.6       52.4         275.7        79.5
+FF      281.2       38.5         306.8        58.1
 ======  ==========  ===========  ===========  ============
 
-Release 1.3's model meets every budget at every corner at 1.176 ns. The
-block's own timing reads less than these margins, because it adds the clock
-uncertainty and the 5% derate on the reference register's clock arrival, and
-drives the inputs through ``BUFx4_ASAP7_75t_R``.
+Release 2.0's model meets every budget at every corner at 1.000 ns, and so
+at 1.176 ns too. The block's own timing reads less than these margins,
+because it adds the clock uncertainty and the 5% derate on the reference
+register's clock arrival, and drives the inputs through
+``BUFx4_ASAP7_75t_R``.
 
 2. Clock, reset and modes
 =========================

@@ -60,6 +60,8 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 23b  top    sign-off, PASS      +60.9   0        +9.7   0         0    L core 73,738 um2
 24a  lane   sign-off, PASS      +109.0  0        +12.9  0         0    die 7,805 um2
 24b  top    sign-off, PASS      +60.9   0        +9.7   0         0    L core 73,738 um2
+25a  lane   release, PASS       +109.0  0        +12.9  0         0    die 7,805 um2
+25b  top    release, PASS       +60.9   0        +9.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -109,3 +111,5 @@ The records are:
 * ``24_clean_signoff_2_0_repeat.rst``: the clean ``make signoff`` of release
   2.0 at the mended commit, its own checks, and its figures against release
   1.3 (cells by origin, hold cells by class, clock trees, power by cause)
+* ``25_release_2_0.rst``: the release runs, the abstracts against release
+  1.3 and the contents of release 2.0

@@ -12,8 +12,10 @@ same function, outline, pins and ports.
 
 ![Routed top: lanes 0 and 1 north-west, lanes 2 and 3 against the notch, staging banks south](doc/images/vac_top.png)
 
-The picture is the routed top of release 1.3 from run 19, with the notch of the neighbouring
-block in the north-east quarter. Release 2.0 keeps its outline, pins and macro places.
+The picture is the routed top of release 2.0 from run 24
+(`make doc/images/vac_top.png README_DEF=build/vac_top/final.def`), with the notch of the
+neighbouring block in the north-east quarter. Release 2.0 keeps release 1.3's outline, pins and
+macro places.
 
 ## Status
 
@@ -28,34 +30,53 @@ parts too, and a later metal-only change is made on release 2.0's spare cells.
 | 1.1 | `a7f0568` | 850 MHz | hold cells cut at their causes, flavour swap after routing | [run 16](runs/16_release_1_1.rst) |
 | 1.2 | `95505a8` | 850 MHz | spare cells in the base layers | [run 20](runs/20_release_1_2.rst) |
 | 1.3 | `95505a8` | 850 MHz | hash off (configuration bit 9) as a metal-only change on 1.2's spares | [run 21](runs/21_release_1_3.rst) |
-| 2.0 | HEAD, in progress | 1 GHz | the 1 GHz grade, new base layers with hash off in the source | [run 22](runs/22_first_pass_1ghz.rst) |
+| 2.0 | `9b2ab2c` | 1 GHz | the 1 GHz grade: new base layers with hash off in the source | [run 25](runs/25_release_2_0.rst) |
 
-Release 2.0 at HEAD:
+The figures below come from run 24, one clean `make signoff THREADS=8` at commit `759fa17` in
+33 min 17 s, recorded in [runs/](runs/index.rst) with its report lines. Commit `9b2ab2c` adds its
+sign-off figures to `runs/signoff.csv`, and the commits after it change documents only.
 
-- **Closed:** the locked limits of release 2.0 and release 1.3's testbench are in the tree, hash
-  off stands in the RTL, the model and the cases, and the patches, hash-off configurations and
-  their targets are gone. The bench, coverage and mutant checks of sign-off pass at both levels
-  on the merged RTL at 1.000 ns, and the placed lane is proved equal to it.
-- **Open:** release 2.0 is not signed off yet. Run 22 builds both levels at 1.000 ns and reads
-  the setup slack at SS above the 50 ps floor at each level and flat, and the lane's static
-  drop within its 0.5% share, but no single clean `make signoff` of one commit has passed
-  every level and own check, and the hand-off, drop maps and BIST results of release 2.0 are
-  not built. Where a target is not met it stands in `signoff/pending`.
+- **Signed off:** `vac_lane` and `vac_top` of release 2.0 each give **SIGNOFF PASS** in every
+  mode (`func`, `scan_shift`, `mbist`) at SS, TT and FF with the locked limits, and
+  `signoff run --release` passes at both levels. Every own check passes: scan shift through all
+  ten chains, the four-state runs after reset, BIST on the routed netlists, routed targets
+  (utilization, channels, SLVT share, skew, insertion and the 50 ps setup floor), the drop of
+  both levels added at 1.25 times peak, flat timing and the reach of the spare cells.
+- **Open:** nothing is listed as pending. The weaknesses that remain are named under
+  [Known limits](#known-limits).
 
-The targets of the specification at 1 GHz against the figures measured so far are given in the
-following table. Each figure names its run.
+The targets of the specification at 1 GHz against the measured figures are given in the
+following table (run 24 unless another run is named).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS | 1.000 ns, setup slack at least 50 ps | run 22: lane +87.8 ps, top +75.4 ps (sign-off timing); flat +77.9 ps |
-| Hold at FF | 8 ps uncertainty, flow margins 12 ps (lane) and 16 ps (top) | run 22: lane +13.2 ps, top +12.8 ps |
-| Scan shift | 10 ns | run 22: met at both levels |
-| Port budgets at the top | input 530 ps, output 590 ps | run 22: met in the top's sign-off timing |
-| Die area (outline at RTL freeze) | lane 7,805 um2, top 100,135 um2 | lane 7,804.6 um2, top 100,134.3 um2 (release 1.3's outline) |
-| Static IR drop | lane 0.5%, top 1.9% at peak; 3% at 1.25 x peak for both | run 22: lane 0.449% at peak |
-| Latency without backpressure | at most 15 cycles | 14 over the bench runs at 1.000 ns; no RTL change of release 2.0 adds a cycle |
-| Throughput, peak workload | at least 1.99 records per cycle | 2.00 at 1.000 ns |
-| Synthesized cells | lane 18,400, top 24,000 | lane 9,231, top 11,618 |
+| Core clock at SS | 1.000 ns, setup slack at least 50 ps at each level and flat, every mode | lane +109.0 ps, top +60.9 ps, flat +58.4 ps |
+| Hold at FF | 8 ps uncertainty; flow margins 12 ps (lane) and 16 ps (top) | lane +12.9 ps, top +9.7 ps, flat +10.8 ps |
+| Scan shift | 10 ns | met at both levels; every chain shifts in simulation |
+| Port budgets at the top | input 530 ps, output 590 ps | met in the top's sign-off at every corner |
+| Die area (outline at RTL freeze) | lane 7,805 um2, top 100,135 um2 | lane 7,804.6 um2, top 100,134.3 um2 |
+| Utilization | lane 54%, top 52% | lane 53.02%, top 50.66% over the L |
+| Channels between lanes | at most 12 um | 10.368 um |
+| Layers | lane M1-M6, top M1-M7, M8/M9 power | lane M2-M6, top M2-M7 signals, M7-M9 power at the top |
+| SLVT share | at most 28% | lane 1.47%, top 9.88%, block 3.79% |
+| Static IR drop | lane 0.5%, top 1.9% at peak; 3% for both at 1.25 x peak | lane 0.449%, top 1.193%; both added 14.37 mV (2.05% of 0.70 V), an estimate |
+| Power at the peak workload (TT) | - | 91.7 mW for the block, of which 16.47 mW per lane; logic 21.23 mW, an estimate |
+| Latency without backpressure | at most 15 cycles | 14, the largest over the bench runs at 1.000 ns; no RTL change of release 2.0 adds a cycle |
+| Throughput, peak workload | at least 1.99 records per cycle | 2.00 |
+| Synthesized cells | lane 18,400, top 24,000 | lane 9,229, top 11,612 |
+| Memory BIST on the final netlists | every macro passes, every fault found | ten macros pass; each planted fault raises its own flag only ([results](doc/bist_results.rst)) |
+
+The aims of release 2.0 against release 1.3 ([run 19](runs/19_clean_signoff_repeat.rst)) are given
+in the following table.
+
+| Aim | Release 1.3 | Release 2.0 |
+|---|---|---|
+| Own skew limit, 5% of the period | 21.8 / 27.0 ps against 58.8 ps | lane 18.6 ps, top 29.0 ps against 50.0 ps |
+| Own insertion limit, a third of the period | 203.5 / 371.2 ps against 400 ps | lane 192.5 ps, top 321.5 ps against 333.3 ps |
+| Spare groups, reach about 15 / 25 um, about 1% of cells | 14.42 / 23.21 um | 14 groups, 14.36 um, 1.13% / 21 groups, 22.09 um, 1.11% |
+| Hold cells (lane / top) | 3 / 623 | 89 / 736 |
+| Logic power of the block at the peak workload | 17.69 mW | 21.23 mW (+2.88 clock rate, +0.04 threshold mix, +0.62 other) |
+| Top's abstract | - | alike to 1.3's ([run 25](runs/25_release_2_0.rst)) |
 
 SRAM timing and power rest on the typical views and power figures of the specification, so the
 SRAM paths, the power and the IR drop are estimates.
@@ -70,8 +91,7 @@ the views and give the block's boundary timing. The other hand-over items are th
 ([doc/bump_map.csv](doc/bump_map.csv), [picture](doc/images/bump_map.png)), the IR maps at 1.25
 times peak ([lane](doc/images/ir_lane.png), [top](doc/images/ir_top.png)) with the grid as built in
 section 10 of the [Floorplan](doc/floorplan.rst), and the
-[BIST results on the final netlists](doc/bist_results.rst). These documents and pictures are
-release 1.3's until release 2.0's hand-off replaces them.
+[BIST results on the final netlists](doc/bist_results.rst), all from run 24.
 
 ## Known limits
 
@@ -90,9 +110,17 @@ These are not misses of a target, and each is written up where it is named.
   decides them is given there.
 - The lane chain ends reach `scan_out[7:0]` through a gate on `scan_en`, so these ports are 0
   outside scan shift ([Constraints](doc/constraints.rst), section 3).
-- The top's hold cells on the ingress beat registers remain the largest class. Their hold from
-  the input ports counts from the early clock of the reference register against their own late
-  clock, with no common path credited ([run 14](runs/14_hold_at_cause.rst)).
+- The top's hold cells on the ingress beat registers remain the largest class (504 of 736). Their
+  hold from the input ports counts from the early clock of the reference register against their
+  own late clock, with no common path credited ([run 14](runs/14_hold_at_cause.rst)). One of
+  them, on `in_sid[0]`, lies on the top's worst setup path to `in_ready` (+60.9 ps).
+- The top's clock tree clocks its registers 49.7 ps sooner than release 1.3's, but its deepest
+  branch has 12 levels against 11 ([run 24](runs/24_clean_signoff_2_0_repeat.rst)).
+- The gate-level BIST bench is locked at a 1.176 ns clock. Its netlist simulation has no delays,
+  and the sign-off's own gate-level runs take the bench's BIST runs at 1.000 ns on both levels.
+- The top's bench catches a hash that takes its width or enables when the record is queued only
+  by chance; the lane's unit bench of entries queued behind a stall catches it on purpose
+  ([Verification](doc/verification.rst), section 8).
 - The skew (50 ps) and insertion-delay (333 ps) limits of the own checks are the project's
   choice, 5% and a third of the period; the specification gives none.
 - The DRC deck of the sign-off runs on the windows that the command draws, not on the whole die.
@@ -113,7 +141,8 @@ abstract of the placed lane with its floorplan check and early sign-off.
 (recording its figures in `runs/signoff.csv`), and then runs the project's own checks
 (`make own-checks`), which the [Own Checks](doc/checks.rst) document describes. `make handoff`
 then builds the hand-off views, `make power-maps POWER_RUN=NN` the bump and IR maps and grid
-tables, and `make bist-doc` the BIST results document.
+tables, and `make bist-doc` the BIST results document. A whole run of `make signoff` took 33
+minutes on 8 threads in run 24.
 
 A later metal-only change is made by the ECO route stage (`flow/eco.mk`), which rewires spare
 cells by an edit script and routes only the changed nets while every other net is held as it is.
