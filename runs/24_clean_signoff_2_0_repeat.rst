@@ -90,19 +90,19 @@ The cells placed by origin are given in the following table, from ``make
 lane-cells top-cells`` on this build and on run 19's (release 1.3 changed no
 cell of 1.2).
 
-================================  ==============  ==============
-Origin (routed)                   Lane 1.3 / 2.0  Top 1.3 / 2.0
-================================  ==============  ==============
-Synthesized logic                 5,400 / 5,420   6,851 / 6,909
-Scan flip-flops                   3,880 / 3,881   4,623 / 4,623
-Spare cells                       165 / 154       220 / 231
-Clock tree                        460 / 445       543 / 371
-Timing-driven placement           510 / 534       2,284 / 2,006
-Setup repair                      177 / 150       435 / 1,177
-Hold repair                       3 / 89          623 / 736
-Port buffers                      312 / 312       559 / 558
-Placed cells, without taps        11,058 / 11,126 16,598 / 16,980
-================================  ==============  ==============
+================================  ================  ================
+Origin (routed)                   Lane 1.3 / 2.0    Top 1.3 / 2.0
+================================  ================  ================
+Synthesized logic                 5,400 / 5,420     6,851 / 6,909
+Scan flip-flops                   3,880 / 3,881     4,623 / 4,623
+Spare cells                       165 / 154         220 / 231
+Clock tree                        460 / 445         543 / 371
+Timing-driven placement           510 / 534         2,284 / 2,006
+Setup repair                      177 / 150         435 / 1,177
+Hold repair                       3 / 89            623 / 736
+Port buffers                      312 / 312         559 / 558
+Placed cells, without taps        11,058 / 11,126   16,598 / 16,980
+================================  ================  ================
 
 The hold buffers by the pin that their chain ends on are given in the
 following table.
@@ -126,12 +126,12 @@ traced.
 The clock trees are given in the following table, from the tree stage's
 report and the sign-off's mean arrival at SS.
 
-=======  ===============================  ===============================
-Level    Release 1.3                      Release 2.0
-=======  ===============================  ===============================
-Lane     6 levels, 458 buffers, 203.5 ps  5 levels, 443 buffers, 192.5 ps
-Top      11 levels, 541 buffers, 371.2 ps 12 levels, 369 buffers, 321.5 ps
-=======  ===============================  ===============================
+=======  =================================  =================================
+Level    Release 1.3                        Release 2.0
+=======  =================================  =================================
+Lane     6 levels, 458 buffers, 203.5 ps    5 levels, 443 buffers, 192.5 ps
+Top      11 levels, 541 buffers, 371.2 ps   12 levels, 369 buffers, 321.5 ps
+=======  =================================  =================================
 
 The top's tree has one level more at its deepest and 172 buffers fewer, and
 clocks its registers 49.7 ps sooner, because its SLVT buffers are faster
