@@ -104,6 +104,22 @@ Port buffers                      312 / 312         559 / 558
 Placed cells, without taps        11,058 / 11,126   16,598 / 16,980
 ================================  ================  ================
 
+The threshold mix of the placed cells is given in the following table,
+counted from the routed DEFs with fill, decap and taps left out, as
+``check-targets`` counts SLVT. The block counts four lanes and the top.
+
+=====  ======================  ======================
+Level  LVT, 1.3 / 2.0          SLVT, 1.3 / 2.0
+=====  ======================  ======================
+Lane   7.08% / 9.84%           0.38% / 1.47%
+Top    4.73% / 5.98%           0.61% / 9.88%
+Block  6.44% / 8.77%           0.44% / 3.79%
+=====  ======================  ======================
+
+Of the top's 1,678 SLVT cells, 371 are its clock tree buffers and 234 came
+from synthesis. The rest were chosen by repair on the cones that it found
+failing. No level was swapped to a threshold whole.
+
 The hold buffers by the pin that their chain ends on are given in the
 following table.
 

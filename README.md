@@ -58,7 +58,7 @@ following table (run 24 unless another run is named).
 | Utilization | lane 54%, top 52% | lane 53.02%, top 50.66% over the L |
 | Channels between lanes | at most 12 um | 10.368 um |
 | Layers | lane M1-M6, top M1-M7, M8/M9 power | lane M2-M6, top M2-M7 signals, M7-M9 power at the top |
-| SLVT share | at most 28% | lane 1.47%, top 9.88%, block 3.79% |
+| SLVT share | at most 28% | lane 1.47%, top 9.88%, block 3.79% (LVT: 9.84%, 5.98%, 8.77%) |
 | Static IR drop | lane 0.5%, top 1.9% at peak; 3% for both at 1.25 x peak | lane 0.449%, top 1.193%; both added 14.37 mV (2.05% of 0.70 V), an estimate |
 | Power at the peak workload (TT) | - | 91.7 mW for the block, of which 16.47 mW per lane; logic 21.23 mW, an estimate |
 | Latency without backpressure | at most 15 cycles | 14, the largest over the bench runs at 1.000 ns; no RTL change of release 2.0 adds a cycle |
