@@ -178,6 +178,8 @@ The block has ten scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains
 The chains use the kit's scan flops, which have an inverting output, so a
 chain inverts once for each flop. Lockup latches where a chain changes
 clock-gate branch add no shift stage (23 in each lane, 25 at the top).
+``scan_out[7:0]`` are 0 while ``scan_en`` is low, so the tester reads the
+lane chains only in shift.
 Memory BIST starts when ``mbist_start`` is high for one cycle in ``mbist``
 mode, and ``mbist_done`` rises about 2,570 cycles later. ``mbist_fail`` holds one flag for each SRAM: bit ``2L`` for the
 history window of lane L, bit ``2L+1`` for its hash-head table, and bits 8

@@ -177,7 +177,9 @@ latency measured at the ports in section 11.4 (Port-level rule).
 
 ``test_mode`` and ``mbist_mode`` are static and change only while ``rst_n``
 is asserted. In ``scan_shift`` mode the ten chains shift from ``scan_in`` to
-``scan_out`` while ``scan_en`` is high. In ``mbist`` mode a pulse of
+``scan_out`` while ``scan_en`` is high. ``scan_out[7:0]``, the ends of the
+lane chains, are 0 while ``scan_en`` is low, and ``scan_out[9:8]`` show the
+last flop of the top's chains in every mode. In ``mbist`` mode a pulse of
 ``mbist_start`` of one cycle or more starts every engine once. ``mbist_done``
 rises when every engine has finished and ``mbist_fail`` then holds one flag
 per macro, mapped as given in the Specification, section 14 (Memory BIST and

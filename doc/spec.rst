@@ -646,7 +646,10 @@ The test ports ``scan_in``, ``scan_out``, ``mbist_done`` and ``mbist_fail``
 carry the same budgets in ``func`` and ``mbist`` as the data ports. Their
 registers and buffers are placed at their pins, or the port is registered
 at the top. A timing exception on a test port in ``func`` needs a written
-reason and a proof or an assertion.
+reason and a proof or an assertion. The ends of the lane chains lie too far
+from their pins for a placement to meet the output budget, so they reach
+``scan_out[7:0]`` through a gate on ``scan_en``, and these eight ports are 0
+while ``scan_en`` is low.
 
 The budget of a path inside the block is the period less the uncertainty,
 the slack floor and the clock-to-output and setup of its end points, counted
