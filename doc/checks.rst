@@ -296,6 +296,8 @@ Check                    Bad input                                        Output
 ``check-flat``           The routed design as built                       ``FAIL setup func SS: WNS -171.9 ps``
 ``check-flat``           Run 22's databases with the floor at 100 ps      ``FAIL setup func SS: WNS 45.3 ps under 100.0 ps``
                          and the lanes' mean as the port reference        and the same for mbist
+``check-flat``           Run 24's databases with the floor at 100 ps      ``FAIL setup func SS: WNS 58.4 ps under 100.0 ps``
+                         and the top's port reference                     and the same for mbist
 ``check-targets``        A copy of the lane's sign-off report with         ``FAIL setup func of the lane: 30.0 ps against
                          ``setup_slack_func_SS_ns`` set to 0.030           50.0 ps``
 ``check-flat``           No top SPEF                                      ``FAIL ... is missing: the top's nets are timed
