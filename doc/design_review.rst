@@ -9,6 +9,14 @@ Abancay-VAC Design Review
 1. Findings
 ===========
 
+Every finding has one ID across the project, and each round of review
+numbers its findings on from the last ID of the rounds before it: R1 to R15
+in this section, R16 to R19 for the release 1.3 plan (section 3) and R20 to
+R24 for the release 2.0 plan (section 4). Up to commit ``0c4d130`` sections
+3 and 4 gave their findings the IDs R10 to R13 and R14 to R18, which clashed
+with those of this section; they are R16 to R19 and R20 to R24 in that
+order.
+
 The plan of the block was reviewed before design work by reviewers who had
 no part in it. They worked concrete cases through it and reported only faults
 that they could show. Findings R1 to R9 come from the first review and R10 to
@@ -163,11 +171,9 @@ each rail sparse, so the top needs a dense M8 and M9 mesh.
 
 The plan of releases 1.2 and 1.3 (spare cells, then hash off as a metal-only
 change) was reviewed again against the released design. That round gave the
-findings R10 to R13 of the following table, which keep the IDs of that
-review and are separate from R10 to R13 of section 1. Run 17 is the trial of
-the change on the candidate 1.2 databases, runs 18 and 19 the clean
-sign-offs of both releases, and runs 20 and 21 the release records of 1.2
-and 1.3.
+findings R16 to R19 of the following table. Run 17 is the trial of the
+change on the candidate 1.2 databases, runs 18 and 19 the clean sign-offs of
+both releases, and runs 20 and 21 the release records of 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +184,7 @@ and 1.3.
      - Severity
      - Fix
      - Covered by
-   * - R10
+   * - R16
      - The testbench fills the ignored bits of its configuration packets with
        random data, so about half of them set bit 9. On the hash-off RTL
        these packets turn hash off on and set header bit 7, which the port
@@ -190,13 +196,13 @@ and 1.3.
        producer must drive bit 9 to 0 unless it wants hash off.
      - The twelve bench runs of release 1.3 on its patched RTL and on both
        changed netlists (run 21)
-   * - R11
+   * - R17
      - Decap cells added after routing break spacing rules and crowd the
        pins of the spare cells that the metal-only change needs.
      - Medium
      - Release 1.2 adds no decaps.
      - The 1.2 sign-off DRC and the 1.3 route and DRC (run 18)
-   * - R12
+   * - R18
      - The digest of the base layout rests on an exact rebuild that was never
        shown. The result can depend on the thread count, and the top's build
        takes the lane's Liberty by wildcard.
@@ -206,7 +212,7 @@ and 1.3.
        folder that the base build never reads.
      - The digests of two clean builds (runs 18 and 19), and the start
        digest check of the change (run 18)
-   * - R13
+   * - R19
      - A metal-only change leaves little room to repair timing, and a plain
        incremental route moves neighbouring nets and clock trunks.
      - Medium
@@ -224,10 +230,9 @@ and 1.3.
 
 The plan of release 2.0 (the 1 GHz grade, with hash off moved into the
 source) was checked in round 3 of its review against the design of release
-1.3. That round gave the findings R14 to R18 of the following table, which
-keep the IDs of that round and are separate from R14 and R15 of section 1.
-Where a finding is covered by a sign-off figure, the figure stands in the
-record of run 24, the clean sign-off of release 2.0.
+1.3. That round gave the findings R20 to R24 of the following table. Where a
+finding is covered by a sign-off figure, the figure stands in the record of
+run 24, the clean sign-off of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +243,7 @@ record of run 24, the clean sign-off of release 2.0.
      - Severity
      - Fix
      - Covered by
-   * - R14
+   * - R20
      - With ``out_ready`` low, lane 0 queues a record R1, a configuration
        entry C that raises the width to 16 bits, and a record R2. A hash
        stored when R2 is queued uses the old width. A later near copy R4,
@@ -252,7 +257,7 @@ record of run 24, the clean sign-off of release 2.0.
        starts, as before.
      - The lane's unit bench of entries queued behind a stall,
        ``vac_lane_stall_tb`` (Verification, section 8.3)
-   * - R15
+   * - R21
      - The plan counted a latency margin of two cycles for its RTL changes.
        The worst case without backpressure is 14 cycles against the
        specification's limit of 15, so the margin is one cycle.
@@ -261,7 +266,7 @@ record of run 24, the clean sign-off of release 2.0.
        staging write, and every RTL change states its cost in cycles.
      - ``bench_max_latency_max_cycles`` of 14 in the release 2.0 sign-off
        (run 24), with no cycle added by its RTL changes (run 22)
-   * - R16
+   * - R22
      - A block locked at 1 GHz leaves the 850 MHz parts without a release
        that takes later changes.
      - Medium
@@ -272,7 +277,7 @@ record of run 24, the clean sign-off of release 2.0.
        on the spare cells of release 2.0.
      - The README's table of releases and the release record of 2.0
        (run 25)
-   * - R17
+   * - R23
      - The drop test was scaled twice. The shares of 0.5% and 1.9% come
        from the 3% limit at 1.25 times peak, taken back to peak power, and
        the plan applied the factor of 1.25 again when it checked them.
@@ -282,7 +287,7 @@ record of run 24, the clean sign-off of release 2.0.
      - The sign-off drop check of each level (0.449% in the lane, 1.193% at
        the top) and the project's own check at 1.25 times peak (2.05% for
        both), in run 24
-   * - R18
+   * - R24
      - On release 1.3's boundary model at 1.000 ns, top ports outside the
        admission cone miss the setup slack floor of 50 ps. ``out_ready`` has
        about -2 ps, ``scan_in`` +30 ps and ``scan_out`` +11 ps in ``func``,

@@ -532,7 +532,7 @@ With the bench of release 1.2, five of the twelve runs failed on the hash-off
 RTL (``mixed_sizes``, ``config_order``, ``stalls``, ``mbist`` and
 ``random``). The first error of each was a configuration token with header
 bit 7 set where the bench expected it clear, and the port monitor's
-``beat_well_formed`` rejected the beat. This is finding R10 of the Design
+``beat_well_formed`` rejected the beat. This is finding R16 of the Design
 Review, section 3.
 
 8.2 Hash-off runs
@@ -614,7 +614,7 @@ In the width and enables steps R2 and R4 differ only in bits that the new
 settings mask, and R3 lies between them, so R4 can reach R2 only through the
 hash. R2 waits in the queue while C is still behind R1. A hash that took the
 width or the enables when R2 was queued, rather than when it starts, puts R2
-in another bucket, and R4 becomes a literal. This is the case of finding R14
+in another bucket, and R4 becomes a literal. This is the case of finding R20
 of the Design Review, section 4. In the hash-off step B is a near copy of A
 across a 64K boundary, so the two lie in different buckets, and A, B and the
 filler G0 are in the window before the stall. The fillers come from a fixed
@@ -684,7 +684,7 @@ under ``build/verif/faults``. All twelve runs of the copy's
 ``scripts/run_bench.sh`` and the lane unit bench were run on it. The first
 five are the faults of the first form of the change, made again on the
 merged form. The last three take a setting when an entry is queued instead
-of when it starts, as finding R14 of the Design Review, section 4 describes.
+of when it starts, as finding R20 of the Design Review, section 4 describes.
 No run other than those named fails on any fault.
 
 ======================================  ======================  ===================================

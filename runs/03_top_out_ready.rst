@@ -29,5 +29,5 @@ Worst path                out_ready to bank  packer slot to beat register
 Utilization over the L    51.7%              51.7%
 ========================  =================  =================
 
-The case is R14 of the design review table. Not checked at this stage:
-clock tree, routing and the staging banks' hold.
+The case is finding R14 of the Design Review, section 1. Not checked at this
+stage: clock tree, routing and the staging banks' hold.
