@@ -33,6 +33,11 @@ PICTURE       = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 # TIMER takes an OpenSTA script.
 TIMER         = $(STA) -no_init -exit
 
+# PROBE_TIMER takes a timing probe of a routed layout (scripts/scan_hops.tcl,
+# scripts/timing_probe.tcl). It is the timer that sign-off runs, whose slacks
+# the probes must reproduce (README.rst, section 2).
+PROBE_TIMER   = $(OPENROAD) -threads $(THREADS) -no_splash -exit
+
 # EQUIVALENCE takes TOP, RTL file list, netlist and a work folder.
 EQUIVALENCE   = THREADS=$(THREADS) tools/equiv.sh
 
