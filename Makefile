@@ -12,6 +12,7 @@ include flow/bist.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/probes.mk
 
 SIGNOFF   ?= signoff
 # Sign-off runs of make signoff write their figures to runs/signoff.csv.
