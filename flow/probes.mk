@@ -26,6 +26,10 @@ PROBE_MARGIN     ?= 16
 # The threshold trial of the hop table: an instance pattern and a flavour.
 PROBE_HOPS_SWAP  ?= u_egress.out_data* R
 
+# The registers of the threshold trial, whose worst setup into and out of
+# them is listed as built and in the trial.
+PROBE_REGS       ?= u_egress.out_data*
+
 # The input port of the port probe, and an optional trial that moves one cell
 # in front of one pin (PROBE_MOVE of scripts/timing_probe.tcl).
 PROBE_PORT       ?= in_sid[0]
@@ -51,7 +55,8 @@ endef
 PROBE_HOLD_UNCERTAINTY = $(shell sed -n 's/^set_clock_uncertainty -hold *\([0-9.]*\) .*/\1/p' constraints/vac_top.common.sdc)
 
 .PHONY: top-probes
-top-probes: $(PROBE_DIR)/scan_hops.txt $(PROBE_DIR)/port_SS.tsv $(PROBE_DIR)/port_FF.tsv $(PROBE_DIR)/cone_SS.tsv \
+top-probes: $(PROBE_DIR)/scan_hops.txt $(PROBE_DIR)/regs_SS.tsv $(PROBE_DIR)/regs_trial_SS.tsv \
+            $(PROBE_DIR)/port_SS.tsv $(PROBE_DIR)/port_FF.tsv $(PROBE_DIR)/cone_SS.tsv \
             $(if $(PROBE_PORT_MOVE),$(PROBE_DIR)/port_move_SS.tsv $(PROBE_DIR)/port_move_FF.tsv)
 	@cat $(PROBE_DIR)/scan_hops.txt | sed -n '/hops by launch/,/hold cells on/p'
 	@for table in $^; do case $$table in *.tsv) echo "== $$table"; cat $$table;; esac; done
@@ -80,6 +85,19 @@ $(PROBE_DIR)/scan_hops.txt: $(PROBE_DIR)/scan_hops.tsv $(PROBE_DIR)/scan_hops_tr
 	  $(if $(PROBE_BASELINE),--table "$(PROBE_BASELINE)") \
 	  --table "as built=$(PROBE_DIR)/scan_hops.tsv,$(PROBE_SIGNOFF)/timing/scan_shift/FF/sta.tsv" \
 	  --table "trial $(PROBE_HOPS_SWAP)=$(PROBE_DIR)/scan_hops_trial.tsv" --padded "as built" > $@.tmp
+	mv $@.tmp $@
+
+# Setup into and out of the trial's registers, in func at SS
+$(PROBE_DIR)/regs_SS.tsv: $(PROBE_INPUTS) scripts/timing_probe.tcl
+	@mkdir -p $(PROBE_DIR)/logs
+	$(call probe_env,SS,func) PROBE_DELAY=max PROBE_INSTS='$(PROBE_REGS)' \
+	  PROBE_OUT=$@.tmp $(PROBE_TIMER) scripts/timing_probe.tcl > $(PROBE_DIR)/logs/regs_SS.log 2>&1 || { tail -3 $(PROBE_DIR)/logs/regs_SS.log; exit 1; }
+	mv $@.tmp $@
+
+$(PROBE_DIR)/regs_trial_SS.tsv: $(PROBE_INPUTS) scripts/timing_probe.tcl
+	@mkdir -p $(PROBE_DIR)/logs
+	$(call probe_env,SS,func) PROBE_DELAY=max PROBE_INSTS='$(PROBE_REGS)' PROBE_SWAP='$(PROBE_HOPS_SWAP)' \
+	  PROBE_OUT=$@.tmp $(PROBE_TIMER) scripts/timing_probe.tcl > $(PROBE_DIR)/logs/regs_trial_SS.log 2>&1 || { tail -3 $(PROBE_DIR)/logs/regs_trial_SS.log; exit 1; }
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------

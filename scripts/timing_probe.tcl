@@ -121,7 +121,8 @@ if {$zero eq "port"} {
   }
 }
 
-listing as_built
+# The first listing is of the threshold trial where PROBE_SWAP made one.
+listing [expr {$swap ne "" ? "trial [join $swap]" : "as_built"}]
 if {$zero ne ""} {
   foreach name $zero {
     set cell [get_cells $name]
