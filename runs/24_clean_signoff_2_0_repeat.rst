@@ -137,7 +137,7 @@ All                  3 / 89          623 / 736
 The lane's SRAM buffers now stand at least two rows from their leaf buffer
 (run 22), and hold repair put 82 buffers on the SRAMs' write data and 6 on
 their address. The cause of the top's larger scan-input class was not
-traced.
+traced here; run 26 traces it.
 
 The clock trees are given in the following table, from the tree stage's
 report and the sign-off's mean arrival at SS.

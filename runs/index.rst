@@ -62,6 +62,7 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 24b  top    sign-off, PASS      +60.9   0        +9.7   0         0    L core 73,738 um2
 25a  lane   release, PASS       +109.0  0        +12.9  0         0    die 7,805 um2
 25b  top    release, PASS       +60.9   0        +9.7   0         0    L core 73,738 um2
+26   top    timing probes       +60.9   0        +9.7   -         -    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -113,3 +114,7 @@ The records are:
   1.3 (cells by origin, hold cells by class, clock trees, power by cause)
 * ``25_release_2_0.rst``: the release runs, the abstracts against release
   1.3 and the contents of release 2.0
+* ``26_scan_hold_cells_2_0.rst``: the causes of the top's scan-input hold
+  cells and of the delay cell on ``in_sid[0]`` in release 2.0, traced by
+  timing probes of its routed top, and what the next base layers would
+  change for them

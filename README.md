@@ -34,7 +34,9 @@ parts too, and a later metal-only change is made on release 2.0's spare cells.
 
 The figures below come from run 24, one clean `make signoff THREADS=8` at commit `759fa17` in
 33 min 17 s, recorded in [runs/](runs/index.rst) with its report lines. Commit `9b2ab2c` adds its
-sign-off figures to `runs/signoff.csv`, and the commits after it change documents only.
+sign-off figures to `runs/signoff.csv`. The commits after it change documents and add the timing
+probes of [run 26](runs/26_scan_hold_cells_2_0.rst) (`make top-probes`), which read run 24's
+layout and change no design, constraint or flow file that builds it.
 
 - **Signed off:** `vac_lane` and `vac_top` of release 2.0 each give **SIGNOFF PASS** in every
   mode (`func`, `scan_shift`, `mbist`) at SS, TT and FF with the locked limits, and
@@ -112,8 +114,18 @@ These are not misses of a target, and each is written up where it is named.
   outside scan shift ([Constraints](doc/constraints.rst), section 3).
 - The top's hold cells on the ingress beat registers remain the largest class (504 of 736). Their
   hold from the input ports counts from the early clock of the reference register against their
-  own late clock, with no common path credited ([run 14](runs/14_hold_at_cause.rst)). One of
-  them, on `in_sid[0]`, lies on the top's worst setup path to `in_ready` (+60.9 ps).
+  own late clock, with no common path credited ([run 14](runs/14_hold_at_cause.rst)).
+- The 59 ps delay cell on the `in_sid[0]` port net lies on the top's worst setup path to
+  `in_ready` (+60.9 ps), although `in_ready` needs none of its delay for hold: hold repair put it
+  ahead of the fork. Behind the fork it would give that path 52.6 ps, but the top's worst setup
+  would rise only to about +63.2 ps (from `in_sid[5]`), since the `in_ready` cone itself bounds
+  it. The next base layers would split the record inputs before hold repair
+  ([run 26](runs/26_scan_hold_cells_2_0.rst)).
+- 102 of the top's 116 hold cells on scan inputs serve the flow's hold margin of 16 ps, not
+  sign-off: synthesis at 1.000 ns gives the 256 `out_data` registers LVT flops, whose scan hops
+  then have 15.4 ps of hold slack on average before any cell, and at least 10.4 ps. The next
+  base layers would give them RVT flops, with which 3 of those hops, not 139, lie under the
+  margin ([run 26](runs/26_scan_hold_cells_2_0.rst)).
 - The top's clock tree clocks its registers 49.7 ps sooner than release 1.3's, but its deepest
   branch has 12 levels against 11 ([run 24](runs/24_clean_signoff_2_0_repeat.rst)).
 - The gate-level BIST bench is locked at a 1.176 ns clock. Its netlist simulation has no delays,
@@ -147,6 +159,10 @@ minutes on 8 threads in run 24.
 A later metal-only change is made by the ECO route stage (`flow/eco.mk`), which rewires spare
 cells by an edit script and routes only the changed nets while every other net is held as it is.
 
+`make top-probes`, after `make top-signoff`, times every scan hop of the routed top and the
+paths of one input port with the sign-off's parasitics in the timer that sign-off runs, with
+trials of another cell flavour or without a port's hold cells (`flow/probes.mk`, run 26).
+
 `make lane-cells` and `make top-cells` count each level's placed cells by origin and class its
 hold buffers by the pin their chain ends on and by clock-gate branch, in `reports/` of the level.
 With `CELLS_BUILD=DIR` they count another build's databases without writing into it, and put
@@ -170,7 +186,7 @@ and KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scri
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC of each level for `func`, `scan_shift` and `mbist`, and the port drivers |
 | `flow/` | floorplan, grid, placement, spare cells, scan, clock tree, routing, ECO route, view and hand-off scripts |
-| `scripts/` | bench runners, own checks, bump and IR maps, cell accounting, GDS merge |
+| `scripts/` | bench runners, own checks, bump and IR maps, cell accounting, timing probes, GDS merge |
 | `signoff/` | sign-off configurations of both levels, and the locked limits |
 | `doc/` | specification, interface, design review, constraints, floorplan, verification, checks, integration, BIST results |
 | `runs/` | table and records of the implementation runs |
