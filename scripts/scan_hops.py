@@ -5,8 +5,10 @@
 # Reads the hop tables of scan_hops.tcl and writes a report: the agreement of
 # each table with the sign-off's own hold slacks, the chains, and the hops by
 # launch and capture branch with their clock arrivals and the hold cells on
-# them. A hop's intrinsic slack is its hold slack with the launch pin wired
-# straight to SI: the launch pin's arrival less the required time.
+# them. Clock arrivals are the launch's early and the capture's late one, and
+# skew is the capture's less the reconvergence pessimism (crpr) and the
+# launch's. A hop's intrinsic slack is its hold slack with the launch pin
+# wired straight to SI: the launch pin's arrival less the required time.
 #
 #   scan_hops.py --table NAME=HOPS.tsv[,SIGNOFF_STA.tsv] ... --margin PS
 
@@ -163,7 +165,8 @@ def classes(name, rows, margin, out, top, show):
         groups[branch].append(row)
     ordered = sorted(groups.items(), key=lambda item: (-sum(r["hold_cells"] for r in item[1]), item[0]))
     print(f"\n{name}: hops by launch and capture branch, most hold cells first", file=out)
-    print(f"{'branch':52s} {'hops':>5s} {'padded':>6s} {'cells':>5s} {'skew':>6s} {'c-q':>6s} "
+    print(f"{'branch':52s} {'hops':>5s} {'padded':>6s} {'cells':>5s} {'launch':>6s} {'capt':>6s} {'crpr':>5s} "
+          f"{'skew':>6s} {'c-q':>6s} "
           f"{'hold':>5s} {'intr':>6s} {'min':>6s} {'<mrg':>5s}  launch flavours", file=out)
     shown = 0
     rest = collections.Counter()
@@ -176,6 +179,8 @@ def classes(name, rows, margin, out, top, show):
         flops = [r for r in group if "skew" in r]
         flavours = collections.Counter(flavour(r["launch_cell"]) for r in group)
         print(f"{branch[:52]:52s} {len(group):5d} {sum(1 for r in group if r['hold_cells']):6d} {cells:5d} "
+              f"{figure(mean([r['launch_clock'] for r in flops]), 6)} {figure(mean([r['capture_clock'] for r in group]), 6)} "
+              f"{figure(mean([r['crpr'] for r in flops]), 5)} "
               f"{figure(mean([r['skew'] for r in flops]), 6)} {figure(mean([r['clock_to_output'] for r in flops]), 6)} "
               f"{figure(mean([r['hold_time'] for r in group]), 5)} {figure(mean([r['intrinsic'] for r in group]), 6)} "
               f"{min(r['intrinsic'] for r in group):6.1f} {sum(1 for r in group if r['intrinsic'] < margin):5d}  "
