@@ -12,7 +12,7 @@ hold cells on the top's scan inputs, against 25 in release 1.3, and the
 worst setup path (+60.9 ps). It changes no RTL, constraint, flow setting or
 layout of release 2.0, so ``runs/signoff.csv`` does not change.
 
-``make top-probes THREADS=4`` was run at commit ``ef4d785`` on run 24's
+``make top-probes THREADS=4`` was run at commit ``2e27c0e`` on run 24's
 build, whose routed DEFs have run 24's digests (lane ``7541803e...``, top
 ``2997c478...``), with the sign-off's own parasitics of that build. The
 release 1.3 hop table was made by the same ``scripts/scan_hops.tcl`` on run
@@ -62,30 +62,32 @@ starts where the sign-off's starts.
 2. Hold cells by clock-gate branch
 ==================================
 
-The report sums the hops by the clock-gate branch of launch and capture.
-``skew`` is the capture clock's late arrival less the clock reconvergence
-pessimism and the launch clock's early arrival, ``c-q`` the launch's
-clock-to-output, ``intr`` the intrinsic slack (the hold slack with the launch
-pin wired straight to SI, with no cell or wire delay), and ``<mrg`` the hops
-whose intrinsic slack lies under the top's hold margin of 16 ps in repair:
+The report sums the hops by the clock-gate branch of launch and capture,
+with mean figures in ps. ``launch`` is the launch clock's early arrival,
+``capt`` the capture clock's late one, ``crpr`` the clock reconvergence
+pessimism, ``skew`` the capture's arrival less the pessimism and the
+launch's, ``c-q`` the launch's clock-to-output, ``intr`` the intrinsic slack
+(the hold slack with the launch pin wired straight to SI, with no cell or
+wire delay) and ``<mrg`` the count of hops whose intrinsic slack lies under
+the top's hold margin of 16 ps in repair:
 
 .. code-block:: text
 
    release 1.3: hops by launch and capture branch, most hold cells first
-   branch                                   hops padded cells  skew   c-q  hold  intr   min  <mrg
-   ungated                                   217     13    13   3.0  39.9   4.6  24.4  -9.5    28
-   u_packer.g_lane[3].u_slots.g_slot[2]...   162      4     4   1.6  38.6   6.6  22.4  13.1     4
-   u_packer.g_lane[3].u_slots.g_slot[3]...   162      3     3   1.7  38.9   6.5  22.7  13.8     3
-   u_egress.u_third_gate.u_cell              255      2     2   1.5  37.4   6.6  21.3  14.1     2
-   port > u_ingress.u_beat_gate.u_cell         1      0     0     -     -   2.1 -38.6 -38.6     1
-   u_egress.u_head_gate.u_cell               255      0     0   1.3  37.7   6.0  22.4  17.5     0
+   branch                                 hops padded cells launch  capt crpr skew  c-q hold  intr   min <mrg
+   ungated                                 217     13    13  204.1 233.0 26.0  3.0 39.9  4.6  24.4  -9.5   28
+   u_packer.g_lane[3].u_slots.g_slot[2]..  162      4     4  207.7 239.8 30.5  1.6 38.6  6.6  22.4  13.1    4
+   u_packer.g_lane[3].u_slots.g_slot[3]..  162      3     3  207.4 239.4 30.4  1.7 38.9  6.5  22.7  13.8    3
+   u_egress.u_third_gate.u_cell            255      2     2  202.2 232.6 28.9  1.5 37.4  6.6  21.3  14.1    2
+   port > u_ingress.u_beat_gate.u_cell       1      0     0      - 231.4    -    -    -  2.1 -38.6 -38.6    1
+   u_egress.u_head_gate.u_cell             255      0     0  199.7 230.0 29.0  1.3 37.7  6.0  22.4  17.5    0
    release 1.3: 25 hold cells on 25 of 4643 hops; 44 hops have an intrinsic slack under 16 ps, 4 under 0
 
    as built: hops by launch and capture branch, most hold cells first
-   u_egress.u_head_gate.u_cell               255    102   102   0.8  29.8   5.6  15.4  10.4   139
-   ungated                                   218      9     9   3.3  39.0   4.1  23.6  -4.2    23
-   u_packer.g_lane[3].u_slots.g_slot[3]...   162      3     3   1.1  37.5   6.3  22.1  12.2     3
-   port > u_ingress.u_beat_gate.u_cell         1      1     2     -     -   8.0 -43.0 -43.0     1
+   u_egress.u_head_gate.u_cell             255    102   102  189.2 217.4 27.5  0.8 29.8  5.6  15.4  10.4  139
+   ungated                                 218      9     9  198.3 225.5 23.9  3.3 39.0  4.1  23.6  -4.2   23
+   u_packer.g_lane[3].u_slots.g_slot[3]..  162      3     3  191.3 220.2 27.8  1.1 37.5  6.3  22.1  12.2    3
+   port > u_ingress.u_beat_gate.u_cell       1      1     2      - 218.2    -    -    -  8.0 -43.0 -43.0    1
    as built: 116 hold cells on 115 of 4644 hops; 167 hops have an intrinsic slack under 16 ps, 6 under 0
 
 (Release 1.3's three packer branches with one cell each are left out here;
@@ -113,7 +115,9 @@ no cell. One hop of each release reads as follows in the hop tables:
 and sign-off gives the same hop of release 2.0 as
 ``slack min hold 0 0.026222 u_egress.out_data[144]$_DFF_P_/SI
 u_egress.out_data[204]$_DFF_P_/QN``. The clock arrivals differ by 3.6 ps
-after the pessimism in release 2.0 and by 3.9 ps in release 1.3. The launch's
+after the pessimism in release 2.0 and by 3.9 ps in release 1.3. Over the
+branch, the SLVT tree clocks launch and capture about 10.5 and 12.6 ps
+sooner than release 1.3's, which moves both ends of each hop alike. The launch's
 clock-to-output is 28.05 ps in release 2.0 and 39.05 ps in release 1.3.
 
 The cause is the threshold of the ``out_data`` registers. Synthesis maps all
@@ -153,7 +157,7 @@ The threshold trial of the probe gives the 255 registers their RVT flop
 .. code-block:: text
 
    trial u_egress.out_data* R: hops by launch and capture branch
-   u_egress.u_head_gate.u_cell               255    102   102   0.8  37.1   6.3  22.0  15.5     3
+   u_egress.u_head_gate.u_cell             255    102   102  189.0 217.3 27.5  0.8 37.1  6.3  22.0  15.5    3
 
 so 3 hops of the branch, not 139, lie under the margin. Setup at SS in
 ``func`` falls to +234.5 ps into the registers and +164.2 ps out of them
