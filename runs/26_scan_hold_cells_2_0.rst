@@ -102,23 +102,25 @@ on ungated registers, 3 on one packer slot and 2 on the hop from
 The head gate clocks the 256 ``out_data`` registers, 255 of whose hops lie
 within its branch. The chain from ``scan_in[8]`` links them at its end
 (padded hops 2084 to 2321 of 2322, ending at ``out_data[96]``, the register
-nearest ``scan_out[8]``). In release 1.3 the
-same chain also ends among them (at ``out_data[81]``), and their branch had
-no cell. One hop of each release reads as follows in the hop tables:
+nearest ``scan_out[8]``). In release 1.3 the same chain also ends among them
+(at ``out_data[81]``), and their branch had no cell. The hop into ``out_data[144]`` reads as follows in the hop tables of both
+releases:
 
 .. code-block:: text
 
-   hop out_data[204] > out_data[144]   launch clock  capture clock  CRPR   hold  launch pin  required  slack
-   release 1.3 (out_data[181], RVT)    199.74        229.61         26.02  5.47  238.79      217.07    21.89
-   release 2.0 (LVT, HB1xp67)          189.05        217.44         24.78  5.61  217.10      206.27    26.22
+   hop into out_data[144]                  launch clock  capture clock  CRPR   hold  launch pin  required  slack
+   release 1.3, from out_data[181], RVT    199.74        229.61         26.02  5.47  238.79      217.07    21.89
+   release 2.0, from out_data[204], LVT,   189.05        217.44         24.78  5.61  217.10      206.27    26.22
+     one HB1xp67 on the SI net
 
 and sign-off gives the same hop of release 2.0 as
 ``slack min hold 0 0.026222 u_egress.out_data[144]$_DFF_P_/SI
 u_egress.out_data[204]$_DFF_P_/QN``. The clock arrivals differ by 3.6 ps
 after the pessimism in release 2.0 and by 3.9 ps in release 1.3. Over the
 branch, the SLVT tree clocks launch and capture about 10.5 and 12.6 ps
-sooner than release 1.3's, which moves both ends of each hop alike. The launch's
-clock-to-output is 28.05 ps in release 2.0 and 39.05 ps in release 1.3.
+sooner than release 1.3's, which moves both ends of each hop alike. The
+launch's clock-to-output is 28.05 ps in release 2.0 and 39.05 ps in release
+1.3.
 
 The cause is the threshold of the ``out_data`` registers. Synthesis maps all
 256 of them to LVT flip-flops at 1.000 ns (``DFFHQNx1_ASAP7_75t_L
@@ -127,7 +129,9 @@ the scan swap keeps each flop's threshold. Over the branch the
 clock-to-output at FF fell from 37.7 ps (RVT) to 29.8 ps on average, and
 the intrinsic slack from 22.4 to 15.4 ps, under the margin of 16 ps at 139
 of the 255 hops. Repair padded 102 of them, each with one HB1xp67 (96) or
-BUFx2 (6); the other 37 met the margin with their wire delay.
+BUFx2 (6). The other 37 have no cell and read 14.9 to 16.1 ps of hold slack
+once extracted; the repair judged them on its own estimates at the tree
+stage, which were not reproduced (section 6).
 
 The parts of the top that release 2.0 changed around these hops were read,
 and none explains them:
@@ -141,8 +145,9 @@ and none explains them:
 * Chain ends held near ``scan_out``: only the last hop of the chain moves
   with it.
 
-Two scratch syntheses of the top show that the clock period makes the
-choice. With release 2.0's RTL and the constraints' period at 1.176 ns all
+Two scratch syntheses of the top, by its synthesis step
+(``tools/synth.tcl``) in folders of their own, show that the clock period
+makes the choice. With release 2.0's RTL and the constraints' period at 1.176 ns all
 256 ``out_data`` registers are RVT; with release 1.3's ``vac_top_egress.sv``
 at 1.000 ns they are LVT again. Sign-off does not need them fast: at SS in
 ``func`` their worst setup slack is +245.9 ps into their data pins and
@@ -151,7 +156,7 @@ chain's last register), in ``regs_SS.tsv`` of the probes.
 Nor does sign-off need the 102 cells: the smallest intrinsic slack of the
 branch is +10.4 ps, above sign-off's limit of 0.
 
-The threshold trial of the probe gives the 255 registers their RVT flop
+The threshold trial of the probe gives the 256 registers their RVT flop
 (same footprint and pins, parasitics as extracted), without re-placement:
 
 .. code-block:: text
