@@ -20,7 +20,7 @@ module vac_tb;
   localparam int LATENCY_LIMIT      = 15;
   localparam int UNSATURATED_WORST  = 14;
   localparam int DISPATCH_TO_WRITE  = 9;
-  localparam int ROUND_ROBIN_TURN   = 3;
+  localparam int ROUND_ROBIN_TURN   = 4;
   localparam int LATE_EDGES         = 6;
   localparam int WINDOW_DEPTH       = 256;
   localparam int MBIST_MIN_CYCLES   = 2560;
@@ -524,7 +524,8 @@ module vac_tb;
   // A record over the unsaturated worst case is output-limited when every
   // edge from its free-output write edge to the edge before its own write
   // is covered: the beat written there holds a token of an earlier entry,
-  // or the edge lies within one round-robin turn after the write of its
+  // or the edge lies within one round-robin turn after the lane's next token
+  // can first be placed, which is up to two edges after the placement of the
   // lane's previous entry. Every other record must meet the latency limit.
   task automatic judge_latency();
     written_record_t record;
