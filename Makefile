@@ -12,6 +12,7 @@ include flow/bist.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_source.mk
 include flow/probes.mk
 
 SIGNOFF   ?= signoff
@@ -66,7 +67,7 @@ top-ci: lane-placed
 	  $(TOP_CI)/lane_placed/vac_lane.lef
 	$(MAKE) TOP=$(TOP_CI) LANE_VIEWS=$(TOP_CI)/lane_placed top-placed top-check top-early
 
-ci: model-test power-test unit bench bench-signoff lane-ci top-ci
+ci: model-test power-test unit bench bench-signoff eco-ci lane-ci top-ci
 
 test: ci
 
