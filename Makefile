@@ -13,6 +13,7 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_source.mk
+include flow/credit.mk
 include flow/probes.mk
 
 SIGNOFF   ?= signoff
@@ -74,13 +75,19 @@ test: ci
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
-# Every level from RTL to GDS, each level's whole sign-off, then the
-# project's own checks on the routed design. The top's make starts after the
-# lane's views exist, because it takes their Liberty by wildcard.
+# Every level from RTL to GDS (release 2.0), each level's whole sign-off, the
+# packer credit change of release 2.1 on both levels with its sign-off, then
+# the project's own checks on the routed design of each release. The top's
+# make starts after the lane's views exist, because it takes their Liberty by
+# wildcard.
 signoff:
 	$(MAKE) lane-signoff lane-views
 	$(MAKE) top-signoff
-	$(MAKE) own-checks
+	$(MAKE) credit-signoff
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) credit-checks || status=1; \
+	exit $$status
 
 # Views of both levels for integration, each read back by its consumer
 handoff: handoff-views handoff-readback handoff-figures
