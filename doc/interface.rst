@@ -74,7 +74,9 @@ Port              Dir    Width  Use
 ``rec_cfg``       in     1      Configuration entry
 ``rec_credit``    out    1      One input-queue entry freed, or an initial credit
 ``tok_valid``     out    1      One token
-``tok_data``      out    160    Up to five words, header in [31:0], unused words zero
+``tok_data``      out    160    Up to five words, header in [31:0], unused words zero.
+                                The header's lane field [28:27] is 0, and the packer
+                                writes the lane number into it
 ``tok_words``     out    3      Token length in words, 1 to 5
 ``tok_credit``    in     1      One packer slot of this lane freed
 ``test_mode``     in     1      As at the top
@@ -180,10 +182,13 @@ is asserted. In ``scan_shift`` mode the ten chains shift from ``scan_in`` to
 ``scan_out`` while ``scan_en`` is high. ``scan_out[7:0]``, the ends of the
 lane chains, are 0 while ``scan_en`` is low, and ``scan_out[9:8]`` show the
 last flop of the top's chains in every mode. In ``mbist`` mode a pulse of
-``mbist_start`` of one cycle or more starts every engine once. ``mbist_done``
-rises when every engine has finished and ``mbist_fail`` then holds one flag
-per macro, mapped as given in the Specification, section 14 (Memory BIST and
-test access). Both stay until the next reset.
+``mbist_start`` of one cycle or more starts every engine once if it is sampled
+at edge ``q`` or later. Edge ``q`` is the first edge that samples ``rst_n``
+high, as given in the Specification, section 12.2 (After release), and a pulse
+that ends before it has no effect. ``mbist_done`` rises when every engine has
+finished and ``mbist_fail`` then holds one flag per macro, mapped as given in
+the Specification, section 14 (Memory BIST and test access). Both stay until
+the next reset.
 
 The simulation models of the SRAMs plant a fault when the plusarg
 ``+sram_fault=TEXT`` is given. Every model instance whose path contains
@@ -215,7 +220,8 @@ Credits at zero                      ``in_ready`` low until credits return, no e
 Reset during traffic                 No transfer at the edge after ``rst_n`` is first sampled low,
                                      every token not yet transferred is lost, beats transferred stand
 First cycle after reset              ``in_valid`` waits for ``in_ready``, which rises after
-                                     initialization, ``mbist_start`` is taken in that cycle
+                                     initialization. A pulse of ``mbist_start`` sampled at ``q`` or
+                                     later is taken (section 7)
 ``mbist_mode`` set                   Only while ``rst_n`` is asserted, ``in_ready`` and ``out_valid``
                                      stay low while it is set
 ``mbist_mode`` cleared               Only while ``rst_n`` is asserted, the release starts a normal

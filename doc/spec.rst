@@ -197,6 +197,13 @@ applies only when ``w`` is not 0. For every enabled attribute the wrapped
 32-bit difference ``d_i = a_i - r_i`` must lie in ``[-2^(w-1), 2^(w-1) - 1]``,
 and every disabled attribute must be equal.
 
+Two attributes are equal when their 32-bit words are equal bit for bit. This
+holds for an exact match and for the disabled attributes of a near match
+alike. IEEE 754 equality does not apply, because an exact token carries no
+data and the reader must rebuild the record from the reference alone.
+Positive and negative zero (``0x00000000`` and ``0x80000000``) therefore
+differ, and a NaN equals only a NaN with the same bits.
+
 A record also takes the hash-off bit of the lane when it starts. While that
 copy is set, rules 1 and 3 do not apply, and every exact or near token of the
 record refers to the previous record (``wp - 1``). The hash and the candidate
@@ -260,9 +267,11 @@ so a record sees the bit of every configuration entry ahead of it and of none
 behind it.
 
 The token of an entry goes to the lane output register at E4 when the token
-FIFO is empty, and into the FIFO otherwise. The lane starts an entry only if
-its token is sure of a place in the FIFO, counting the entries already in the
-pipeline. The lane sends a token only with a packer credit.
+FIFO is empty, and into the FIFO otherwise. The lane starts its oldest entry
+at the first edge that its rhythm allows at which fewer than
+``TOKEN_FIFO_DEPTH`` of its tokens have been started and not yet sent on
+``tok_valid``. A token still counts at the edge at which it enters the lane
+output register. The lane sends a token only with a packer credit.
 
 6. Distribution and admission
 =============================

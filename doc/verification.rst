@@ -125,8 +125,12 @@ record with ``L`` above 14 is output-limited when every edge ``e`` with
 ``F <= e < W`` is covered in one of two ways:
 
 * the beat written at ``e`` holds a token of an earlier entry, or
-* ``e <= P + 3``, so the lane's previous entry had not yet left, or left
-  less than one round-robin turn over the other three lanes before.
+* ``e <= P + 4``.
+
+The lane's previous token was placed at ``P - 1``. A lane starts entries two
+edges apart, so its next token may become eligible as late as two edges after
+that placement, and it then waits at most one round-robin turn over the other
+three lanes.
 
 Output-limited records are excluded and counted in
 ``FIGURE output_limited_records``. Every other record must have ``L`` of 15
@@ -140,10 +144,9 @@ section 11.3 (Backpressure and output saturation). The record could have been
 written at ``F``, and the output was busy with work accepted before it.
 The second case covers the order inside a lane and the packer's round robin,
 under which a later record of another lane may leave first. A record that
-waits while the output idles, or while only later entries leave for longer
-than a round-robin turn, is held to the bound. This catches a packer that
-starves a lane under load, which a rule based on output activity alone
-excuses.
+waits while the output idles, or while only later entries leave beyond
+``P + 4``, is held to the bound. This catches a packer that starves a lane
+under load, which a rule based on output activity alone excuses.
 
 1.5 Stimulus
 ------------
@@ -334,12 +337,12 @@ bench and the lane bench of section 8.3. Each prints ``BENCH PASS`` or
 5. Results
 ==========
 
-The results of ``make bench`` on the work tree of release 2.0 at 1.000 ns
-are given in the following table. The RTL was that of commit ``4d37b8a``
-without the assertion ``lane_scan_out_held`` of ``vac_top``, which was added
-while the runs of this document were made. The twelve
-runs take 0.9 s together in Verilator. The four-state simulator was not run
-on this tree.
+The results of ``make bench`` at 1.000 ns are given in the following table.
+They hold for two designs, which gave the same figures: the RTL of release
+2.0 (commit ``4d37b8a``), and the patched RTL of release 2.1, whose lane
+spends a packer credit freed at edge ``f`` on a token sent at ``f + 2``
+(Specification, section 7). The twelve runs take 0.7 s together in Verilator
+on either design. The four-state simulator was not run on them.
 
 ================  ======  ===========  ===============  ===================================
 Run               Result  Latency max  Output-limited   Other
@@ -364,10 +367,10 @@ Run               Result  Latency max  Output-limited   Other
 ================  ======  ===========  ===============  ===================================
 
 The seven runs with ``out_ready`` held high and the ``random`` run also pass
-with seeds 1 to 30 on a copy of the sources (``scripts/run_bench.sh``
-with ``+test=NAME +seed=N``, 240 runs), with a largest latency of 14 and 2.00
-records per cycle in every ``workload`` run. The build took about 110 s on
-three cores and the 240 runs 17 s.
+with seeds 1 to 30 on each design (``scripts/run_bench.sh`` with
+``+test=NAME +seed=N``, 240 runs a design), with a largest latency of 14 and
+2.00 records per cycle in every ``workload`` run. The 240 runs took 14 s on
+each design.
 
 The ``mbist`` run failed on the first RTL, because an ``mbist_start`` pulse
 in the first cycle after the release did not start the engines. The test access
@@ -376,9 +379,10 @@ now holds a captured start request, and the run passes.
 5.1 Checks seen to fail
 -----------------------
 
-The BIST and latency checks were run on the RTL of the freeze of release 1.0
-(commit ``42ba299``) against the faults given in the following table. The
-RTL changes were made in copies outside the repository.
+The checks were run against the faults given in the following table. The
+latency rows come from both designs of section 5, which gave the same
+outcome, and the BIST rows from the RTL of the freeze of release 1.0 (commit
+``42ba299``). The RTL changes were made in copies outside the repository.
 
 =====================================================  ===========================================
 Fault                                                  Outcome
