@@ -83,6 +83,7 @@ credit-top: credit-lane
 	$(call check_base,build/vac_top/final.def,$(BASE_TOP_SHA256))
 	@mkdir -p $(CREDIT_TOP)/logs $(CREDIT_TOP)/reports
 	$(foreach file,$(CREDIT_TOP_COPIED),cmp -s build/vac_top/$(file) $(CREDIT_TOP)/$(file) || cp build/vac_top/$(file) $(CREDIT_TOP)/$(file);)
+	$(call check_base,$(CREDIT_TOP)/final.def,$(BASE_TOP_SHA256))
 	$(MAKE) --no-print-directory $(CREDIT_KEEP_BASE) $(CREDIT_TOP)/final.gds LANE_VIEWS=$(CREDIT_LANE_VIEWS)
 	$(call check_base,build/vac_lane/final.def,$(BASE_LANE_SHA256))
 	$(call check_base,build/vac_top/final.def,$(BASE_TOP_SHA256))

@@ -17,13 +17,10 @@ synth = "build/eco/vac_top/synth/synth.v"
 def   = "build/eco/vac_top/final.def"
 gds   = "build/eco/vac_top/final.gds"
 
-# The top's own layout is release 2.0's. Only the lanes inside it change,
-# and their GDS and views come from the changed lane.
-[frozen]
-start  = "build/vac_top/final.def"
-keep   = ["netlist", "base_layers", "pins", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the packer credit change lies inside the lane; the top's cells and wires are those of release 2.0"
+# The top's own layout is release 2.0's, byte for byte, which make checks by
+# the sha256 of its DEF. Only the lanes inside it change, and their GDS and
+# views come from the changed lane. There is no [frozen] table, because
+# sign-off refuses a start that is the final layout itself.
 
 # ------------------------------------------------------------------------------
 # Macros
