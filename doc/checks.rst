@@ -43,11 +43,12 @@ Target                   Script                        Limit
                                                        and a planted fault raises its own macro's flag
                                                        and no other
 ``check-spares``         ``scripts/spare_table.py``    Every register within 15 um (lane) or 25 um (top)
-                                                       of a spare group, from release 1.2
+                                                       of a spare group, from release 1.2. The table of
+                                                       spare cells marks each one free or used
 =======================  ============================  ====================================================
 
-From release 1.3, ``make hash-off-checks`` runs the same checks on the changed
-databases under ``build/eco``, with the changed lane's views and the sign-off
+``make credit-checks`` runs the same checks on the databases of release
+2.1 under ``build/eco``, with the changed lane's views and the sign-off
 reports of the changed configurations. The metal-only change itself is held
 to its base by ``scripts/eco_compare.py``, which the ECO route stage runs on
 every level it changes: no component, pin, supply net or via definition may
@@ -205,11 +206,13 @@ document, which ``make bist-doc`` generates.
 8. Results
 ==========
 
-The results on the build of run 24 (one clean ``make signoff`` of release
-2.0 at 1.000 ns) are given in the following table (``make own-checks``).
+The results on the build of run 27 are given in the following table. They
+hold for release 2.0 (``make own-checks``) and release 2.1 (``make
+credit-checks``), which gave the same figures but where a row names one
+release. Run 24 gave the same figures for release 2.0.
 
 =======================  =======  ==============================================================
-Check                    Result   Figures (run 24)
+Check                    Result   Figures (run 27)
 =======================  =======  ==============================================================
 ``check-scan-lane``      PASS     two chains of 1,947 and 1,948 flops, each shifted after
                                   exactly its length
@@ -221,13 +224,15 @@ Check                    Result   Figures (run 24)
                                   +109.0 ps (lane), +60.9 ps (top) in func and mbist; skew
                                   18.6 ps (lane), 29.0 ps (top); insertion 192.5 ps (lane),
                                   321.5 ps (top)
-``check-ir``             PASS     worst 14.37 mV at 1.25 times peak at ``u_lane3`` (VSS),
-                                  against 21.0 mV
+``check-ir``             PASS     worst 14.374 mV (release 2.0) and 14.375 mV (release 2.1) at
+                                  1.25 times peak at ``u_lane3`` (VSS), against 21.0 mV
 ``check-flat``           PASS     setup func SS +58.4 ps, hold FF +10.8 ps, every mode met
 ``bist-gate``            PASS     16 runs, every engine passes and every planted fault raises
                                   its own flag only
 ``check-spares``         PASS     14 lane groups, every register within 14.36 um; 21 top
-                                  groups, within 22.09 um
+                                  groups, within 22.09 um. 126 of 126 lane spare gates free
+                                  in release 2.0, 125 in release 2.1, and every spare flop
+                                  and top spare free in both
 =======================  =======  ==============================================================
 
 In run 23, the same build at commit ``11ed043``, ``check-scan-top`` stopped

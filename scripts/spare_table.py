@@ -17,6 +17,35 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER = re.compile(r"^(SDF|DFF)")
 
 
+def spare_connections(def_file):
+    """(instance, pin) -> net for every pin of a spare cell in the NETS section."""
+    connections = {}
+    text = Path(def_file).read_text()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise floorplan.CheckError(f"{def_file}: no NETS section")
+    for statement in text[start:end].split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        for instance, pin in re.findall(r"\(\s*(spare_\d+_\w+)\s+(\S+)\s*\)", statement):
+            connections[(instance, pin)] = match.group(1)
+    return connections
+
+
+def spare_state(name, group, master, connections):
+    """free while the inputs sit on the group's tie net and a gate drives nothing"""
+    tie = f"spare_{group:02d}_low"
+    pins = {pin: net for (instance, pin), net in connections.items() if instance == name}
+    if master.startswith("TIE"):
+        return "tie"
+    if master.startswith("SDF"):
+        return "free" if pins.get("D") == tie else "used"
+    inputs = [net for pin, net in pins.items() if pin != "Y"]
+    return "free" if inputs and all(net == tie for net in inputs) and "Y" not in pins else "used"
+
+
 def centre(component, masters):
     width, height = floorplan.oriented_size(masters[component["master"]], component["orient"])
     return component["x"] + width / 2.0, component["y"] + height / 2.0
@@ -33,6 +62,7 @@ def main():
     try:
         masters = floorplan.read_lefs(args.lef)
         design = floorplan.read_def(args.def_file)
+        connections = spare_connections(args.def_file)
     except floorplan.CheckError as error:
         print(f"FAIL: {error}")
         return 1
@@ -56,7 +86,9 @@ def main():
         if match:
             x, y = centre(component, masters)
             groups.setdefault(int(match.group(1)), []).append((x, y))
-            rows.append((name, int(match.group(1)), master, component["x"], component["y"]))
+            group = int(match.group(1))
+            rows.append((name, group, master, component["x"], component["y"],
+                         spare_state(name, group, master, connections)))
 
     if not groups:
         print("FAIL: no spare cells in the layout")
@@ -81,9 +113,9 @@ def main():
 
     with open(args.table, "w") as table:
         table.write("# Spare cells of the routed layout, written by scripts/spare_table.py\n")
-        table.write(f"{'instance':<22} {'group':>5}  {'cell':<22} {'x_um':>9} {'y_um':>9}\n")
-        for name, group, master, x, y in sorted(rows, key=lambda row: (row[1], row[0])):
-            table.write(f"{name:<22} {group:>5}  {master:<22} {x:>9.3f} {y:>9.3f}\n")
+        table.write(f"{'instance':<22} {'group':>5}  {'cell':<22} {'x_um':>9} {'y_um':>9}  state\n")
+        for name, group, master, x, y, state in sorted(rows, key=lambda row: (row[1], row[0])):
+            table.write(f"{name:<22} {group:>5}  {master:<22} {x:>9.3f} {y:>9.3f}  {state}\n")
 
     gates = sum(1 for row in rows if not row[2].startswith(("SDF", "TIE")))
     flops = sum(1 for row in rows if row[2].startswith("SDF"))
@@ -91,8 +123,10 @@ def main():
     share = 100.0 * gates / placed
     passed = worst[0] <= args.reach_um
     print(f"groups               {len(groups)}")
-    print(f"spare gates          {gates}")
-    print(f"spare flops          {flops}")
+    free_gates = sum(1 for row in rows if row[5] == "free" and not row[2].startswith("SDF"))
+    free_flops = sum(1 for row in rows if row[5] == "free" and row[2].startswith("SDF"))
+    print(f"spare gates          {gates}, {free_gates} free")
+    print(f"spare flops          {flops}, {free_flops} free")
     print(f"tie cells            {ties}")
     print(f"placed cells         {placed} (no fill, taps or macros)")
     print(f"gate share           {share:.2f}%")
