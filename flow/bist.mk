@@ -36,4 +36,5 @@ bist-gate:
 # ------------------------------------------------------------------------------
 # BIST_RUN names the run of runs/ that the results belong to.
 bist-doc:
-	$(PYTHON) scripts/bist_doc.py --results $(BIST_DIR) --out $(BIST_DOC) $(if $(BIST_RUN),--run $(BIST_RUN))
+	$(PYTHON) scripts/bist_doc.py --results $(BIST_DIR) --out $(BIST_DOC) $(if $(BIST_RUN),--run $(BIST_RUN)) \
+	  --lane-netlist $(BIST_LANE_NETLIST) --top-netlist $(BIST_TOP_NETLIST)

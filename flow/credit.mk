@@ -155,4 +155,5 @@ credit-power-maps:
 	  POWER_BUMP_DEF=build/vac_top/floorplan.def
 
 credit-bist-doc:
-	$(MAKE) --no-print-directory bist-doc BIST_DIR=$(CREDIT)/bist_gate
+	$(MAKE) --no-print-directory bist-doc BIST_DIR=$(CREDIT)/bist_gate \
+	  BIST_LANE_NETLIST=$(CREDIT_LANE)/final.v BIST_TOP_NETLIST=$(CREDIT_TOP)/final.v

@@ -93,7 +93,7 @@ def raised(row):
     return ", ".join(code(f"mbist_fail[{flag}]") for flag in seen) or "none"
 
 
-def document(summary, macros, runs, results, run_name=None):
+def document(summary, macros, runs, results, run_name=None, final_netlists=None):
     top = [row for row in macros if row["level"] == "top"]
     lane = [row for row in macros if row["level"] == "lane"]
     netlists = summary["netlists"]
@@ -102,8 +102,9 @@ def document(summary, macros, runs, results, run_name=None):
     lane_clean = next(run for run in runs if run["run"] == "gate_lane_clean")
     engines = len({row["engine"] for row in top})
     total = int(summary["passed"]) + int(summary["failed"])
-    own_inputs = all(Path(netlists[level]["path"]) == DEFAULT_NETLISTS[level].resolve()
-                     for level in DEFAULT_NETLISTS)
+    final_netlists = final_netlists or DEFAULT_NETLISTS
+    own_inputs = all(Path(netlists[level]["path"]) == Path(final_netlists[level]).resolve()
+                     for level in final_netlists)
 
     # Banner and source of the figures
     text = [
@@ -152,9 +153,10 @@ def document(summary, macros, runs, results, run_name=None):
           code(netlists[level]["sha256"][:16])] for level in ("lane", "top")]), ""]
     if not own_inputs:
         text += [paragraph(
-            "Note that these netlists are not the ones in the build folder (``build/vac_lane/final.v`` "
-            "and ``build/vac_top/final.v``). The results hold for the files named above only, and the "
-            "document must be generated again from the final netlists."), ""]
+            "Note that these netlists are not the final ones "
+            f"(``{final_netlists['lane']}`` and ``{final_netlists['top']}``). The results hold for the "
+            "files named above only, and the document must be generated again from the final "
+            "netlists."), ""]
     text += [paragraph(
         "Fill, tap and decap cells are removed from a copy of each netlist. The cells are modelled "
         "from the kit's typical Liberty files without delays, the clock gate by the project's own "
@@ -252,12 +254,17 @@ def main():
     parser.add_argument("--results", required=True, help="output folder of bist_gate.py")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", help="run of runs/ that the results belong to")
+    parser.add_argument("--lane-netlist", default=str(DEFAULT_NETLISTS["lane"]),
+                        help="final lane netlist that the results must come from")
+    parser.add_argument("--top-netlist", default=str(DEFAULT_NETLISTS["top"]),
+                        help="final top netlist that the results must come from")
     arguments = parser.parse_args()
 
     results = Path(arguments.results)
     try:
         summary, macros, runs = read_results(results)
-        text = document(summary, macros, runs, arguments.results, arguments.run)
+        finals = {"lane": arguments.lane_netlist, "top": arguments.top_netlist}
+        text = document(summary, macros, runs, arguments.results, arguments.run, finals)
     except (DocumentError, KeyError, StopIteration) as error:
         print(f"bist_doc: ERROR {error}")
         return 2
