@@ -13,9 +13,12 @@ parameter-buffer writer from its south edge. The chip places one block per
 geometry front end. The behaviour at the ports is given in the Port and
 Register Interface, and the function in the Specification.
 
-Release 2.0 runs at 1 GHz. It has the function, outline, pins and ports of
-release 1.3 and drops into its place. Parts of the 850 MHz grade take the
-same block, because timing that closes at 1.000 ns also holds at 1.176 ns.
+Release 2.1 runs at 1 GHz. It has the outline, pins and ports of release
+1.3 and drops into its place. Its function is that of release 2.0, except
+that a lane spends a returned packer credit at the edge after its capture,
+as the Specification, section 7 gives, so a lane that drains a backlog alone
+fills every output beat. Parts of the 850 MHz grade take the same block,
+because timing that closes at 1.000 ns also holds at 1.176 ns.
 
 The ports are listed in the following table. Every port of the block is a
 pin of the top's abstract, on the edge given.
@@ -79,8 +82,9 @@ for the chip's timing. It is written from the functional mode, and its
 clock edge stands at the ``clk`` pin. The figures below hold no clock
 uncertainty, which the chip's constraints add. They are taken at 20 ps of
 transition on ``clk`` and on the inputs and at 10 fF on every output, from
-the hand-off of release 2.0 on the routed databases of run 24
-(``make handoff``).
+the hand-off of release 2.1 on the routed databases of run 27
+(``make credit-handoff``). Release 2.0's hand-off in run 24 gave the same
+figures.
 
 The clock arrival inside the block at each corner is given in the following
 table, in ps. The mean arrival is the one that the port budgets count from.
@@ -144,7 +148,7 @@ TT      231.6       52.4         275.7        79.5
 FF      281.2       38.5         306.8        58.1
 ======  ==========  ===========  ===========  ============
 
-Release 2.0's model meets every budget at every corner at 1.000 ns, and so
+Release 2.1's model meets every budget at every corner at 1.000 ns, and so
 at 1.176 ns too. The block's own timing reads less than these margins,
 because it adds the clock uncertainty and the 5% derate on the reference
 register's clock arrival, and drives the inputs through
@@ -202,13 +206,15 @@ Release 2.0 keeps the outline, pins and macro places of release 1.3, so the
 block's footprint and pins do not change between the two releases. Its
 layout is a new base, not a metal-only change of release 1.3.
 
-Both levels hold spare cell groups (Specification, section 17), 15 in a lane
-and 20 in the top, so that a functional fix can be made by changing wires
+Both levels hold spare cell groups (Specification, section 17), 14 in a lane
+and 21 in the top of release 2.0, so that a functional fix can be made by changing wires
 and vias alone. Release 1.3 was such a change on the base layers of release
 1.2, on shapes of M1 to M4 and vias V1 to V3 only. Releases 1.0 to 1.3 stand
-as recorded and take no further change. Every spare group is free in
-release 2.0, and later metal-only changes are made on its spares, for parts
-of both grades.
+as recorded and take no further change. Release 2.1 is such a change on the
+base layers of release 2.0. It uses one NOR2 of the lane's group 0 and
+reroutes five lane nets on M1 to M4 and V1 to V3, and the top's own layout
+is that of release 2.0. The lane keeps 125 of its 126 spare gates and all 14
+spare flops, and the top every spare cell.
 
 5. Hand-off views
 =================
@@ -219,7 +225,9 @@ of both grades.
 ``make handoff`` builds the views of both levels from their final routed
 databases, one folder a level (``build/handoff/vac_lane`` and
 ``build/handoff/vac_top``), reads each back with the tool that consumes it,
-and writes the figures of section 1.2. The views of the top are given in the
+and writes the figures of section 1.2. That is release 2.0. ``make
+credit-handoff`` does the same for release 2.1 into ``build/handoff_credit``,
+from the changed lane and the top that holds it. The views of the top are given in the
 following table. The lane's views are named alike, with ``vac_lane`` in place
 of ``vac_top``.
 

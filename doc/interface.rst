@@ -17,9 +17,11 @@ configuration tokens on the output stream, and the BIST result is read on
 give is stated once in the Abancay-VAC Specification, which is cited below by
 section number and title.
 
-Release 2.0 has the ports, formats and function of release 1.3 and replaces
-it without change at the ports. Its clock is given in the Specification,
-section 13 (Modes).
+Release 2.1 has the ports and formats of release 1.3 and replaces it
+without change at the ports. Its clock is given in the Specification,
+section 13 (Modes). Its lane spends a returned packer credit at the edge
+after the capture (Specification, section 7), where the lane of release 2.0
+spent it one edge later.
 
 Edge k is the k-th rising edge of ``clk``. A transfer happens at an edge
 where valid and ready are both high. Every top input is captured in a

@@ -741,10 +741,12 @@ crossing. The top's clock tree reaches each lane's clock pin on its south
 edge, and the lane builds its own tree from there.
 
 Both levels carry spare cells for later metal-only changes, in the groups
-that release 1.2 introduced. Release 2.0 is a new base, so every group is
-free again, and later metal-only changes are made on its spares. Groups are
-placed after global placement where the logic lies, so that every register
-lies within 15 um of a group in a lane and within 25 um at the top.
+that release 1.2 introduced. Release 2.0 is a new base, so every group was
+free again. Release 2.1 uses one NOR2 of the lane's group 0 for the packer
+credit of section 7, and later metal-only changes are made on the spares
+left. Groups are placed after global placement where the logic lies, so
+that every register lies within 15 um of a group in a lane and within 25 um
+at the top.
 The contents of a group are given in the following table. All cells are RVT.
 
 ===============  ======  ==================================================
