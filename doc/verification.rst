@@ -811,3 +811,87 @@ it.
 * The gate-level runs and the four-state simulator were not run on the work
   tree of release 2.0 for this section.
 * The decoder's bit 9 is checked through the top-level bench only.
+
+9. Packer credit
+================
+
+Release 2.1 lets the lane spend a packer credit at the edge after its
+capture, as the Specification, section 7 (Credits and pools) requires. In
+release 2.0 a captured credit reached the send condition only through the
+credit counter, so a lane that held no credit sent at ``f + 3`` for a slot
+freed at ``f``, and a lane that drained a backlog alone wrote a beat on four
+of every five edges. Release 2.1 is a metal-only change of release 2.0, so
+the source keeps release 2.0's RTL, and the change stands in
+``eco/credit_rtl.patch`` with its unit bench in ``eco/credit_test.patch``.
+``make eco-source`` applies both to a copy in ``build/eco/src``.
+
+9.1 Credit unit bench
+---------------------
+
+``vac_lane_credit_tb`` instantiates ``vac_lane`` alone, like the bench of
+section 8.3, and acts as the packer on the lane ports. Every record is
+distinct and the width code stays 0, so every token is a literal of its
+record and is compared with it in full, in order. The bench runs at the
+default ``TOKEN_FIFO_DEPTH`` of 12 and at 4, and checks the following.
+
+* Credit return. Twelve records enter at the lane rhythm with ``tok_credit``
+  low. Exactly four tokens must leave, and the rest must be held. Then, in
+  six rounds ten edges apart, one credit pulse is driven after edge ``f``,
+  and exactly one token, the oldest held, must be sent at ``f + 2``.
+* Drain rate. After a reset the lane is filled with the packer closed, then
+  a model of the four slots frees the oldest slot two edges after each
+  token, one slot per edge. Every edge from two edges after the first freed
+  slot must carry a token for as long as the backlog lasts.
+* Tokens outstanding. At every token the number sent, less the credits
+  that the lane may already spend, must be at most ``PACKER_SLOTS``. A
+  credit may be spent from ``f + 2``, so a lane that spends one too early
+  fails too.
+
+``make eco-unit`` runs every unit bench on the copy. ``make eco-unit-base``
+runs the same benches with the source's RTL, where the credit bench must
+fail at both depths and every other bench pass. Both run in ``make ci``.
+
+9.2 Results
+-----------
+
+The unit benches gave the results in the following table.
+
+==================  ===========================================  ====================
+Bench               Release 2.0 lane                             Release 2.1 lane
+==================  ===========================================  ====================
+Depth 12            Fails: each of the six credits is spent at   Passes, 12 of 12
+                    ``f + 3``, and 9 of 12 drain edges carry a   drain edges
+                    token
+Depth 4             Fails: each of the six credits is spent at   Passes, 4 of 4
+                    ``f + 3``, and 3 of 4 drain edges carry a
+                    token
+Other unit benches  4 of 4 pass                                  4 of 4 pass
+==================  ===========================================  ====================
+
+The twelve runs of ``make eco-bench`` pass on the copy with the figures of
+section 5. The whole sign-off of both levels of release 2.1 in run 27 judged
+the copy's bench, coverage and mutants as given in the following table.
+
+=====  ==============  ====================  ==================
+Level  Bench           Coverage              Mutants
+=====  ==============  ====================  ==================
+Lane   12 of 12 runs   336 of 336 lines,     28 of 30, control
+                       170 of 170 branches   18 of 20
+Top    12 of 12 runs   528 of 528 lines,     29 of 30, control
+                       250 of 250 branches   18 of 20
+=====  ==============  ====================  ==================
+
+The survivors are those of section 8.4. Two of the lane's draws touch the
+changed send condition, ``packer_credits != '0`` held at 1 and
+``tok_credit_q`` held at 1, and ``config_order`` catches both. A send one
+edge late changes no token, so the testbench cannot catch the defect that
+the change mends, and the credit unit bench is its test.
+
+9.3 Not covered
+---------------
+
+* The credit unit bench is run by ``make ci``, not by the sign-off command,
+  whose bench is the top-level testbench.
+* The top-level testbench measures the drain rate of one lane only through
+  its throughput and latency figures, which the change leaves as they were
+  (section 5). No top-level run drains one lane alone.
