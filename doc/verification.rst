@@ -884,8 +884,9 @@ Top    12 of 12 runs   528 of 528 lines,     29 of 30, control
 The survivors are those of section 8.4. Two of the lane's draws touch the
 changed send condition, ``packer_credits != '0`` held at 1 and
 ``tok_credit_q`` held at 1, and ``config_order`` catches both. A send one
-edge late changes no token, so the testbench cannot catch the defect that
-the change mends, and the credit unit bench is its test.
+edge late changes no token, and the twelve runs pass on both designs, so
+the testbench does not see the defect that the change mends. The credit
+unit bench is its test.
 
 9.3 Not covered
 ---------------
