@@ -12,7 +12,8 @@ Abancay-VAC Design Review
 Every finding has one ID across the project, and each round of review
 numbers its findings on from the last ID of the rounds before it: R1 to R15
 in this section, R16 to R19 for the release 1.3 plan (section 3) and R20 to
-R24 for the release 2.0 plan (section 4). Up to commit ``0c4d130`` sections
+R24 for the release 2.0 plan (section 4), and R25 after release 2.0
+(section 5). Up to commit ``0c4d130`` sections
 3 and 4 gave their findings the IDs R10 to R13 and R14 to R18, which clashed
 with those of this section; they are R16 to R19 and R20 to R24 in that
 order.
@@ -316,3 +317,35 @@ SLVT share is about 0.05 mW a lane. The cell ceilings and die areas hold.
 Hash off loaded in the lookup stage is safe because starts stay two edges
 apart. The testbench takes its period from ``+period_ns`` and keeps its
 twelve runs, and the top's clock skew stays within 5% of the period.
+
+5. Findings after release 2.0
+=============================
+
+R25 came from a check of the lane's packer credits at its ports against the
+Specification, section 7, after release 2.0 was signed off. It is given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - A lane that holds no packer credit and has finished tokens in its
+       FIFO captures a returned credit at ``f + 1`` and sends at ``f + 3``,
+       because the captured credit reaches the send condition only through
+       the credit counter. A lane that drains a backlog alone then writes a
+       beat on four of every five edges, 20% under the rate that section 7
+       gives. No token is wrong or lost.
+     - Medium
+     - The captured credit counts in the send condition at once. Release
+       2.1 makes the change on release 2.0's spare cells: one NOR2 of the
+       lane's group 0 and five rerouted nets on M1 to M4 (run 27).
+     - The lane's credit unit bench, ``vac_lane_credit_tb`` (Verification,
+       section 9), which fails on release 2.0's lane, and the frozen, equiv
+       and rtl checks of release 2.1's sign-off (run 27)
+
