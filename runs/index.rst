@@ -63,6 +63,15 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 25a  lane   release, PASS       +109.0  0        +12.9  0         0    die 7,805 um2
 25b  top    release, PASS       +60.9   0        +9.7   0         0    L core 73,738 um2
 26   top    timing probes       +60.9   0        +9.7   -         -    L core 73,738 um2
+27a  lane   sign-off, FAIL      +109.0  0        +12.9  0         0    die 7,805 um2
+27b  lane   sign-off, PASS      +109.0  0        +12.9  0         0    die 7,805 um2
+27c  top    sign-off, PASS      +60.9   0        +9.7   0         0    L core 73,738 um2
+27d  lane   metal-only change   +102.1  0        +13.2  0         0    lane 5 nets
+27e  lane   2.1 sign-off, PASS  +109.0  0        +12.9  0         0    die 7,805 um2
+27f  top    2.1 sign-off, FAIL  +60.9   0        +9.7   0         0    L core 73,738 um2
+27g  top    2.1 sign-off, PASS  +60.9   0        +9.7   0         0    L core 73,738 um2
+27h  lane   2.1 release, PASS   +109.0  0        +12.9  0         0    die 7,805 um2
+27i  top    2.1 release, PASS   +60.9   0        +9.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -118,3 +127,6 @@ The records are:
   cells and of the delay cell on ``in_sid[0]`` in release 2.0, traced by
   timing probes of its routed top, and what the next base layers would
   change for them
+* ``27_release_2_1.rst``: the rebuilt 2.0 base on a new machine, the packer
+  credit change on its spare cells, the sign-off, release runs and own
+  checks of release 2.1, and the lock and frozen failures on the way

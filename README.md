@@ -8,21 +8,25 @@ record. A packer merges the tokens into 256-bit beats for the parameter-buffer w
 double-buffered staging store. The block is implemented in ASAP7 at 1 GHz (1.000 ns) at SS,
 0.63 V, 100 C, as a lane partition (`vac_lane`, hardened once and placed four times) inside an
 L-shaped top (`vac_top`). Release 2.0, the 1 GHz grade, is a drop-in for release 1.3 at 850 MHz:
-same function, outline, pins and ports.
+same function, outline, pins and ports. Release 2.1, the current one, is release 2.0 with a lane
+that spends a returned packer credit one edge sooner, as the specification requires, made as a
+metal-only change on release 2.0's spare cells.
 
 ![Routed top: lanes 0 and 1 north-west, lanes 2 and 3 against the notch, staging banks south](doc/images/vac_top.png)
 
 The picture is the routed top of release 2.0 from run 24
 (`make doc/images/vac_top.png README_DEF=build/vac_top/final.def`), with the notch of the
-neighbouring block in the north-east quarter. Release 2.0 keeps release 1.3's outline, pins and
-macro places.
+neighbouring block in the north-east quarter. Release 2.1's top is the same DEF byte for byte
+(run 27). Release 2.0 keeps release 1.3's outline, pins and macro places.
 
 ## Status
 
 The releases are given in the following table. Each is built by `make` from its commit.
 Releases 1.0 to 1.3 stand as recorded and take no further change. Timing closed at 1.000 ns also
-holds at 1.176 ns, because hold does not depend on the period, so release 2.0 serves the 850 MHz
-parts too, and a later metal-only change is made on release 2.0's spare cells.
+holds at 1.176 ns, because hold does not depend on the period, so releases 2.0 and 2.1 serve the
+850 MHz parts too. Like release 1.3, release 2.1 is built by the commit of its base: `make signoff`
+rebuilds release 2.0 from the source, which keeps its RTL, applies the patches of `eco/` to a copy
+and rewires the lane's spare cells by `eco/vac_lane_credit.tsv` (`flow/credit.mk`).
 
 | Release | Commit | Clock | What it is | Record |
 |---|---|---|---|---|
@@ -31,24 +35,27 @@ parts too, and a later metal-only change is made on release 2.0's spare cells.
 | 1.2 | `95505a8` | 850 MHz | spare cells in the base layers | [run 20](runs/20_release_1_2.rst) |
 | 1.3 | `95505a8` | 850 MHz | hash off (configuration bit 9) as a metal-only change on 1.2's spares | [run 21](runs/21_release_1_3.rst) |
 | 2.0 | `9b2ab2c` | 1 GHz | the 1 GHz grade: new base layers with hash off in the source | [run 25](runs/25_release_2_0.rst) |
+| 2.1 | `85bb6b2` | 1 GHz | packer credit spent at the edge after its capture, as a metal-only change on 2.0's spares | [run 27](runs/27_release_2_1.rst) |
 
-The figures below come from run 24, one clean `make signoff THREADS=8` at commit `759fa17` in
-33 min 17 s, recorded in [runs/](runs/index.rst) with its report lines. Commit `9b2ab2c` adds its
-sign-off figures to `runs/signoff.csv`. The commits after it change documents and add the timing
-probes of [run 26](runs/26_scan_hold_cells_2_0.rst) (`make top-probes`), which read run 24's
-layout and change no design, constraint or flow file that builds it.
+The figures below come from run 27, recorded in [runs/](runs/index.rst) with its report lines. It
+rebuilt release 2.0 on a new machine, with run 24's routed DEFs byte for byte, and made, signed off
+and checked release 2.1 on it, stage by stage, at the flow of commit `85bb6b2`, which builds release
+2.1. The commits after it change documents only.
 
-- **Signed off:** `vac_lane` and `vac_top` of release 2.0 each give **SIGNOFF PASS** in every
-  mode (`func`, `scan_shift`, `mbist`) at SS, TT and FF with the locked limits, and
-  `signoff run --release` passes at both levels. Every own check passes: scan shift through all
+- **Signed off:** `vac_lane` and `vac_top` of release 2.1 (configurations `vac_lane_credit` and
+  `vac_top_credit`) each give **SIGNOFF PASS** in every mode (`func`, `scan_shift`, `mbist`) at
+  SS, TT and FF with the locked limits, and `signoff run --release` passes at both levels. The
+  lane's `frozen` check shows a metal-only change (0 cells added, removed, resized or moved, 5
+  nets rerouted, nothing changed from V4 up), and the top's DEF is release 2.0's. Release 2.0's
+  two configurations pass too. Every own check passes: scan shift through all
   ten chains, the four-state runs after reset, BIST on the routed netlists, routed targets
   (utilization, channels, SLVT share, skew, insertion and the 50 ps setup floor), the drop of
   both levels added at 1.25 times peak, flat timing and the reach of the spare cells.
 - **Open:** nothing is listed as pending. The weaknesses that remain are named under
   [Known limits](#known-limits).
 
-The targets of the specification at 1 GHz against the measured figures are given in the
-following table (run 24 unless another run is named).
+The targets of the specification at 1 GHz against the measured figures of release 2.1 are given in
+the following table (run 27). Release 2.0 gave the same figures but where a row names it.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -61,11 +68,11 @@ following table (run 24 unless another run is named).
 | Channels between lanes | at most 12 um | 10.368 um |
 | Layers | lane M1-M6, top M1-M7, M8/M9 power | lane M2-M6, top M2-M7 signals, M7-M9 power at the top |
 | SLVT share | at most 28% | lane 1.47%, top 9.88%, block 3.79% (LVT: 9.84%, 5.98%, 8.77%) |
-| Static IR drop | lane 0.5%, top 1.9% at peak; 3% for both at 1.25 x peak | lane 0.449%, top 1.193%; both added 14.37 mV (2.05% of 0.70 V), an estimate |
-| Power at the peak workload (TT) | - | 91.7 mW for the block, of which 16.47 mW per lane; logic 21.23 mW, an estimate |
-| Latency without backpressure | at most 15 cycles | 14, the largest over the bench runs at 1.000 ns; no RTL change of release 2.0 adds a cycle |
+| Static IR drop | lane 0.5%, top 1.9% at peak; 3% for both at 1.25 x peak | lane 0.449%, top 1.193%; both added 14.38 mV (2.05% of 0.70 V; 14.37 mV in 2.0), an estimate |
+| Power at the peak workload (TT) | - | 91.7 mW for the block, of which 16.47 mW per lane; logic 21.23 mW in 2.0 and 0.002 mW more a lane in 2.1, an estimate |
+| Latency without backpressure | at most 15 cycles | 14, the largest over the bench runs at 1.000 ns; no RTL change of releases 2.0 and 2.1 adds a cycle |
 | Throughput, peak workload | at least 1.99 records per cycle | 2.00 |
-| Synthesized cells | lane 18,400, top 24,000 | lane 9,229, top 11,612 |
+| Synthesized cells | lane 18,400, top 24,000 | lane 9,247 (9,229 in 2.0), top 11,612 |
 | Memory BIST on the final netlists | every macro passes, every fault found | ten macros pass; each planted fault raises its own flag only ([results](doc/bist_results.rst)) |
 
 The aims of release 2.0 against release 1.3 ([run 19](runs/19_clean_signoff_repeat.rst)) are given
@@ -80,20 +87,27 @@ in the following table.
 | Logic power of the block at the peak workload | 17.69 mW | 21.23 mW (+2.88 clock rate, +0.04 threshold mix, +0.62 other) |
 | Top's abstract | - | alike to 1.3's ([run 25](runs/25_release_2_0.rst)) |
 
+The release 2.0 column comes from run 24. Release 2.1 keeps every figure of it but two: its lanes
+draw 0.002 mW more each, and one spare gate of the lane is in use (125 of 126 free). Both its
+abstracts are alike to release 2.0's (run 27).
+
 SRAM timing and power rest on the typical views and power figures of the specification, so the
 SRAM paths, the power and the IR drop are estimates.
 
 ## Hand-off
 
-`make handoff` builds the views of both levels from their final routed databases into
-`build/handoff/vac_lane` and `build/handoff/vac_top`, and reads each one back with the tool that
-consumes it: GDS (the top merged with the lanes), LEF abstract, Liberty at SS, TT and FF, the
-routed netlist, SPEF and the SDC of each mode. The [Integration Notes](doc/integration.rst) list
-the views and give the block's boundary timing. The other hand-over items are the bump map
-([doc/bump_map.csv](doc/bump_map.csv), [picture](doc/images/bump_map.png)), the IR maps at 1.25
-times peak ([lane](doc/images/ir_lane.png), [top](doc/images/ir_top.png)) with the grid as built in
-section 10 of the [Floorplan](doc/floorplan.rst), and the
-[BIST results on the final netlists](doc/bist_results.rst), all from run 24.
+`make credit-handoff` builds the views of both levels of release 2.1 from their final routed
+databases into `build/handoff_credit/vac_lane` and `build/handoff_credit/vac_top`, and reads each
+one back with the tool that consumes it: GDS (the top merged with the lanes), LEF abstract,
+Liberty at SS, TT and FF, the routed netlist, SPEF and the SDC of each mode. `make handoff` does
+the same for release 2.0 into `build/handoff`. The two releases differ only in the lane's masks of
+M1 to M4 and V1 to V3, and their boundary figures are equal. The
+[Integration Notes](doc/integration.rst) list the views and give the block's boundary timing. The
+other hand-over items are the bump map ([doc/bump_map.csv](doc/bump_map.csv),
+[picture](doc/images/bump_map.png)), the IR maps at 1.25 times peak
+([lane](doc/images/ir_lane.png), [top](doc/images/ir_top.png)) with the grid as built in section 10
+of the [Floorplan](doc/floorplan.rst), and the [BIST results on the final netlists](doc/bist_results.rst),
+all from release 2.1 in run 27.
 
 ## Known limits
 
@@ -133,6 +147,12 @@ These are not misses of a target, and each is written up where it is named.
 - The top's bench catches a hash that takes its width or enables when the record is queued only
   by chance; the lane's unit bench of entries queued behind a stall catches it on purpose
   ([Verification](doc/verification.rst), section 8).
+- The top's bench passes on release 2.0's late packer credit too, and no top-level run drains one
+  lane alone. The lane's credit unit bench of release 2.1 is the test of the change. It lives in
+  the change's patch and runs in `make ci`, not in sign-off
+  ([Verification](doc/verification.rst), section 9).
+- The source RTL stays release 2.0's until the next base layers, so release 2.1's RTL is the
+  source with `eco/credit_rtl.patch` applied (`make eco-source`, into `build/eco/src`).
 - The skew (50 ps) and insertion-delay (333 ps) limits of the own checks are the project's
   choice, 5% and a third of the period; the specification gives none.
 - The DRC deck of the sign-off runs on the windows that the command draws, not on the whole die.
@@ -145,19 +165,21 @@ The test command, which CI runs, is:
 
 It runs the model's own test, the power scripts' own test, the unit benches, the testbench in
 Verilator, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at
-both levels, the lane through placement with its stage checks, equivalence of its placed netlist
-to the RTL, its floorplan check and early sign-off, and the top through placement against an
-abstract of the placed lane with its floorplan check and early sign-off.
+both levels, the same on the patched copy of release 2.1 with its unit benches (the credit bench
+must fail on the unpatched lane), the lane through placement with its stage checks, equivalence of
+its placed netlist to the RTL, its floorplan check and early sign-off, and the top through
+placement against an abstract of the placed lane with its floorplan check and early sign-off.
 
-`make signoff THREADS=8` rebuilds both levels from RTL to GDS, runs each level's whole sign-off
-(recording its figures in `runs/signoff.csv`), and then runs the project's own checks
-(`make own-checks`), which the [Own Checks](doc/checks.rst) document describes. `make handoff`
-then builds the hand-off views, `make power-maps POWER_RUN=NN` the bump and IR maps and grid
-tables, and `make bist-doc` the BIST results document. A whole run of `make signoff` took 33
-minutes on 8 threads in run 24.
+`make signoff THREADS=8` rebuilds both levels of release 2.0 from RTL to GDS, runs each level's
+whole sign-off, makes release 2.1 on it (`make credit-signoff`) with its whole sign-off, recording
+the figures in `runs/signoff.csv`, and then runs the project's own checks on both releases
+(`make own-checks` and `make credit-checks`), which the [Own Checks](doc/checks.rst) document
+describes. `make credit-handoff` then builds the hand-off views, `make credit-power-maps
+POWER_RUN=NN` the bump and IR maps and grid tables, and `make credit-bist-doc` the BIST results
+document, each of release 2.1.
 
-A later metal-only change is made by the ECO route stage (`flow/eco.mk`), which rewires spare
-cells by an edit script and routes only the changed nets while every other net is held as it is.
+A metal-only change is made by the ECO route stage (`flow/eco.mk`), which rewires spare cells by a
+connection table and routes only the changed nets while every other net is held as it is.
 
 `make top-probes`, after `make top-signoff`, times every scan hop of the routed top and the
 paths of one input port with the sign-off's parasitics in the timer that sign-off runs, with
@@ -186,7 +208,8 @@ and KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scri
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC of each level for `func`, `scan_shift` and `mbist`, and the port drivers |
 | `flow/` | floorplan, grid, placement, spare cells, scan, clock tree, routing, ECO route, view and hand-off scripts |
+| `eco/` | release 2.1's RTL and unit-bench patches and its spare-cell connection table |
 | `scripts/` | bench runners, own checks, bump and IR maps, cell accounting, timing probes, GDS merge |
-| `signoff/` | sign-off configurations of both levels, and the locked limits |
+| `signoff/` | sign-off configurations of both levels for releases 2.0 and 2.1, and the locked limits |
 | `doc/` | specification, interface, design review, constraints, floorplan, verification, checks, integration, BIST results |
 | `runs/` | table and records of the implementation runs |
