@@ -151,7 +151,32 @@ lane at both FIFO depths, with every credit spent at ``f + 3`` and 9 of 12
 (depth 12) or 3 of 4 (depth 4) drain edges carrying a token, and passes on
 the 2.1 lane. The twelve bench runs pass on both with the same figures.
 
-6. Not run
+6. Clean run
+============
+
+One clean ``make signoff THREADS=8`` at commit ``85bb6b2``, from a fresh
+clone into an empty build folder (``/var/cache/abancay/r27clean``), then
+repeated the whole of it: release 2.0 from RTL to GDS with both sign-offs,
+the change with both of its sign-offs, and the own checks of both releases.
+It took 1 h 25 min on 8 threads (peak 9.8 GB in one process) and ended with
+exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS vac_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vac_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS vac_lane_credit: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vac_top_credit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   own checks passed
+   own checks passed
+
+Its routed DEFs have the digests of section 1 and the changed lane's DEF
+that of this build (``4cd23de408951...``), and it wrote no figure into
+``runs/signoff.csv`` that differs from the committed one. The lock check is
+not applicable in a checkout outside the project's own folder, and the
+release runs of section 4 compare it.
+
+7. Not run
 ==========
 
 The top-level testbench has no run in which one lane drains alone, so the

@@ -40,7 +40,9 @@ and rewires the lane's spare cells by `eco/vac_lane_credit.tsv` (`flow/credit.mk
 The figures below come from run 27, recorded in [runs/](runs/index.rst) with its report lines. It
 rebuilt release 2.0 on a new machine, with run 24's routed DEFs byte for byte, and made, signed off
 and checked release 2.1 on it, stage by stage, at the flow of commit `85bb6b2`, which builds release
-2.1. The commits after it change documents only.
+2.1. One clean `make signoff THREADS=8` at `85bb6b2` then repeated all of it in 1 h 25 min with exit
+0, the same routed DEFs and the same sign-off figures. The commits after it change documents
+only.
 
 - **Signed off:** `vac_lane` and `vac_top` of release 2.1 (configurations `vac_lane_credit` and
   `vac_top_credit`) each give **SIGNOFF PASS** in every mode (`func`, `scan_shift`, `mbist`) at
@@ -176,7 +178,8 @@ the figures in `runs/signoff.csv`, and then runs the project's own checks on bot
 (`make own-checks` and `make credit-checks`), which the [Own Checks](doc/checks.rst) document
 describes. `make credit-handoff` then builds the hand-off views, `make credit-power-maps
 POWER_RUN=NN` the bump and IR maps and grid tables, and `make credit-bist-doc` the BIST results
-document, each of release 2.1.
+document, each of release 2.1. A whole run of `make signoff` took 1 h 25 min on 8 threads in run
+27.
 
 A metal-only change is made by the ECO route stage (`flow/eco.mk`), which rewires spare cells by a
 connection table and routes only the changed nets while every other net is held as it is.
