@@ -72,7 +72,7 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 27g  top    2.1 sign-off, PASS  +60.9   0        +9.7   0         0    L core 73,738 um2
 27h  lane   2.1 release, PASS   +109.0  0        +12.9  0         0    die 7,805 um2
 27i  top    2.1 release, PASS   +60.9   0        +9.7   0         0    L core 73,738 um2
-27j  both   clean make signoff  +58.4   0        +9.7   0         0    L core 73,738 um2
+27j  both   clean make signoff  +60.9   0        +9.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
