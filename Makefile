@@ -41,10 +41,20 @@ unit:
 bench:
 	scripts/run_bench.sh
 
+# The lane's and the top's runs are independent, so they go side by side,
+# and each log is shown once both have ended.
+define bench_checks
+	@mkdir -p $(CHECKS)
+	@$(SIGNOFF) run $(1) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(2) > $(CHECKS)/$(2).log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(3) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(4) > $(CHECKS)/$(4).log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat $(CHECKS)/$(2).log $(CHECKS)/$(4).log; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+endef
+
 # The lane is tested where it stands, by the top's bench
 bench-signoff:
-	$(SIGNOFF) run signoff/vac_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/lane_bench
-	$(SIGNOFF) run signoff/vac_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/top_bench
+	$(call bench_checks,signoff/vac_lane.toml,lane_bench,signoff/vac_top.toml,top_bench)
 
 # -----------------------------------------------------------------------------
 # Placement checks

@@ -67,9 +67,6 @@ eco-bench: eco-source
 	$(ECO_SRC)/scripts/run_bench.sh
 
 eco-bench-signoff: eco-source $(ECO_DESIGNS)
-	$(SIGNOFF) run signoff/vac_lane_credit.toml --only lock,design,bench,coverage,mutants \
-	  --out $(CHECKS)/lane_credit_bench
-	$(SIGNOFF) run signoff/vac_top_credit.toml --only lock,design,bench,coverage,mutants \
-	  --out $(CHECKS)/top_credit_bench
+	$(call bench_checks,signoff/vac_lane_credit.toml,lane_credit_bench,signoff/vac_top_credit.toml,top_credit_bench)
 
 eco-ci: eco-unit eco-unit-base eco-bench eco-bench-signoff
