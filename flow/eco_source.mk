@@ -44,9 +44,9 @@ $(ECO_SRC)/vac_top.json: design.json scripts/eco_design.py $(ECO_SRC_STAMP)
 # -----------------------------------------------------------------------------
 # Functional checks of the copy
 # -----------------------------------------------------------------------------
-# The credit bench must fail on the unpatched lane at both FIFO depths, and
-# every other unit bench pass, which shows that it sees the defect that the
-# change mends.
+# The lane's credit bench must fail on the unpatched RTL at both FIFO depths,
+# the top's drain bench must fail on it too, and every other unit bench pass,
+# which shows that both see the defect that the change mends.
 ECO_BASE_SRC := build/eco/src_base
 
 eco-unit: eco-source
@@ -58,10 +58,12 @@ eco-unit-base: eco-source
 	cp rtl/*.sv $(ECO_BASE_SRC)/rtl/
 	@if $(ECO_BASE_SRC)/scripts/run_unit.sh > $(ECO_BASE_SRC)/unit.log 2>&1; then 	  cat $(ECO_BASE_SRC)/unit.log; echo "the unit benches pass on the unpatched RTL"; exit 1; fi
 	@cat $(ECO_BASE_SRC)/unit.log
-	@if grep '^FAIL' $(ECO_BASE_SRC)/unit.log | grep -v '^FAIL vac_lane_credit_tb'; then \
-	  echo "a bench other than the credit bench fails on the unpatched RTL"; exit 1; fi
+	@if grep '^FAIL' $(ECO_BASE_SRC)/unit.log | grep -v '^FAIL vac_lane_credit_tb\|^FAIL vac_top_drain_tb'; then \
+	  echo "a bench other than the credit and drain benches fails on the unpatched RTL"; exit 1; fi
 	@test "$$(grep -c '^FAIL vac_lane_credit_tb' $(ECO_BASE_SRC)/unit.log)" -eq 2 || \
 	  { echo "the credit bench does not fail at both FIFO depths on the unpatched RTL"; exit 1; }
+	@test "$$(grep -c '^FAIL vac_top_drain_tb' $(ECO_BASE_SRC)/unit.log)" -eq 1 || \
+	  { echo "the drain bench does not fail on the unpatched RTL"; exit 1; }
 
 eco-bench: eco-source
 	$(ECO_SRC)/scripts/run_bench.sh
