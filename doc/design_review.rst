@@ -345,7 +345,8 @@ the following table.
      - The captured credit counts in the send condition at once. Release
        2.1 makes the change on release 2.0's spare cells: one NOR2 of the
        lane's group 0 and five rerouted nets on M1 to M4 (run 27).
-     - The lane's credit unit bench, ``vac_lane_credit_tb`` (Verification,
-       section 9), which fails on release 2.0's lane, and the frozen, equiv
-       and rtl checks of release 2.1's sign-off (run 27)
+     - The lane's credit unit bench, ``vac_lane_credit_tb``, and the top's
+       drain unit bench, ``vac_top_drain_tb`` (Verification, section 9),
+       which fail on release 2.0's RTL, and the frozen, equiv and rtl checks
+       of release 2.1's sign-off (run 27)
 

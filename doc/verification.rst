@@ -822,7 +822,7 @@ credit counter, so a lane that held no credit sent at ``f + 3`` for a slot
 freed at ``f``, and a lane that drained a backlog alone wrote a beat on four
 of every five edges. Release 2.1 is a metal-only change of release 2.0, so
 the source keeps release 2.0's RTL, and the change stands in
-``eco/credit_rtl.patch`` with its unit bench in ``eco/credit_test.patch``.
+``eco/credit_rtl.patch`` with its unit benches in ``eco/credit_test.patch``.
 ``make eco-source`` applies both to a copy in ``build/eco/src``.
 
 9.1 Credit unit bench
@@ -847,26 +847,50 @@ default ``TOKEN_FIFO_DEPTH`` of 12 and at 4, and checks the following.
   credit may be spent from ``f + 2``, so a lane that spends one too early
   fails too.
 
+9.2 Drain unit bench
+--------------------
+
+``vac_top_drain_tb`` instantiates ``vac_top`` with ``out_ready`` held high.
+For 200 edges it offers beats of two records, for lanes 0 and 1, then 2 and
+3, as fast as ``in_ready`` takes them, so that the output, at one 5-word
+literal a beat, falls behind and every lane fills. For the next 300 edges it
+offers only records for lane 1, one a beat. Every record is distinct and the
+width code stays 0, so every beat holds one literal, which is compared in
+full with the next record of the lane that its header names. The bench
+checks the following.
+
+* Every record accepted leaves once, in the order of its lane.
+* After the last beat of lanes 0, 2 and 3, lane 1 drains its backlog alone.
+  Lane 1 must then hold at least 16 records, and each of the next 16 edges
+  must transfer a beat.
+
 ``make eco-unit`` runs every unit bench on the copy. ``make eco-unit-base``
 runs the same benches with the source's RTL, where the credit bench must
-fail at both depths and every other bench pass. Both run in ``make ci``.
+fail at both depths, the drain bench must fail, and every other bench pass.
+Both run in ``make ci``.
 
-9.2 Results
+9.3 Results
 -----------
 
 The unit benches gave the results in the following table.
 
 ==================  ===========================================  ====================
-Bench               Release 2.0 lane                             Release 2.1 lane
+Bench               Release 2.0 RTL                              Release 2.1 RTL
 ==================  ===========================================  ====================
-Depth 12            Fails: each of the six credits is spent at   Passes, 12 of 12
+Credit, depth 12    Fails: each of the six credits is spent at   Passes, 12 of 12
                     ``f + 3``, and 9 of 12 drain edges carry a   drain edges
                     token
-Depth 4             Fails: each of the six credits is spent at   Passes, 4 of 4
+Credit, depth 4     Fails: each of the six credits is spent at   Passes, 4 of 4
                     ``f + 3``, and 3 of 4 drain edges carry a
                     token
+Drain, top          Fails: no beat at three of the 16 edges      Passes, 16 of 16
+                    (552, 557 and 562, one in five), 4 edges     edges, 24 edges in
+                    in a row at most                             a row
 Other unit benches  4 of 4 pass                                  4 of 4 pass
 ==================  ===========================================  ====================
+
+In both drain runs the last beat of another lane leaves at edge 547, when
+lane 1 holds 20 records (19 in release 2.0).
 
 The twelve runs of ``make eco-bench`` pass on the copy with the figures of
 section 5. The whole sign-off of both levels of release 2.1 in run 27 judged
@@ -885,14 +909,15 @@ The survivors are those of section 8.4. Two of the lane's draws touch the
 changed send condition, ``packer_credits != '0`` held at 1 and
 ``tok_credit_q`` held at 1, and ``config_order`` catches both. A send one
 edge late changes no token, and the twelve runs pass on both designs, so
-the testbench does not see the defect that the change mends. The credit
-unit bench is its test.
+the testbench does not see the defect that the change mends. The credit and
+drain unit benches are its tests.
 
-9.3 Not covered
+9.4 Not covered
 ---------------
 
-* The credit unit bench is run by ``make ci``, not by the sign-off command,
-  whose bench is the top-level testbench.
+* The credit and drain unit benches are run by ``make ci``, not by the
+  sign-off command, whose bench is the top-level testbench.
 * The top-level testbench measures the drain rate of one lane only through
   its throughput and latency figures, which the change leaves as they were
-  (section 5). No top-level run drains one lane alone.
+  (section 5). No run of it drains one lane alone; the drain unit bench
+  does, at the top's ports, in RTL only and with one sequence.

@@ -149,9 +149,10 @@ These are not misses of a target, and each is written up where it is named.
 - The top's bench catches a hash that takes its width or enables when the record is queued only
   by chance; the lane's unit bench of entries queued behind a stall catches it on purpose
   ([Verification](doc/verification.rst), section 8).
-- The top's bench passes on release 2.0's late packer credit too, and no top-level run drains one
-  lane alone. The lane's credit unit bench of release 2.1 is the test of the change. It lives in
-  the change's patch and runs in `make ci`, not in sign-off
+- The top's bench passes on release 2.0's late packer credit too, and none of its runs drains one
+  lane alone. The lane's credit unit bench and the top's drain unit bench of release 2.1 are the
+  tests of the change, and both fail on release 2.0's RTL. They live in the change's patch and run
+  in `make ci`, not in sign-off, and the drain bench runs in RTL only, with one sequence
   ([Verification](doc/verification.rst), section 9).
 - The source RTL stays release 2.0's until the next base layers, so release 2.1's RTL is the
   source with `eco/credit_rtl.patch` applied (`make eco-source`, into `build/eco/src`).
@@ -167,8 +168,8 @@ The test command, which CI runs, is:
 
 It runs the model's own test, the power scripts' own test, the unit benches, the testbench in
 Verilator, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at
-both levels, the same on the patched copy of release 2.1 with its unit benches (the credit bench
-must fail on the unpatched lane), the lane through placement with its stage checks, equivalence of
+both levels, the same on the patched copy of release 2.1 with its unit benches (the credit and
+drain benches must fail on the unpatched RTL), the lane through placement with its stage checks, equivalence of
 its placed netlist to the RTL, its floorplan check and early sign-off, and the top through
 placement against an abstract of the placed lane with its floorplan check and early sign-off.
 
