@@ -201,6 +201,10 @@ module vac_mbist_tb;
     build_march();
     tick(4);
 
+    // The engine is out of reset and disabled during the functional accesses.
+    rst_n = 1'b1;
+    tick();
+
     // write replaces the word
     first_a  = pattern_a(1);
     first_b  = pattern_b(1);
@@ -229,11 +233,14 @@ module vac_mbist_tb;
                     rdata_b[0], rdata_a[0], expected_fail[1], expected_fail[0]));
     check(rdata_a[WIDTH_A-1:1] === '0 && rdata_b[WIDTH_B-1:1] === '0, "word 5 upper bits");
 
-    // start ignored outside BIST mode
+    // start ignored outside BIST mode, and no flag from functional reads
     mbist_start = 1'b1;
     tick(2);
-    check(!bist_ce && !mbist_done, "engine started without enable");
+    check(!bist_ce && !mbist_done && mbist_fail == 2'b00, "engine started without enable");
     mbist_start = 1'b0;
+    read_both(9);
+    tick(3);
+    check(!bist_ce && !mbist_done && mbist_fail == 2'b00, "engine busy without enable");
 
     // BIST run
     rst_n = 1'b0;
