@@ -332,7 +332,12 @@ simulator named in ``tools/`` runs the same files (RTL with
 and the clock-gate cell model. They are the March C- bench of the SRAM
 wrappers and the BIST engine (lane pair and staging pair), the clock-gate
 bench and the lane bench of section 8.3. Each prints ``BENCH PASS`` or
-``BENCH FAIL``.
+``BENCH FAIL``. The March C- bench makes its functional accesses with the
+engine out of reset and disabled, and requires ``bist_ce``, done and both
+flags to stay low through a start pulse and a functional read there, and
+after a reset in BIST mode until the start. It then compares every
+operation on the macro pins with the March C- sequence, and the flags and
+done with their expected values.
 
 5. Results
 ==========
@@ -626,6 +631,14 @@ xorshift generator and skip the buckets that later records must find. The
 bench checks these bucket relations itself and fails if a constant loses its
 purpose.
 
+After the reset step the bench dispatches one record to the idle lane,
+whose token FIFO is empty and which holds its packer credits. With ``d`` the
+edge at which the entry is in the lane port register, its record credit
+must return at ``d + 2``, its start, and its token must be sent at
+``d + 6`` (Specification, sections 5 and 11.1). A queue head that shows an
+arriving entry only once it is stored fails this step, by one edge at each,
+and passed the bench before the step was added.
+
 The bench was seen to fail on six of the faults of section 8.5, with the
 errors given there. It ends on the assertion ``starts_apart`` when the lane
 may start entries on consecutive edges.
@@ -645,7 +658,8 @@ Command                  Result
 ``make model-test``      13 of 13 tests pass, ``test_hash_off_tokens``
                          among them
 ``make unit``            4 of 4 benches pass, ``vac_lane_stall_tb`` with 69
-                         tokens
+                         tokens (70 with the no-wait step of section 8.3,
+                         run 28)
 ``make bench``           12 of 12 runs pass (section 5).
                          ``latency_max_cycles`` is 12 in ``workload`` and
                          at most 14 in every run, ``records_per_cycle`` is

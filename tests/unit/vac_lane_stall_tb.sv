@@ -1,5 +1,6 @@
 // =============================================================================
-// vac_lane_stall_tb.sv : lane entry order behind a stalled input queue
+// vac_lane_stall_tb.sv : lane entry order behind a stalled input queue, and
+//                         the no-wait timing of an entry
 // =============================================================================
 
 module vac_lane_stall_tb;
@@ -14,6 +15,12 @@ module vac_lane_stall_tb;
   // back. Four tokens leave on the initial packer credits, and the token FIFO
   // reserves twelve more (TOKEN_FIFO_DEPTH at its default).
   localparam int  STALL_STARTS   = PACKER_SLOTS + 12;
+
+  // No-wait path (Specification, sections 5 and 11.1): an entry in the lane
+  // port register at edge d starts at d + 2, which returns its credit, and
+  // its token is in the lane output register at d + 6.
+  localparam int  START_DELAY    = 2;
+  localparam int  TOKEN_DELAY    = 6;
 
   logic clk = 1'b0;
 
@@ -284,6 +291,9 @@ module vac_lane_stall_tb;
   int     credit_pulses  = 0;
   int     credits_owed   = 0;
   int     last_dispatch  = -2;
+  int     dispatch_edges [$];
+  int     credit_edges   [$];
+  int     token_edges    [$];
   bit     packer_open    = 1'b1;
   bit     in_reset       = 1'b1;
 
@@ -312,12 +322,14 @@ module vac_lane_stall_tb;
         rec_data      = entry.data;
         queue_credits--;
         last_dispatch = edge_count;
+        dispatch_edges.push_back(edge_count);
         expected.push_back(model_entry(entry));
       end
 
       if (rec_credit) begin
         queue_credits++;
         credit_pulses++;
+        credit_edges.push_back(edge_count);
       end
 
       // tokens, compared with the model in order
@@ -334,6 +346,7 @@ module vac_lane_stall_tb;
           void'(expected.pop_front());
         end
         received.push_back(token);
+        token_edges.push_back(edge_count);
         credits_owed++;
       end
 
@@ -497,6 +510,9 @@ module vac_lane_stall_tb;
   int           position_q1;
   int           position_5;
   int           position_h;
+  int           dispatches_before;
+  int           credits_before;
+  int           tokens_before;
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -656,6 +672,31 @@ module vac_lane_stall_tb;
     send(1'b0, 4'hC, record_h);
     wait_idle(400);
     expect_token(base + 2, exact(4'hC, position_h), "H3 after a reset with hash off set");
+
+    // No-wait timing, from an idle lane with an empty token FIFO
+    dispatches_before = dispatch_edges.size();
+    credits_before    = credit_edges.size();
+    tokens_before     = token_edges.size();
+    send(1'b0, 4'hD, attributes(32'h4048_F5C3, 32'hC2F6_E979, 32'h3A83_126F, 32'h4479_C000));
+    wait_idle(400);
+    if (dispatch_edges.size() != dispatches_before + 1 || credit_edges.size() != credits_before + 1 ||
+        token_edges.size() != tokens_before + 1) begin
+      check(1'b0, $sformatf("no-wait entry: %0d dispatches, %0d credits and %0d tokens, expected one each",
+                            dispatch_edges.size() - dispatches_before,
+                            credit_edges.size() - credits_before, token_edges.size() - tokens_before));
+    end else begin
+      check(credit_edges[credits_before] == dispatch_edges[dispatches_before] + START_DELAY,
+            $sformatf("no-wait entry: dispatched at edge %0d, credit returned at edge %0d, expected %0d",
+                      dispatch_edges[dispatches_before], credit_edges[credits_before],
+                      dispatch_edges[dispatches_before] + START_DELAY));
+      check(token_edges[tokens_before] == dispatch_edges[dispatches_before] + TOKEN_DELAY,
+            $sformatf("no-wait entry: dispatched at edge %0d, token sent at edge %0d, expected %0d",
+                      dispatch_edges[dispatches_before], token_edges[tokens_before],
+                      dispatch_edges[dispatches_before] + TOKEN_DELAY));
+      $display("FIGURE no_wait_edges credit %0d token %0d",
+               credit_edges[credits_before] - dispatch_edges[dispatches_before],
+               token_edges[tokens_before] - dispatch_edges[dispatches_before]);
+    end
 
     $display("FIGURE tokens %0d", received.size());
     if (errors == 0)
