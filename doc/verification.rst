@@ -631,6 +631,13 @@ xorshift generator and skip the buckets that later records must find. The
 bench checks these bucket relations itself and fails if a constant loses its
 purpose.
 
+Around the reset step the bench reads the head table in the SRAM model. The
+steps before it leave at least 32 entries that are not zero (49 in run 28),
+and every entry must be zero once the lane has returned its credits after
+the reset. A head initialization that writes elsewhere than its own address,
+or that starts at entry 2, fails this check and passed the bench before it
+was added.
+
 After the reset step the bench dispatches one record to the idle lane,
 whose token FIFO is empty and which holds its packer credits. With ``d`` the
 edge at which the entry is in the lane port register, its record credit

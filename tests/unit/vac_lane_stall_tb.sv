@@ -20,6 +20,7 @@ module vac_lane_stall_tb;
   // port register at edge d starts at d + 2, which returns its credit, and
   // its token is in the lane output register at d + 6.
   localparam int  START_DELAY    = 2;
+  localparam int  MIN_HEADS      = 32;
   localparam int  TOKEN_DELAY    = 6;
 
   logic clk = 1'b0;
@@ -420,6 +421,15 @@ module vac_lane_stall_tb;
                     received.size() - tokens_before, PACKER_SLOTS));
   endtask
 
+  // head-table entries that are not zero, read in the SRAM model
+  function automatic int count_heads();
+    int count = 0;
+    for (int bucket = 0; bucket < 256; bucket++)
+      if (u_lane.u_head.u_macro.mem[bucket] != '0)
+        count++;
+    return count;
+  endfunction
+
   // Records take window positions in order from 0 after each reset.
   int records_sent = 0;
 
@@ -511,6 +521,7 @@ module vac_lane_stall_tb;
   int           position_5;
   int           position_h;
   int           dispatches_before;
+  int           heads_before;
   int           credits_before;
   int           tokens_before;
 
@@ -656,12 +667,21 @@ module vac_lane_stall_tb;
     expect_token(base + 20, config_token(CONFIG_WIDTH16), "hash-on configuration");
     expect_token(base + 21, exact(4'hA, position_5), "R7 finds R5 inserted while hash off was set");
 
-    // Reset with hash off set
+    // Reset with hash off set. The head table is read in the SRAM model: the
+    // steps above leave entries in it, and the initialization after the
+    // reset must clear every one before the lane returns its credits.
     send(1'b1, 4'h6, CONFIG_WIDTH16_HASH_OFF);
     wait_idle(400);
+    heads_before = count_heads();
+    check(heads_before >= MIN_HEADS,
+          $sformatf("%0d head entries before the reset, expected at least %0d", heads_before,
+                    MIN_HEADS));
     apply_reset(4);
     records_sent = 0;
     wait_credits(INPUT_QUEUE_DEPTH, 400);
+    check(count_heads() == 0,
+          $sformatf("%0d of %0d head entries not cleared after the reset", count_heads(),
+                    heads_before));
     base       = received.size();
     record_h   = attributes(32'h3DCC_CCCD, 32'h3E4C_CCCD, 32'h3E99_999A, 32'h3ECC_CCCD);
     avoid.delete();
@@ -698,6 +718,7 @@ module vac_lane_stall_tb;
                token_edges[tokens_before] - dispatch_edges[dispatches_before]);
     end
 
+    $display("FIGURE head_entries_before_reset %0d", heads_before);
     $display("FIGURE tokens %0d", received.size());
     if (errors == 0)
       $display("BENCH PASS");
