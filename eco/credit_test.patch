@@ -10,15 +10,15 @@ diff -ruN a/scripts/run_unit.sh b/scripts/run_unit.sh
 @@ -1,6 +1,6 @@
  #!/usr/bin/env bash
  # =============================================================================
--# run_unit.sh : unit benches of the BIST, clock gate and lane
-+# run_unit.sh : unit benches of the BIST, clock gate, lane and top
+-# run_unit.sh : unit benches of the BIST, clock gate, lane and packer
++# run_unit.sh : unit benches of the BIST, clock gate, lane, packer and top
  # =============================================================================
  set -u
  cd "$(dirname "$0")/.."
-@@ -14,11 +14,16 @@
-   "tests/unit/vac_mbist_tb.sv vac_mbist_tb -GSTAGING=1"
+@@ -15,12 +15,17 @@
    "tests/unit/vac_clock_gate_tb.sv vac_clock_gate_tb"
    "tests/unit/vac_lane_stall_tb.sv vac_lane_stall_tb"
+   "tests/unit/vac_top_packer_tb.sv vac_top_packer_tb"
 +  "tests/unit/vac_lane_credit_tb.sv vac_lane_credit_tb"
 +  "tests/unit/vac_lane_credit_tb.sv vac_lane_credit_tb -GTOKEN_FIFO_DEPTH=4"
 +  "tests/unit/vac_top_drain_tb.sv vac_top_drain_tb"
@@ -27,8 +27,9 @@ diff -ruN a/scripts/run_unit.sh b/scripts/run_unit.sh
           rtl/vac_sram_256x128.sv rtl/vac_sram_256x32.sv rtl/vac_sram_64x256.sv
           rtl/vac_lane_input_queue.sv rtl/vac_lane_hash.sv rtl/vac_lane_match.sv
           rtl/vac_lane_token_build.sv rtl/vac_lane_token_fifo.sv rtl/vac_lane.sv
-+         rtl/vac_test_access.sv rtl/vac_top_ingress.sv rtl/vac_top_token_slots.sv
-+         rtl/vac_top_packer.sv rtl/vac_top_staging.sv rtl/vac_top_egress.sv rtl/vac_top.sv
+          rtl/vac_top_token_slots.sv rtl/vac_top_packer.sv
++         rtl/vac_test_access.sv rtl/vac_top_ingress.sv rtl/vac_top_staging.sv
++         rtl/vac_top_egress.sv rtl/vac_top.sv
           sram/*.v tb/models/ICGx1_ASAP7_75t_R.v)
  
  passed=0

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# run_unit.sh : unit benches of the BIST, clock gate and lane
+# run_unit.sh : unit benches of the BIST, clock gate, lane and packer
 # =============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -14,11 +14,13 @@ units=(
   "tests/unit/vac_mbist_tb.sv vac_mbist_tb -GSTAGING=1"
   "tests/unit/vac_clock_gate_tb.sv vac_clock_gate_tb"
   "tests/unit/vac_lane_stall_tb.sv vac_lane_stall_tb"
+  "tests/unit/vac_top_packer_tb.sv vac_top_packer_tb"
 )
 sources=(rtl/vac_pkg.sv rtl/vac_clock_gate.sv rtl/vac_reset_reg.sv rtl/vac_mbist.sv
          rtl/vac_sram_256x128.sv rtl/vac_sram_256x32.sv rtl/vac_sram_64x256.sv
          rtl/vac_lane_input_queue.sv rtl/vac_lane_hash.sv rtl/vac_lane_match.sv
          rtl/vac_lane_token_build.sv rtl/vac_lane_token_fifo.sv rtl/vac_lane.sv
+         rtl/vac_top_token_slots.sv rtl/vac_top_packer.sv
          sram/*.v tb/models/ICGx1_ASAP7_75t_R.v)
 
 passed=0
