@@ -331,7 +331,8 @@ simulator named in ``tools/`` runs the same files (RTL with
 ``tests/unit`` one by one, each with the RTL it instantiates, the SRAM models
 and the clock-gate cell model. They are the March C- bench of the SRAM
 wrappers and the BIST engine (lane pair and staging pair), the clock-gate
-bench and the lane bench of section 8.3. Each prints ``BENCH PASS`` or
+bench, the lane bench of section 8.3 and the packer bench of section 10.1.
+Each prints ``BENCH PASS`` or
 ``BENCH FAIL``. The March C- bench makes its functional accesses with the
 engine out of reset and disabled, and requires ``bist_ce``, done and both
 flags to stay low through a start pulse and a functional read there, and
@@ -426,7 +427,8 @@ The following is not checked by the bench.
   throughput figure.
 * The lane ports (credits, ``tok_words``) and any internal state. The bench
   sees the top ports only. The lane unit bench of section 8.3 drives the
-  ports of one lane, in directed cases only.
+  ports of one lane, and the packer bench of section 10.1 the packer's token
+  ports, in directed cases only.
 * Scan shift and ``test_mode``, which are held at 0. The scan chains are
   checked by their own simulation.
 * A full window wrap under flush, and a hash candidate with an equal tag but a
@@ -473,6 +475,9 @@ address stuck at 1 (top, lane 0)             content from before the reset. A st
                                              position holds a matching record, which the runs
                                              reach only by chance.
 ===========================================  ==================================================
+
+The lane unit bench's reset step (section 8.3) catches the head
+initialization survivor, which a port-level run reaches only by chance.
 
 The three BIST fold mutants of the lane's default draw are caught, because
 the fault runs plant bits in their groups. A fold input elsewhere is checked
@@ -942,3 +947,101 @@ drain unit benches are its tests.
   its throughput and latency figures, which the change leaves as they were
   (section 5). No run of it drains one lane alone; the drain unit bench
   does, at the top's ports, in RTL only and with one sequence.
+
+10. Further mutant draws of release 2.1
+=======================================
+
+``signoff run signoff/vac_lane_credit.toml --only mutants --seed N --out
+build/review/lane_mutants_sN`` was run for N from 1 to 4, and the same
+command on ``signoff/vac_top_credit.toml`` for N from 1 to 3, on the patched
+copy of release 2.1 (run 28). Each lane draw took 67 to 119 s on four cores
+and each top draw 169 to 226 s on six. Every draw meets the bars of the
+sign-off command. The results are given in the following table.
+
+=====  ====  ============  ============  ==========================================
+Level  Seed  All           Control       Survivors
+=====  ====  ============  ============  ==========================================
+Lane   1     27 of 30      19 of 20      Those of seed 1 in section 8.6
+Lane   2     29 of 30      20 of 20      That of seed 2 in section 8.6
+Lane   3     28 of 30      20 of 20      Those of seed 3 in section 8.6
+Lane   4     30 of 30      19 of 20      That of seed 4 in section 8.6
+Top    1     29 of 30      20 of 20      T1
+Top    2     27 of 30      18 of 20      T2 to T6
+Top    3     27 of 30      17 of 20      T7 to T12
+=====  ====  ============  ============  ==========================================
+
+Five mutants of these draws lie in the changed send condition, among them
+``packer_credits != '0`` stuck at 0 (lane, seed 1), and all five are caught.
+None changes ``tok_credit_q`` there. The top's survivors are given in the
+following table, with the unit bench that
+catches each where one does. The unit benches are not runs of the sign-off,
+so the scores above do not count them.
+
+====  =========================================  ==================================================
+ID    Survivor                                   Reason, and the bench that catches it
+====  =========================================  ==================================================
+T1    Lane 1's head initialization writes at     The head table keeps its content from before the
+      the lookup address (``init_active``        reset, which changes a token only by chance, as
+      stuck at 0 in the address select)          in section 7. The lane unit bench's reset step
+                                                 (section 8.3) catches it.
+T2    Staging bank 1's enable stuck at 1         The bank reads while idle, which changes power and
+                                                 nothing at the ports, as in section 7.
+T3    Lane 1's queue head ignores an entry       Every entry into an idle lane starts one edge
+      that is arriving (``arrival_valid``        late, which stays within the latency bound. The
+      stuck at 0 in ``head_valid``)              lane unit bench's no-wait step (section 8.3)
+                                                 catches it.
+T4    Lane 3's ``compare_insert`` is not         Its input ``fetch_write`` is itself reset, so
+      reset                                      the register is 0 from the second edge of any
+                                                 reset, and a reset lasts at least four cycles.
+T5    Bit 3 of lane 3's head initialization      The initialization writes the 256 entries in
+      address inverted at the register           another order, still once each, and ends at the
+                                                 same edge.
+T6    Lane 1's BIST ``descending`` held at 0     Elements 3 and 4 run upwards, and a stuck bit is
+                                                 still found in element 1 or 2, so flags and done
+                                                 are unchanged. The March C- bench compares every
+                                                 operation and catches it.
+T7    Bit 3 of the word sum of lanes 0 and 1     The pair fits only at a sum of 8, so lanes 0 and
+      stuck at 1 in the packer's fit check       1 no longer share a beat. The testbench's steady
+                                                 round robin pairs other lanes. The packer bench
+                                                 (section 10.1) catches it.
+T8    The packer's second token of lanes 3       As T7 for lanes 3 and 2. The packer bench
+      and 2 never taken                          catches it.
+T9    Bit 1 of lane 1's head write address       Inserts go to another bucket than lookups read,
+      inverted                                   so lane 1 loses its hash candidates. The
+                                                 testbench's hash-only matches fall in other
+                                                 lanes. The lane unit bench catches it in its
+                                                 width step.
+T10   Lane 0's BIST ``descending`` update        As T6. The March C- bench catches it.
+      skipped in elements 1 to 4
+T11   Lane 2's ``tok_words`` register loaded     The register is loaded at every edge that raises
+      at every edge                              ``tok_valid`` as before, and ``tok_words`` is
+                                                 read only with ``tok_valid``.
+T12   Lane 3's BIST end of a descending          Elements 3 and 4 each make one operation, so lane
+      element at every address                   3's engine is done early, which the AND of all
+                                                 engines hides, as in section 7. The March C-
+                                                 bench compares every operation and catches it.
+====  =========================================  ==================================================
+
+Each catch named in the table was seen on a copy of the source RTL with the
+same change made by hand in the module, so in every instance of it (T1, T3, T6, T7, T8, T9 and T12; T7
+and T8 also on lanes 0 and 2 and lanes 3 and 1), where the named bench
+fails. For T1 and T3 the lane unit bench as it stood before run 28 passed,
+and T7 and T8 are caught by the packer bench, which run 28 added. T10 was
+not made by hand: read in the RTL, its change leaves ``descending`` at 0,
+the effect of T6. The sign-off's own mutated netlists were not run in the
+unit benches.
+
+10.1 Packer bench
+-----------------
+
+``vac_top_packer_tb`` (``tests/unit/vac_top_packer_tb.sv``, run by ``make
+unit``) drives the token ports of ``vac_top_packer`` as four lanes would,
+and writes every beat at the edge after it is loaded, so the staging store
+never holds the packer. For every ordered pair of lanes (f, s) it sends one
+token of lane f - 1 alone, so that the round robin starts at f, then one
+token of f and one of s at the same edge. Pairs of 1 + 1, 3 + 5 and 2 + 2
+words must share one beat, f's token from word 0 and s's right behind it;
+a pair of 5 + 5 words must go into two beats, f's first. Every beat is
+compared word by word with the lane field filled in, and every packer
+credit must come back. The source passes with 36 pairs placed together and
+12 apart.
