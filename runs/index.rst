@@ -73,6 +73,9 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 27h  lane   2.1 release, PASS   +109.0  0        +12.9  0         0    die 7,805 um2
 27i  top    2.1 release, PASS   +60.9   0        +9.7   0         0    L core 73,738 um2
 27j  both   clean make signoff  +60.9   0        +9.7   0         0    L core 73,738 um2
+28a  both   clean make signoff  +60.9   0        +9.7   0         0    L core 73,738 um2
+28b  lane   2.1 release, PASS   +109.0  0        +12.9  0         0    die 7,805 um2
+28c  top    2.1 release, PASS   +60.9   0        +9.7   0         0    L core 73,738 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -131,3 +134,7 @@ The records are:
 * ``27_release_2_1.rst``: the rebuilt 2.0 base on a new machine, the packer
   credit change on its spare cells, the sign-off, release runs and own
   checks of release 2.1, and the lock and frozen failures on the way
+* ``28_rebuild_2_1.rst``: both releases rebuilt and signed off again on
+  another new machine, the release runs of release 2.1, further mutant
+  draws of release 2.1, and the unit benches that they and the packer credit
+  change led to

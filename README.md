@@ -41,8 +41,10 @@ The figures below come from run 27, recorded in [runs/](runs/index.rst) with its
 rebuilt release 2.0 on a new machine, with run 24's routed DEFs byte for byte, and made, signed off
 and checked release 2.1 on it, stage by stage, at the flow of commit `85bb6b2`, which builds release
 2.1. One clean `make signoff THREADS=8` at `85bb6b2` then repeated all of it in 1 h 25 min with exit
-0, the same routed DEFs and the same sign-off figures. The commits after it change documents
-only.
+0, the same routed DEFs and the same sign-off figures. Run 28 repeated it once more on another new
+machine, at commit `0b00d10`, in 59 min, with the same DEFs and figures, and passed both release
+runs of release 2.1 again. The commits after `85bb6b2` change documents, CI and the unit benches
+only; no sign-off input of either release changed.
 
 - **Signed off:** `vac_lane` and `vac_top` of release 2.1 (configurations `vac_lane_credit` and
   `vac_top_credit`) each give **SIGNOFF PASS** in every mode (`func`, `scan_shift`, `mbist`) at
@@ -179,8 +181,8 @@ the figures in `runs/signoff.csv`, and then runs the project's own checks on bot
 (`make own-checks` and `make credit-checks`), which the [Own Checks](doc/checks.rst) document
 describes. `make credit-handoff` then builds the hand-off views, `make credit-power-maps
 POWER_RUN=NN` the bump and IR maps and grid tables, and `make credit-bist-doc` the BIST results
-document, each of release 2.1. A whole run of `make signoff` took 1 h 25 min on 8 threads in run
-27.
+document, each of release 2.1. A whole run of `make signoff` took 59 min on 8 threads in run 28
+(1 h 25 min on the machine of run 27).
 
 A metal-only change is made by the ECO route stage (`flow/eco.mk`), which rewires spare cells by a
 connection table and routes only the changed nets while every other net is held as it is.
