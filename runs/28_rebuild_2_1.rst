@@ -147,7 +147,23 @@ four sign-off reports of this run list (RTL, testbench, design files,
 DEFs, GDS, netlists, constraints and SRAM models) was taken again in this
 build, and none had changed.
 
-5. Not run
+5. DRC windows of the changed lane
+==================================
+
+The DRC deck of the sign-off runs on 36 of the lane's 96 windows. The
+changed lane's five rerouted nets lie within x 12.29 to 16.44 um and y 1.12
+to 12.54 um (read from its DEF), and the window of the default draw that
+overlaps them reaches down to y 8.6 um only. ``signoff run
+signoff/vac_lane_credit.toml --only drc --seed N`` was run for N of 1 and 2,
+each into a folder of its own, and both passed. The windows were read from
+the deck's window files: the three draws cover 57 of the 96 windows, and
+seed 2 adds (8.2, 1.1) to (18.3, 9.8) um, so every rerouted net lies in
+windows that the deck judged clean. The change lies on M1 to M4, where the
+top draws nothing of its own inside a lane (its abstract closes M1 to M6
+there, and the top reaches the lane's supply pins from M7), so the top's
+draws were not repeated.
+
+6. Not run
 ==========
 
 The drain bench runs one sequence, in RTL only, and outside sign-off. The

@@ -161,6 +161,8 @@ These are not misses of a target, and each is written up where it is named.
 - The skew (50 ps) and insertion-delay (333 ps) limits of the own checks are the project's
   choice, 5% and a third of the period; the specification gives none.
 - The DRC deck of the sign-off runs on the windows that the command draws, not on the whole die.
+  Three draws of release 2.1's lane covered 57 of its 96 windows, among them every net that the
+  change rerouted ([run 28](runs/28_rebuild_2_1.rst)); the top's other windows were not drawn.
 
 ## Building and testing
 
