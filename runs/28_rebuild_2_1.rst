@@ -160,8 +160,10 @@ the deck's window files: the three draws cover 57 of the 96 windows, and
 seed 2 adds (8.2, 1.1) to (18.3, 9.8) um, so every rerouted net lies in
 windows that the deck judged clean. The change lies on M1 to M4, where the
 top draws nothing of its own inside a lane (its abstract closes M1 to M6
-there, and the top reaches the lane's supply pins from M7), so the top's
-draws were not repeated.
+there, and the top reaches the lane's supply pins from M7). The top's deck
+was also run once more, ``--only drc --seed 1`` on
+``signoff/vac_top_credit.toml`` (14 min on eight cores), and passed on its
+205 windows. How far they overlap the default draw's was not counted.
 
 6. Not run
 ==========
