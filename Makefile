@@ -42,11 +42,12 @@ bench:
 	scripts/run_bench.sh
 
 # The lane's and the top's runs are independent, so they go side by side,
-# and each log is shown once both have ended.
+# and each log is shown once both have ended. Each run is pinned to THREADS
+# cores (4 by default), so that its count does not follow the host.
 define bench_checks
 	@mkdir -p $(CHECKS)
-	@$(SIGNOFF) run $(1) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(2) > $(CHECKS)/$(2).log 2>&1 & first=$$!; \
-	$(SIGNOFF) run $(3) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(4) > $(CHECKS)/$(4).log 2>&1 & second=$$!; \
+	@$(SIGNOFF) run -j $(THREADS) $(1) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(2) > $(CHECKS)/$(2).log 2>&1 & first=$$!; \
+	$(SIGNOFF) run -j $(THREADS) $(3) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(4) > $(CHECKS)/$(4).log 2>&1 & second=$$!; \
 	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
 	cat $(CHECKS)/$(2).log $(CHECKS)/$(4).log; \
 	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
