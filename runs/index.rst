@@ -76,6 +76,7 @@ Run  Level  Stage reached       WNS     TNS      Hold   Overflow  DRC  Area
 28a  both   clean make signoff  +60.9   0        +9.7   0         0    L core 73,738 um2
 28b  lane   2.1 release, PASS   +109.0  0        +12.9  0         0    die 7,805 um2
 28c  top    2.1 release, PASS   +60.9   0        +9.7   0         0    L core 73,738 um2
+29   lane   sign-off, PASS      +109.0  0        +12.9  0         0    die 7,805 um2
 ===  =====  ==================  ======  =======  =====  ========  ===  =================
 
 The records are:
@@ -138,3 +139,6 @@ The records are:
   another new machine, the release runs of release 2.1, further mutant
   draws of release 2.1, and the unit benches that they and the packer credit
   change led to
+* ``29_ci_bench_start.rst``: a bench of the lane's mutant check that the
+  sign-off command could not start in CI, the bench checks timed at fixed
+  core counts, and the lane's sign-off report run again

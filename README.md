@@ -163,6 +163,13 @@ These are not misses of a target, and each is written up where it is named.
 - The DRC deck of the sign-off runs on the windows that the command draws, not on the whole die.
   Three draws of release 2.1's lane covered 57 of its 96 windows, among them every net that the
   change rerouted, and a second draw of the top's windows passed too ([run 28](runs/28_rebuild_2_1.rst)).
+- The sign-off command (1.6d) once failed to start a bench in the lane's `mutants` check of a CI
+  run, with `prlimit: failed to execute ...sh: Text file busy`, on a bench script that it had
+  just written. The check then failed, as a check that can't run must, and so did CI. The message
+  points to a race inside the command between writing a bench's script and starting it while
+  other benches start side by side. The project cannot mend it, and it was not seen in the other
+  runs of these checks ([run 29](runs/29_ci_bench_start.rst)). Nothing is listed as pending for
+  it, since the check passes whenever its benches start.
 
 ## Building and testing
 
