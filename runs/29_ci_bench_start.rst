@@ -72,6 +72,14 @@ default), which is what the command chose here, so that the count no longer
 follows the host. This repeats runs exactly at a fixed count; it is not
 claimed to make the race rarer.
 
+After the change, ``.ci/run`` passed on a fresh clone of commit
+``400918b`` in 16 min 16 s. In that clone, ``make bench-signoff`` and
+``make eco-bench-signoff`` then ran side by side three more times (four
+sign-off runs at 4 cores each on 15 cores), and every one passed. Counting
+the runs above and the whole sign-off of section 3, the ``mutants`` check
+ran 22 times at one level or the other in this run and started every bench
+each time.
+
 3. The lane's sign-off report
 =============================
 
